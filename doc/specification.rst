@@ -1,0 +1,391 @@
+.. ============================================================================
+.. specification.rst
+.. Deneb-BFA functional and physical specification
+.. ============================================================================
+
+==========================================
+Deneb-BFA Brillouin Frequency-Shift Analyzer
+==========================================
+
+1 Design
+========
+
+Deneb-BFA measures the Brillouin frequency shift along a sensing fiber. It
+takes heterodyne samples from an ADC interface, probes four tones at once and
+tracks, for every position on the fiber, the shift that the four tones
+bracket. The block is built in IHP SG13G2 and runs its data path at
+115.2 MHz in high-resolution mode and 62.5 MHz in long-range mode.
+
+Samples arrive as a valid-only stream of four 12-bit samples per clock (one
+position) with a trace-start flag. Four copies of the tone-channel partition
+``tone_chan`` (instances ``u_tone0`` to ``u_tone3``, west to east) each mix
+the stream with their own tone, filter and decimate it to one complex value
+per position, detect its power and average the power over 1 to 256 traces in
+four SRAMs. On the last trace of an average the four sums go to the top
+level ``deneb_bfa``, where a per-position frequency-lock loop turns the pair
+of sums that brackets the current estimate into a new estimate. Estimates
+leave on a 32-bit AXI4-Stream port in the sensing controller's clock domain.
+Configuration and status use a daisy-chained register ring.
+
+The throughput is one position per clock: 460.8 MS/s in high-resolution mode
+and 250 MS/s in long-range mode. Ports, registers and the result word are
+given in the interface specification (*Deneb-BFA Interface*), which is part
+of this specification.
+
+The table lists the two levels.
+
+==========  ===============  =========================  ==============  ======
+Level       Module           Instances                  Planned cells   SRAMs
+==========  ===============  =========================  ==============  ======
+Block       ``deneb_bfa``    1                          14,000          4
+Partition   ``tone_chan``    ``u_tone0`` .. ``u_tone3`` 17,000 each     4 each
+==========  ===============  =========================  ==============  ======
+
+2 Normal operation
+==================
+
+2.1 Traces and positions
+------------------------
+
+A trace starts with a beat that has ``adc_valid`` and ``adc_start`` high.
+That beat is position 0, and every later beat with ``adc_valid`` high is the
+next position. The trace ends after the configured length *L* of positions
+(32 to 2,048). Beats after position *L* - 1 and before the next start are
+ignored. ``adc_valid`` may be low for any number of cycles inside a trace,
+and the data path then holds.
+
+Sample *k* of a position (*k* = 0 to 3) is ``adc_data[12k+11:12k]``, a
+two's-complement value, and sample 0 is the earliest. The sample index
+within the trace is *n* = 4 *p* + *k* for position *p*.
+
+2.2 Averages
+------------
+
+*N* consecutive accepted traces (1 to 256) form one average. The first trace
+of an average writes each position's power into the partition's SRAM, the
+later traces add to it, and the last trace also sends the sum to the loop.
+Only the last trace of an average produces results.
+
+2.3 Trace acceptance
+--------------------
+
+The sequencer decides at each start whether the trace is processed. The
+rules are checked in this order.
+
+1. **Early start.** A start that arrives when fewer than *L* valid beats
+   have been seen since the previous start (processed or not) is early. The
+   early trace is not processed, the trace that it interrupts is not
+   completed, and the average in progress is abandoned, so the next accepted
+   trace is the first trace of a new average. The event is counted in
+   ``early_starts``. An early start keeps a position from being read in the
+   loop in the same cycle as its previous update is written.
+2. **Pending configuration.** While a configuration update is waiting to be
+   applied, no trace is accepted. The start is counted in
+   ``skipped_traces``.
+3. **Clock source.** While the running clock source differs from the
+   configured mode, no trace is accepted. The start is counted in
+   ``skipped_traces``.
+4. Otherwise the trace is accepted.
+
+A start at the first valid beat after the reset of the core is never early.
+
+2.4 Configuration changes
+-------------------------
+
+A ring update is applied in one step, all fields together, and only when
+no accepted trace is in progress and the pipeline has drained (32 cycles
+after the last position of the last accepted trace left the capture
+register). The update restarts the average, so every sum holds traces of one
+configuration only. A change of ``mode_lr`` moves the clock source at the
+same point. The sequencer then accepts no trace until the clock mux reports
+the configured source.
+
+3 Data path
+===========
+
+3.1 Oscillator
+--------------
+
+Each partition has a 24-bit phase accumulator and the frequency word
+``tone_freq`` (24 bits) of its tone. The phase of sample *n* of a trace is
+
+    theta(n) = (n x tone_freq) mod 2^24
+
+so the phase is 0 at the first sample of every trace. The top ``OSC_W`` bits
+of the phase form the index *i* (``OSC_W`` = 10 in this design; the plan
+allows 8 to 12). The oscillator holds a quarter-wave table of
+*M* = 2^(OSC_W-2) entries,
+
+    Q[a] = round((2^(OSC_W-1) - 1) x sin(pi x (2a + 1) / 2^OSC_W))
+
+for *a* = 0 to *M* - 1 (round half away from zero). With the quadrant
+*q* = i div *M* and *a* = i mod *M*, the sine word is *Q[a]*, *Q[M-1-a]*,
+-*Q[a]* and -*Q[M-1-a]* for *q* = 0, 1, 2 and 3. The cosine word is the sine
+word of index (*i* + *M*) mod 2^OSC_W. Both are signed ``OSC_W``-bit values.
+The table is generated by a script and is committed with its generator.
+
+3.2 Complex mixer
+-----------------
+
+Each sample is multiplied by the oscillator:
+
+    I(n) = x(n) x cos(n),  Q(n) = -x(n) x sin(n)
+
+Both products are exact signed values of ``OSC_W`` + 11 bits (21 bits).
+
+3.3 Integrator-comb filter
+--------------------------
+
+The filter is a third-order integrator-comb filter with decimation 4 and a
+differential delay of 1. It is computed in its polyphase form, whose output
+for position *p* is
+
+    Y(p) = sum over j = 0..9 of h(j) x X(4p + 3 - j)
+
+with the weights h = 1, 3, 6, 10, 12, 12, 10, 6, 3, 1 (gain 64), applied to
+I and Q alike. The filter state is zero at the first sample of every trace:
+X(n) = 0 for *n* < 0, so each trace depends on its own samples only. The
+outputs are exact signed values of ``OSC_W`` + 17 bits (27 bits).
+
+3.4 Power detector
+------------------
+
+    P(p) = I(p)^2 + Q(p)^2
+
+is exact (2 ``OSC_W`` + 33 bits) and is then rounded to 24 bits:
+
+    W(p) = min(floor((P(p) + 2^(s-1)) / 2^s), 2^24 - 1),  s = 2 OSC_W + 9
+
+With ``OSC_W`` = 10 the shift *s* is 29.
+
+3.5 Accumulator
+---------------
+
+Each partition keeps one 32-bit sum per position in four SRAMs. Position bits
+10 and 9 choose the SRAM and bits 8 to 0 the word. On the first trace of an
+average the sum becomes W(p). On later traces it becomes
+min(sum + W(p), 2^32 - 1), so the sum saturates rather than wraps. A
+full-scale tone averaged over 256 traces fits without saturation. On the last
+trace the new sum is also sent to the loop.
+
+3.6 Frequency-lock loop
+-----------------------
+
+The loop keeps, for each position, a 32-bit state word in four SRAMs,
+organized as in the partitions.
+
+=========  =========  ==============================================
+Bits       Field      Meaning
+=========  =========  ==============================================
+15:0       est        estimate of the shift, unsigned
+29:16      integ      integrator, signed
+31:30      pair       pair select *s* (0, 1 or 2): tones *s* and *s* + 1
+=========  =========  ==============================================
+
+The tones' positions on the shift scale are ``tone_pos0`` to ``tone_pos3``.
+The pair that brackets a value *v* is 0 if *v* < ``tone_pos1``, 1 if
+``tone_pos1`` <= *v* < ``tone_pos2``, and 2 otherwise (unsigned
+comparisons). The tones are expected in ascending order and equally spaced,
+because one table serves every pair.
+
+Each update of position *p* on the last trace of an average, while
+``loop_en`` is set, runs these steps.
+
+1. **State.** If the position has been written since the loop was started,
+   the stored word gives *e*, *g* and *s*. Otherwise (the first update after
+   a core reset, after the loop is started, or at a position at or beyond
+   the primed length, see below) *e* = ``start_est``, *g* = 0 and *s* is the
+   pair that brackets ``start_est``. Such an update is marked ``first``.
+2. **Hold rule.** If tone *s* or *s* + 1 is off, or both sums are zero, the
+   state is kept (*e*, *g* and *s* are written back unchanged) and the result
+   is marked ``held``.
+3. **Normalization.** With *A* and *B* the sums of tones *s* and *s* + 1,
+   *z* is the number of leading zeros of (*A* OR *B*), and
+   *a* = ((*A* << *z*) >> 16) and *b* = ((*B* << *z*) >> 16), both 16 bits.
+4. **Ratio.** r = min(floor(b x 2^16 / (a + b)), 65535).
+5. **Table.** With *k* = r >> 12 and *f* = r mod 4096, the offset is
+   ``pwl_base[k]`` + floor(``pwl_slope[k]`` x *f* / 4096), where the base is
+   unsigned and the slope signed (16 bits each), and the division rounds
+   toward minus infinity. The measured shift is
+   m = clamp(``tone_pos[s]`` + offset, 0, 65535).
+6. **Update.** err = m - e (signed). The new integrator is
+   g' = clamp(g + (err >>> ``ki_shift``), -8192, 8191) and the new estimate
+   e' = clamp(e + (err >>> ``kp_shift``) + g', 0, 65535), where >>> is an
+   arithmetic shift (rounding toward minus infinity).
+7. **Pair.** s' is the pair that brackets e'.
+8. The word {s', g', e'} is written back, and a result with e' (or *e* if
+   held) goes to the result FIFO.
+
+The primed length *R* counts the positions that have a written state. It is
+0 after a core reset and when an update sets ``loop_en`` from 0 to 1, and it
+becomes min(*R*, *L*) when an update is applied. When the update of position
+*L* - 1 of a last trace is started, *R* becomes *L*. A position *p* uses its
+stored word if *p* < *R*.
+
+3.7 Results
+-----------
+
+Each update produces one result word (*Deneb-BFA Interface*, section 4).
+``res_tlast`` marks position *L* - 1. The result FIFO holds 16 entries. A
+result is written when the FIFO has two free entries, or one free entry for
+position *L* - 1, so that the last beat of a trace is kept when room is short.
+Otherwise it is dropped, counted in ``fifo_drops`` and the next written
+result carries the ``dropped`` flag. The sample stream cannot be stalled, so
+results are never held back.
+
+4 Pipeline and latency
+======================
+
+Cycles are counted in ``clk_core`` from the cycle in which a position's
+samples are at the block's pins (cycle 0). The table gives the stage that
+holds the position in each cycle.
+
+========  ==========================================  ===========  ======
+Cycles    Stage                                       Unit         Level
+========  ==========================================  ===========  ======
+1         capture at the pins                         bfa_adc_in   top
+2         distribution register above each partition  bfa_adc_in   top
+3         partition input register                    tone_chan    part.
+4-5       oscillator and complex mixer                tc_nco,      part.
+                                                      tc_mixer
+6-8       integrator-comb filter                      tc_cic       part.
+9-10      power detector                              tc_power     part.
+11-12     accumulator add and output register         tc_accum     part.
+13        return register at the loop                 fll_pair     top
+14-15     pair select and normalization               fll_pair,    top
+                                                      fll_norm
+16-21     divider                                     fll_div      top
+22-24     piecewise-linear table                      fll_pwl      top
+25-27     proportional-integral update, FIFO write    fll_pi       top
+========  ==========================================  ===========  ======
+
+The result of position *p* is in the FIFO at the end of cycle 27, so the
+latency is 27 cycles, against the limit of 32, which is also the shortest
+trace. The partition returns its sum exactly 10 cycles after the position is
+at its ``smp_`` ports. The partition's SRAM read for a position is issued two
+cycles before the power value is ready, and its write follows three cycles
+after the read. The loop's SRAM read is issued so that the word is in its
+capture register in cycle 13, and the write follows at the end of the update.
+Every read of a position therefore leads its write by fewer than 32 cycles,
+and a read and a write never meet on one address in one cycle.
+
+Every SRAM read result is captured in a register at the macro's pins with no
+logic before it. The macro's clock-to-output is about 6.6 ns of the 8.68 ns
+period at the slow corner.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+============  ===================  ==========================  ====================================
+Clock         Source               Period                      Domain
+============  ===================  ==========================  ====================================
+``clk_hr``    pin, north edge      8.680 ns                    clock mux input, mux control
+``clk_lr``    pin, north edge      16.000 ns                   clock mux input, mux control
+``clk_core``  clock mux output     period of selected source   data path, 20 SRAMs, FIFO write
+``clk_sys``   pin, south edge      8.000 ns (40.000 in shift)  FIFO read side, result port
+``ring_clk``  pin, south edge      40.000 ns                   register ring
+``scan_clk``  pin, south edge      40.000 ns, shift only       ``clk_core`` in shift mode
+============  ===================  ==========================  ====================================
+
+The sources are asynchronous to each other.
+
+5.2 Modes
+---------
+
+=========  ========================  ===================================
+Mode       ``clk_core``              Pins
+=========  ========================  ===================================
+``hr``     ``clk_hr``                ``test_mode`` low, ``mode_lr`` = 0
+``lr``     ``clk_lr``                ``test_mode`` low, ``mode_lr`` = 1
+``shift``  ``scan_clk``              ``test_mode`` and ``scan_en`` high
+=========  ========================  ===================================
+
+5.3 Clock mux
+-------------
+
+A glitch-free mux selects ``clk_hr`` or ``clk_lr``, and a static test mux
+after it selects ``scan_clk`` while ``test_mode`` is high. The select is a
+``clk_core`` register that the sequencer loads only when a configuration
+update is applied, and after a core reset it is 0 (``clk_hr``). It is
+synchronized into each source domain. Each source has an enable that is
+raised only after the other source's enable has been seen low, and that
+changes while its own clock is low. The enable registers have no reset, so
+every change of source, including the return to ``clk_hr`` at a core reset,
+goes through this handshake and never cuts a phase short. Both sources must
+run during a switch.
+
+A switch in either direction completes within 8 cycles of ``clk_lr`` with no
+``clk_core`` phase shorter than 4.3 ns. The mux is built from NAND gates with
+matched rise and fall delays, since a 50% ``clk_hr`` phase is 4.340 ns and
+the mux may lose at most 30 ps of it. The mux reports which source runs, and
+that report is synchronized into ``clk_core``.
+
+5.4 Resets
+----------
+
+Each functional domain has its own active-low reset, asserted
+asynchronously and released through a synchronizer in its own domain. In
+``test_mode`` every reset synchronizer passes its pin straight through, so
+that scan shift cannot reset a domain. Each reset must be held low for at
+least 320 ns (8 periods of ``ring_clk``) with every clock running. That
+length covers a clock mux switch (8 periods of ``clk_lr``, 128 ns), every
+synchronizer and the reset handshakes of the result FIFO in the slowest
+mode. The table gives what each reset does alone.
+
+==============  ====================================================================
+Reset           Effect alone
+==============  ====================================================================
+``core_rst_n``  Clears the ``clk_core`` domain: sequencer, pipeline valids, loop
+                primed length, working configuration (to the defaults until the
+                first capture), status counters and the FIFO's write side. The
+                clock select returns to ``clk_hr`` through the mux handshake. The
+                FIFO's read side is cleared through a synchronizer in ``clk_sys``,
+                and the output register keeps a beat that it holds until it is
+                accepted. After release the core captures the ring's
+                configuration once.
+``sys_rst_n``   Clears the FIFO's read side and the output register, so
+                ``res_tvalid`` falls. The FIFO's write side is cleared through a
+                synchronizer in ``clk_core``, and results in the FIFO are lost.
+                Results produced while the FIFO is in reset are dropped and
+                counted.
+``ring_rst_n``  Returns the ring's shift and held registers to their defaults and
+                ends any transfer without an update. The core discards an update
+                that it has captured but not yet applied. The configuration in
+                use by the core does not change.
+==============  ====================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ADC beats
+are ignored during a core reset, ``res_tvalid`` is low during a system reset
+and ring commands are ignored during a ring reset. The result FIFO accepts
+writes only when both of its sides are out of reset.
+
+5.5 Crossings
+-------------
+
+=========================  =================  ==========  ====================================
+Data                       From               To          Scheme
+=========================  =================  ==========  ====================================
+configuration              ``ring_clk``       core        held data, request and acknowledge
+status                     core               ring        held data, request and acknowledge
+clock select               core               hr, lr      mux synchronizers
+running source             hr, lr             core        two-stage synchronizers
+results                    core               sys         asynchronous FIFO, Gray pointers
+FIFO pointers              both               both        three-stage synchronizers
+foreign resets             each               each        two-stage synchronizers
+=========================  =================  ==========  ====================================
+
+The configuration is captured into a staging copy and committed three cycles
+later only if no ring reset was seen meanwhile. Requests are levels, never
+toggles. Every synchronizer is the wrapper ``bfa_sync``.
+
+6 Power management
+==================
+
+Each partition gates its own clock. The gate opens in the cycle in which the
+sequencer's trace window reaches the partition and stays open for 12 cycles
+after the window closes, so that the last position leaves the partition
+(its pipeline holds 10). The gate is closed while the partition's tone is
+off, and is forced open in ``test_mode``.
