@@ -3,9 +3,9 @@
 .. Deneb-BFA ports, register ring and result word
 .. ============================================================================
 
-==================
+===================
 Deneb-BFA Interface
-==================
+===================
 
 This document gives what is seen at the ports of ``deneb_bfa`` and
 ``tone_chan`` and in the register ring, fully enough to verify the block
@@ -18,34 +18,34 @@ Specification*.
 The block's ports are listed below. Inputs are sampled and outputs change on
 the rising edge of the clock named.
 
-=================  =====  =====  ============  ==========================================
-Port               Dir    Width  Clock         Function
-=================  =====  =====  ============  ==========================================
-``clk_hr``         in     1                    high-resolution sample clock, 115.2 MHz
-``clk_lr``         in     1                    long-range sample clock, 62.5 MHz
-``clk_sys``        in     1                    result port clock, 125 MHz
-``ring_clk``       in     1                    register ring clock, 25 MHz
-``scan_clk``       in     1                    scan shift clock, 25 MHz
-``core_rst_n``     in     1    async           core reset, active low
-``sys_rst_n``      in     1    async           result port reset, active low
-``ring_rst_n``     in     1    async           register ring reset, active low
-``adc_valid``      in     1    ``clk_core``    a position is on ``adc_data``
-``adc_start``      in     1    ``clk_core``    the position is the first of a trace
-``adc_data``       in     48   ``clk_core``    four samples, sample *k* in bits 12k+11:12k
-``res_tdata``      out    32   ``clk_sys``     result word (section 4)
-``res_tvalid``     out    1    ``clk_sys``     AXI4-Stream valid
-``res_tlast``      out    1    ``clk_sys``     last position of a trace
-``res_tready``     in     1    ``clk_sys``     AXI4-Stream ready
-``ring_si``        in     1    ``ring_clk``    ring serial input
-``ring_shift``     in     1    ``ring_clk``    shift the ring by one bit
-``ring_update``    in     1    ``ring_clk``    send the ring's configuration to the core
-``ring_capture``   in     1    ``ring_clk``    load configuration and status into the ring
-``ring_so``        out    1    ``ring_clk``    ring serial output
-``test_mode``      in     1    static        test mode: scan clock, reset bypass, gates open
-``scan_en``        in     1    static        scan shift enable
-``scan_in``        in     26   ``scan_clk``    scan chain inputs
-``scan_out``       out    26   ``scan_clk``    scan chain outputs
-=================  =====  =====  ============  ==========================================
+=================  =====  =====  ==============  ===========================================
+Port               Dir    Width  Clock           Function
+=================  =====  =====  ==============  ===========================================
+``clk_hr``         in     1                      high-resolution sample clock, 115.2 MHz
+``clk_lr``         in     1                      long-range sample clock, 62.5 MHz
+``clk_sys``        in     1                      result port clock, 125 MHz
+``ring_clk``       in     1                      register ring clock, 25 MHz
+``scan_clk``       in     1                      scan shift clock, 25 MHz
+``core_rst_n``     in     1      async           core reset, active low
+``sys_rst_n``      in     1      async           result port reset, active low
+``ring_rst_n``     in     1      async           register ring reset, active low
+``adc_valid``      in     1      ``clk_core``    a position is on ``adc_data``
+``adc_start``      in     1      ``clk_core``    the position is the first of a trace
+``adc_data``       in     48     ``clk_core``    four samples, sample *k* in bits 12k+11:12k
+``res_tdata``      out    32     ``clk_sys``     result word (section 4)
+``res_tvalid``     out    1      ``clk_sys``     AXI4-Stream valid
+``res_tlast``      out    1      ``clk_sys``     last position of a trace
+``res_tready``     in     1      ``clk_sys``     AXI4-Stream ready
+``ring_si``        in     1      ``ring_clk``    ring serial input
+``ring_shift``     in     1      ``ring_clk``    shift the ring by one bit
+``ring_update``    in     1      ``ring_clk``    send the ring's configuration to the core
+``ring_capture``   in     1      ``ring_clk``    load configuration and status into the ring
+``ring_so``        out    1      ``ring_clk``    ring serial output
+``test_mode``      in     1      static          test mode: scan clock, reset bypass, gates open
+``scan_en``        in     1      static          scan shift enable
+``scan_in``        in     26     ``scan_clk``    scan chain inputs
+``scan_out``       out    26     ``scan_clk``    scan chain outputs
+=================  =====  =====  ==============  ===========================================
 
 ``clk_core`` is the clock mux's output (``clk_hr`` in mode ``hr``,
 ``clk_lr`` in mode ``lr``). The ADC launches its data on the same source.
@@ -56,16 +56,16 @@ Port               Dir    Width  Clock         Function
 The budgets count from the mean clock arrival at the block's registers,
 because the neighbors match this block's insertion delay.
 
-=============================  =========  ===============  ============
-Ports                          Clock      Input delay (ns) Output (ns)
-=============================  =========  ===============  ============
+=============================  =========  ================  ============
+Ports                          Clock      Input delay (ns)  Output (ns)
+=============================  =========  ================  ============
 ``adc_*``, mode ``hr``         clk_core   0.5 to 3.9
 ``adc_*``, mode ``lr``         clk_core   0.5 to 7.2
-``res_tdata/tvalid/tlast``     clk_sys                     4.0
+``res_tdata/tvalid/tlast``     clk_sys                      4.0
 ``res_tready``                 clk_sys    0.0 to 4.0
 ``ring_si/shift/update/cap.``  ring_clk   0.0 to 16.0
-``ring_so``                    ring_clk                    16.0
-=============================  =========  ===============  ============
+``ring_so``                    ring_clk                     16.0
+=============================  =========  ================  ============
 
 The budget of ``res_tready`` is the design's own. It is the mirror of the
 result outputs.
@@ -86,7 +86,8 @@ transferred in a ``clk_sys`` cycle in which ``res_tvalid`` and
 ``res_tready`` are both high. Once ``res_tvalid`` is high, the beat does not
 change and ``res_tvalid`` stays high until the transfer, even through a core
 reset. Only ``sys_rst_n`` withdraws a beat. One packet is the results of one
-trace, in position order, with ``res_tlast`` on position *L* - 1.
+trace, in position order, with ``res_tlast`` on position *L* - 1, or on the closing word of a trace
+that was cut.
 ``res_tready`` may stay low for any time. The FIFO then fills and later
 results are dropped (*Deneb-BFA Specification*, section 3.7).
 
@@ -116,10 +117,13 @@ changes only after a capture or a shift. An update is busy from its start
 until the core has applied it and both handshake lines are low again. The
 core applies it between traces (*Deneb-BFA Specification*, section 2.4), so
 a host polls ``update_busy`` before the next update. A successful update
-clears ``update_lost``.
+clears ``update_lost``. After a ring reset alone the ring reads back its
+defaults while the core keeps its configuration, so a host must write the
+whole configuration before its next update rather than modify what it reads.
 
 The status reaches the ring through a continuous handshake, so a capture
-reads status that is at most 12 ``ring_clk`` cycles old.
+reads status that is at most 12 ``ring_clk`` cycles old, except during a core
+reset and a clock switch, when the ring keeps the last status it received.
 
 3.2 Register map
 ----------------
@@ -128,43 +132,43 @@ The configuration fields are listed by their bit range in R. The table gives
 each field's reset value, which is also the core's working value after a
 core reset until its first capture.
 
-=================  ===========  =====  ===========  ==============================================
-Field              Bits         Width  Reset        Function
-=================  ===========  =====  ===========  ==============================================
-``tone_on``        3:0          4      0x0          bit *t*: tone *t* (partition ``u_tone``\ *t*) is on
-``mode_lr``        4            1      0            1: long-range mode, ``clk_core`` from ``clk_lr``
-``loop_en``        5            1      0            1: the loop updates and results are sent
-``kp_shift``       9:6          4      2            proportional shift
-``ki_shift``       13:10        4      6            integral shift
-``trace_len_m1``   24:14        11     2047         *L* - 1; values below 31 act as 31
-``avg_m1``         32:25        8      0            *N* - 1, traces per average
-``start_est``      48:33        16     0x8000       start estimate of the loop
-``tone_freq0``     72:49        24     0x000000     frequency word of tone 0
-``tone_freq1``     96:73        24     0x000000     frequency word of tone 1
-``tone_freq2``     120:97       24     0x000000     frequency word of tone 2
-``tone_freq3``     144:121      24     0x000000     frequency word of tone 3
-``tone_pos0``      160:145      16     0x2000       tone 0 on the shift scale
-``tone_pos1``      176:161      16     0x6000       tone 1 on the shift scale
-``tone_pos2``      192:177      16     0xA000       tone 2 on the shift scale
-``tone_pos3``      208:193      16     0xE000       tone 3 on the shift scale
-``pwl_base[k]``    224+32k:209+32k  16  k x 0x400   table base of segment *k* (0 to 15), unsigned
-``pwl_slope[k]``   240+32k:225+32k  16  0x0400      table slope of segment *k*, signed
-=================  ===========  =====  ===========  ==============================================
+=================  ===============  =====  ===========  ======================================================
+Field              Bits             Width  Reset        Function
+=================  ===============  =====  ===========  ======================================================
+``tone_on``        3:0              4      0x0          bit *t*: tone *t* (partition ``u_tone``\ *t*) is on
+``mode_lr``        4                1      0            1: long-range mode, ``clk_core`` from ``clk_lr``
+``loop_en``        5                1      0            1: the loop updates and results are sent
+``kp_shift``       9:6              4      2            proportional shift
+``ki_shift``       13:10            4      6            integral shift
+``trace_len_m1``   24:14            11     2047         *L* - 1; values below 31 act as 31
+``avg_m1``         32:25            8      0            *N* - 1, traces per average
+``start_est``      48:33            16     0x8000       start estimate of the loop
+``tone_freq0``     72:49            24     0x000000     frequency word of tone 0
+``tone_freq1``     96:73            24     0x000000     frequency word of tone 1
+``tone_freq2``     120:97           24     0x000000     frequency word of tone 2
+``tone_freq3``     144:121          24     0x000000     frequency word of tone 3
+``tone_pos0``      160:145          16     0x2000       tone 0 on the shift scale
+``tone_pos1``      176:161          16     0x6000       tone 1 on the shift scale
+``tone_pos2``      192:177          16     0xA000       tone 2 on the shift scale
+``tone_pos3``      208:193          16     0xE000       tone 3 on the shift scale
+``pwl_base[k]``    224+32k:209+32k  16     k x 0x400    table base of segment *k* (0 to 15), unsigned
+``pwl_slope[k]``   240+32k:225+32k  16     0x0400       table slope of segment *k*, signed
+=================  ===============  =====  ===========  ======================================================
 
 The status fields are read only. An update ignores them.
 
-=====================  =========  =====  ===========================================================
+=====================  =========  =====  ==========================================================================
 Field                  Bits       Width  Function
-=====================  =========  =====  ===========================================================
+=====================  =========  =====  ==========================================================================
 ``early_starts``       736:721    16     early trace starts, saturating
-``skipped_traces``     752:737    16     starts not accepted for a pending update or the clock source
+``skipped_traces``     752:737    16     starts not accepted for a pending update or the clock source, saturating
 ``fifo_drops``         768:753    16     results dropped at a full FIFO or during a FIFO reset, saturating
 ``averages``           784:769    16     completed averages, modulo 2^16
 ``src_lr``             785        1      the running source is ``clk_lr``
 ``switching``          786        1      the clock select differs from the running source
 ``update_busy``        787        1      a transfer to the core is in progress (ring domain, live)
 ``update_lost``        788        1      an update came while a transfer was busy (ring domain)
-=====================  =========  =====  ===========================================================
+=====================  =========  =====  ==========================================================================
 
 The counters and the core flags are cleared by a core reset, the ring flags
 by a ring reset.
@@ -185,6 +189,9 @@ Bits       Field         Meaning
 30         ``first``     the update started from ``start_est``
 31         ``dropped``   one or more results were dropped since the previous written result
 =========  ============  ================================================================
+
+A word with ``pair`` = 3 is the closing word of a cut trace and carries no
+estimate (*Deneb-BFA Specification*, section 3.7).
 
 5 Partition ports
 =================
@@ -240,4 +247,7 @@ start during a clock switch            trace skipped and counted
 FIFO full                              result dropped and counted; last position keeps one entry
 core reset while a beat is offered     the beat stays until accepted
 ring reset during a transfer           transfer ends; a captured, unapplied update is discarded
+start in the cycle of an apply         trace skipped and counted
+ring command in the first two edges    ignored, since the ring is still in reset
+after ``ring_rst_n`` rises
 =====================================  ================================================================

@@ -3,9 +3,9 @@
 .. Deneb-BFA functional and physical specification
 .. ============================================================================
 
-==========================================
+============================================
 Deneb-BFA Brillouin Frequency-Shift Analyzer
-==========================================
+============================================
 
 1 Design
 ========
@@ -34,12 +34,12 @@ of this specification.
 
 The table lists the two levels.
 
-==========  ===============  =========================  ==============  ======
-Level       Module           Instances                  Planned cells   SRAMs
-==========  ===============  =========================  ==============  ======
-Block       ``deneb_bfa``    1                          14,000          4
-Partition   ``tone_chan``    ``u_tone0`` .. ``u_tone3`` 17,000 each     4 each
-==========  ===============  =========================  ==============  ======
+==========  ===============  ==========================  ==============  ======
+Level       Module           Instances                   Planned cells   SRAMs
+==========  ===============  ==========================  ==============  ======
+Block       ``deneb_bfa``    1                           14,000          4
+Partition   ``tone_chan``    ``u_tone0`` .. ``u_tone3``  17,000 each     4 each
+==========  ===============  ==========================  ==============  ======
 
 2 Normal operation
 ==================
@@ -87,7 +87,17 @@ rules are checked in this order.
    ``skipped_traces``.
 4. Otherwise the trace is accepted.
 
-A start at the first valid beat after the reset of the core is never early.
+While the running clock source differs from the configured mode, the ADC
+inputs are ignored entirely: they are gated off behind the capture register
+before any sequencer state, so beats launched on the other clock are neither
+processed nor counted, and the count of beats since the previous start
+restarts. A start seen in the cycle in which an update is applied is skipped
+and counted.
+
+The count includes the beat of the previous start, and *L* is the length in
+force when that start arrived, so a start that directly follows position
+*L* - 1 is on time, even after an update that changed *L*. A start is never
+early when no start has been seen since the reset of the core.
 
 2.4 Configuration changes
 -------------------------
@@ -95,10 +105,21 @@ A start at the first valid beat after the reset of the core is never early.
 A ring update is applied in one step, all fields together, and only when
 no accepted trace is in progress and the pipeline has drained (32 cycles
 after the last position of the last accepted trace left the capture
-register). The update restarts the average, so every sum holds traces of one
+register). While an update is pending, a trace in progress that sees no
+valid beat for 64 cycles is cut, as by an early start, so that a stopped
+stream cannot hold an update back. The update restarts the average, so every sum holds traces of one
 configuration only. A change of ``mode_lr`` moves the clock source at the
 same point. The sequencer then accepts no trace until the clock mux reports
 the configured source.
+
+After a core reset the core asks the ring to send its held configuration
+again, through the same request and acknowledge handshake as an update. That
+first transfer counts as a pending update, so no trace is accepted until the
+core runs on the ring's configuration and on the configured source.
+
+A change of mode is made in this order: stop the ADC stream, send the update,
+wait until ``switching`` is 0 and ``src_lr`` shows the new mode, move the
+ADC's launch clock, and restart the stream.
 
 3 Data path
 ===========
@@ -233,6 +254,15 @@ Otherwise it is dropped, counted in ``fifo_drops`` and the next written
 result carries the ``dropped`` flag. The sample stream cannot be stalled, so
 results are never held back.
 
+A trace whose results are being sent can be cut by an early start or by the
+idle rule of section 2.4. The loop then writes one closing word after the
+trace's last result, with ``pair`` = 3, ``held`` = 1, ``est`` = 0, ``pos``
+equal to the first position that was not processed and ``res_tlast`` high,
+so that every packet ends with ``res_tlast``. The closing word takes the
+pipeline slot of the cut and follows the room rule of the last position. A
+core or system reset can still leave the sink with a packet that has no
+``res_tlast``, and the next packet then starts at position 0.
+
 4 Pipeline and latency
 ======================
 
@@ -296,7 +326,7 @@ The sources are asynchronous to each other.
 ---------
 
 =========  ========================  ===================================
-Mode       ``clk_core``              Pins
+Mode       ``clk_core``              Setting
 =========  ========================  ===================================
 ``hr``     ``clk_hr``                ``test_mode`` low, ``mode_lr`` = 0
 ``lr``     ``clk_lr``                ``test_mode`` low, ``mode_lr`` = 1
@@ -320,7 +350,10 @@ run during a switch.
 A switch in either direction completes within 8 cycles of ``clk_lr`` with no
 ``clk_core`` phase shorter than 4.3 ns. The mux is built from NAND gates with
 matched rise and fall delays, since a 50% ``clk_hr`` phase is 4.340 ns and
-the mux may lose at most 30 ps of it. The mux reports which source runs, and
+the mux may lose at most 30 ps of it. The static test mux is a second
+NAND-NAND pair for the same reason, since a mux cell loses about 46 ps. Phases
+are measured at the output of the test mux, with the sources taken as 50%
+duty cycle. The mux reports which source runs, and
 that report is synchronized into ``clk_core``.
 
 5.4 Resets
@@ -344,8 +377,8 @@ Reset           Effect alone
                 clock select returns to ``clk_hr`` through the mux handshake. The
                 FIFO's read side is cleared through a synchronizer in ``clk_sys``,
                 and the output register keeps a beat that it holds until it is
-                accepted. After release the core captures the ring's
-                configuration once.
+                accepted. After release the core asks the ring to send its held
+                configuration again (section 2.4).
 ``sys_rst_n``   Clears the FIFO's read side and the output register, so
                 ``res_tvalid`` falls. The FIFO's write side is cleared through a
                 synchronizer in ``clk_core``, and results in the FIFO are lost.
@@ -360,7 +393,10 @@ Reset           Effect alone
 No port accepts a transfer while the logic behind it is in reset: ADC beats
 are ignored during a core reset, ``res_tvalid`` is low during a system reset
 and ring commands are ignored during a ring reset. The result FIFO accepts
-writes only when both of its sides are out of reset.
+writes only when both of its sides are out of reset. Each domain acts on its
+port from the third rising edge of its clock after its reset pin rises, since
+the release passes two synchronizer stages. The ring's status copy keeps the
+last status that it received while the core is in reset.
 
 5.5 Crossings
 -------------
@@ -377,8 +413,9 @@ FIFO pointers              both               both        three-stage synchroniz
 foreign resets             each               each        two-stage synchronizers
 =========================  =================  ==========  ====================================
 
-The configuration is captured into a staging copy and committed three cycles
-later only if no ring reset was seen meanwhile. Requests are levels, never
+The configuration is captured into a staging copy and committed four cycles
+later only if no ring reset was seen meanwhile, which leaves one cycle over
+the worst-case latency of the two-stage ring-reset synchronizer. Requests are levels, never
 toggles. Every synchronizer is the wrapper ``bfa_sync``.
 
 6 Power management

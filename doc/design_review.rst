@@ -1,0 +1,225 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+=======================
+Deneb-BFA Design Review
+=======================
+
+1 Method
+========
+
+The plan was read by reviewers who had no part in it and who received only
+the statement of work and the plan. They worked concrete cases through it
+(area and pins against the floorplan, budgets across boundaries and corners,
+clocks, power, resets, mode changes and the data path's own hazards) and
+reported only faults with a failing case. A second round read the plan for
+further cases. A third round read the specification after it had changed
+the architecture for the second round's cases. No flow or simulation was
+run by the reviewers.
+
+2 Findings
+==========
+
+The table lists each finding with its severity, the fix and the test or
+run that covers it. Tests are named as ``run:NAME`` for a run of the
+testbench, and flow runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Five SRAM columns of 1,451 um each need 7,255 um, more than a
+       7.2 mm outline before any channel.
+     - serious
+     - Outline about 7.40 x 1.48 mm (still 5:1), 20 um channels, the extra
+       height to a 150 um north band.
+     - floorplan script and the floorplan check in CI
+   * - 2
+     - A core reset alone with write pointer 17 and read pointer 12 makes
+       the read side see three Gray bits change at once and send stale
+       words. A system reset alone replays delivered words.
+     - serious
+     - Either reset clears both pointers, each side released by its own
+       synchronizer. No write and no ``res_tvalid`` until both sides are out
+       of reset. Results in the FIFO are lost.
+     - ``run:resets`` (each reset alone with the FIFO partly full)
+   * - 3
+     - With ``mode_lr`` driving the mux straight from the ring, a ring reset
+       alone moved ``clk_core`` to ``clk_hr`` under a running core. A core
+       reset clearing the enable flops cut phases to 2.5 ns.
+     - serious
+     - The select is a ``clk_core`` register loaded only when an update is
+       applied. Enable flops have no reset. No trace starts until the running
+       source matches the mode.
+     - ``run:switch``, ``run:resets`` in mode ``lr``
+   * - 4
+     - With an update toggle, the core's configuration after a one-sided reset
+       depended on the parity of earlier updates.
+     - serious
+     - Level request and acknowledge. The core captures once after its own
+       reset. A ring reset alone sends no update.
+     - ``run:ring``
+   * - 5
+     - NAND, OR and mux levels add 67 to 92 ps of duty-cycle distortion, so a
+       4.340 ns ``clk_hr`` phase falls under 4.3 ns at the mux output.
+     - serious
+     - NAND-NAND mux with matched rise and fall. At most 30 ps lost. Phases
+       measured at the mux output on the routed netlist at all corners.
+     - switching simulation (not yet run on a routed netlist)
+   * - 6
+     - The loop reads its state from SRAMs that nothing writes first, so X
+       reaches every estimate.
+     - serious
+     - The first update after a core reset, a loop start or a longer trace
+       uses the start estimate, a zero integrator and the bracketing pair.
+     - ``run:workload`` (first averages checked), four-state simulation
+   * - 7
+     - A partition clock enable that falls with the last sample freezes the
+       trace's last 10 positions in the pipeline.
+     - serious
+     - The gate stays open 12 cycles after the trace window closes.
+     - ``run:len32`` (trace followed by a long gap, latency checked)
+   * - 8
+     - A start 14 positions after the previous one (length 32) makes the loop
+       read position 0 in the cycle in which it is written.
+     - minor
+     - A start before *L* valid beats is flagged and its trace not processed.
+     - ``run:early``
+   * - 9
+     - Unrounded 27-bit I and Q give a 53-bit power, and 256 such sums
+       overflow 32 bits.
+     - minor
+     - Power rounded to 24 bits, sums saturate.
+     - ``run:fullscale``
+   * - 10
+     - Port registers can meet insertion and skew targets and still miss
+       sign-off's window around the mean arrival by 0.6 ns.
+     - minor
+     - Every port-path register within 0.25 ns of its clock's mean arrival.
+     - clock report of the flow, sign-off's clocks check (not yet run)
+   * - 11
+     - A change of ``mode_lr`` after trace 100 of 256 mixes samples at two
+       rates in one sum. A tone switched on mid-average adds to stale words.
+     - serious
+     - Updates are applied only between traces with the pipeline drained,
+       all fields at once, and restart the average.
+     - ``run:ring`` (update during traces)
+   * - 12
+     - A full FIFO drops the beat with ``res_tlast``, so two traces merge into
+       one packet, and dropped beats shift every later estimate to another
+       position.
+     - serious
+     - The result word carries the position. A result needs two free entries,
+       the last position one. Dropped results are counted and flagged.
+     - ``run:overflow``
+   * - 13
+     - A core reset alone cleared the read side asynchronously, so
+       ``res_tvalid`` fell under a waiting sink. A system reset cleared the
+       write pointer in mid-cycle under the running drop counter.
+     - serious
+     - The output register is cleared by the system reset only and keeps its
+       beat. Each reset enters the other domain through a synchronizer that
+       stops that side before its pointer view can change.
+     - ``run:resets``
+   * - 14
+     - With tone 2 off, a position bracketed by tones 1 and 2 divided by the
+       frozen sum of another position.
+     - serious
+     - A pair with an off tone keeps the state and is flagged ``held``.
+     - ``run:toneoff``
+   * - 15
+     - A filter that is never cleared puts 44/64 of the previous trace's far
+       end into position 0 of the next trace.
+     - serious
+     - The filter state is zero at the first sample of every trace.
+     - ``run:workload`` (traces with different profiles back to back)
+   * - 16
+     - A ring reset as the core captures the held configuration gives a mix
+       of new and default bits. A toggle request returns to 0 and looks like
+       an update.
+     - serious
+     - Capture into a staging copy, commit three cycles later only if no ring
+       reset was seen. Level requests.
+     - ``run:ring`` (ring reset during a transfer)
+   * - 17
+     - The plan gave no floorplan, power grid, split of the IR-drop limit or
+       partition port budgets, so area, pins and channels could not be
+       checked.
+     - serious
+     - Floorplan and power sections in the specification, the drop limit
+       split 1.5% to each level, partition budgets derived in the
+       constraints document.
+     - floorplan check in CI, ``signoff run --early`` on both levels
+   * - 18
+     - A mux cell as the static test mux shortens the ``clk_hr`` low phase by
+       46 ps to 4.294 ns. NAND stages cancel only at equal loads.
+     - serious
+     - The test mux is a second NAND-NAND pair. Phases are measured at its
+       output with 50% sources.
+     - switching simulation (not yet run on a routed netlist)
+   * - 19
+     - In mode ``lr`` a core reset returns the clock to ``clk_hr``, and a start
+       in the first cycle after release was accepted under the defaults while
+       the ADC still launched on ``clk_lr``.
+     - serious
+     - The configuration transfer after a core reset counts as a pending
+       update. ADC inputs are ignored entirely while the running source
+       differs from the mode.
+     - ``run:resets`` (mode ``lr``, start right after release)
+   * - 20
+     - A stream that stops at position 1,000 of 2,048 holds a pending update
+       back forever.
+     - serious
+     - While an update is pending, a trace with no valid beat for 64 cycles
+       is cut. The mode change order is specified.
+     - ``run:ring``
+   * - 21
+     - An early start at beat 1,000 leaves positions 0 to 999 without
+       ``res_tlast``, so two traces merge into one packet.
+     - serious
+     - A cut trace that sends results ends with a closing word (``pair`` = 3,
+       ``res_tlast`` high).
+     - ``run:early``
+   * - 22
+     - After a ring reset alone the ring reads back defaults while the core
+       runs the old configuration, so a read-modify-write changes every field.
+     - minor
+     - Specified: the host writes the whole configuration after a ring reset.
+     - ``run:ring`` (readback after a ring reset)
+   * - 23
+     - The status age bound of 12 ``ring_clk`` cycles fails during a core
+       reset and a clock switch.
+     - minor
+     - The bound is stated outside those two cases.
+     - none needed (documentation)
+   * - 24
+     - The capture after a core reset sampled held data outside the
+       handshake, so an update at that moment gave a mix of old and new bits.
+     - minor
+     - The core asks the ring to resend its configuration through the
+       handshake.
+     - ``run:ring`` (update at the release of a core reset)
+   * - 25
+     - Saturation of ``skipped_traces``, a start in the cycle of an apply and
+       ring commands right after a ring reset were not specified.
+     - minor
+     - Specified in the interface document.
+     - ``run:ring``
+
+3 Suspected, not shown
+======================
+
+These points were raised without a worked failing case and are followed in
+the implementation: the far corner of ``u_tone3`` may exceed 5.1 ns of
+insertion with default clock wires; SRAM input hold at the slow corner is
+about 1 ns; a glitch-free mux cannot leave a stopped source, so both sources
+must run during a switch; ``res_tready`` has no budget in the statement of
+work, so its budget mirrors the result outputs.
