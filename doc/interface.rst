@@ -161,7 +161,7 @@ The status fields are read only. An update ignores them.
 Field                  Bits       Width  Function
 =====================  =========  =====  ==========================================================================
 ``early_starts``       736:721    16     early trace starts, saturating
-``skipped_traces``     752:737    16     starts not accepted for a pending update or the clock source, saturating
+``skipped_traces``     752:737    16     starts not accepted for a pending update, saturating
 ``fifo_drops``         768:753    16     results dropped at a full FIFO or during a FIFO reset, saturating
 ``averages``           784:769    16     completed averages, modulo 2^16
 ``src_lr``             785        1      the running source is ``clk_lr``
@@ -243,7 +243,7 @@ in one cycle                           and a trace is at least 32 positions; an 
 ring capture, shift, update together   capture, then shift, then update; only the first is done
 ring update while a transfer is busy   not done; ``update_lost`` is set
 start while an update is pending       trace skipped and counted; the update is applied once drained
-start during a clock switch            trace skipped and counted
+start during a clock switch            ignored and not counted (ADC inputs gated off)
 FIFO full                              result dropped and counted; last position keeps one entry
 core reset while a beat is offered     the beat stays until accepted
 ring reset during a transfer           transfer ends; a captured, unapplied update is discarded

@@ -82,22 +82,20 @@ rules are checked in this order.
 2. **Pending configuration.** While a configuration update is waiting to be
    applied, no trace is accepted. The start is counted in
    ``skipped_traces``.
-3. **Clock source.** While the running clock source differs from the
-   configured mode, no trace is accepted. The start is counted in
-   ``skipped_traces``.
-4. Otherwise the trace is accepted.
+3. Otherwise the trace is accepted.
 
-While the running clock source differs from the configured mode, the ADC
-inputs are ignored entirely: they are gated off behind the capture register
+While the running clock source differs from the configured mode, no trace is
+accepted and the ADC inputs are ignored entirely: they are gated off behind the capture register
 before any sequencer state, so beats launched on the other clock are neither
 processed nor counted, and the count of beats since the previous start
 restarts. A start seen in the cycle in which an update is applied is skipped
 and counted.
 
-The count includes the beat of the previous start, and *L* is the length in
-force when that start arrived, so a start that directly follows position
-*L* - 1 is on time, even after an update that changed *L*. A start is never
-early when no start has been seen since the reset of the core.
+The count includes the beat of the previous start, so a start that directly
+follows position *L* - 1 is on time. A start is never early when no start has
+been seen since the reset of the core, the last applied update or the last
+cut by the idle rule of section 2.4. A cut by the idle rule is not counted in
+``early_starts``.
 
 2.4 Configuration changes
 -------------------------
@@ -256,8 +254,9 @@ results are never held back.
 
 A trace whose results are being sent can be cut by an early start or by the
 idle rule of section 2.4. The loop then writes one closing word after the
-trace's last result, with ``pair`` = 3, ``held`` = 1, ``est`` = 0, ``pos``
-equal to the first position that was not processed and ``res_tlast`` high,
+trace's last result, with ``pair`` = 3, ``held`` = 1, ``first`` = 0,
+``est`` = 0, ``pos`` equal to the first position that was not processed and
+``res_tlast`` high,
 so that every packet ends with ``res_tlast``. The closing word takes the
 pipeline slot of the cut and follows the room rule of the last position. A
 core or system reset can still leave the sink with a packet that has no
