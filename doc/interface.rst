@@ -117,7 +117,14 @@ changes only after a capture or a shift. An update is busy from its start
 until the core has applied it and both handshake lines are low again. The
 core applies it between traces (*Deneb-BFA Specification*, section 2.4), so
 a host polls ``update_busy`` before the next update. A successful update
-clears ``update_lost``. After a ring reset alone the ring reads back its
+clears ``update_lost``. An update written while the core is in reset is held
+and sent after release in place of the resend that follows a core reset
+(*Deneb-BFA Specification*, section 2.4). An update that arrives while that
+resend is busy is lost and sets ``update_lost``.
+
+A ring reset returns R[720:0] and the held configuration to their defaults
+and clears R[788:721]. The status bits then read 0 until the first status
+transfer after the reset. After a ring reset alone the ring reads back its
 defaults while the core keeps its configuration, so a host must write the
 whole configuration before its next update rather than modify what it reads.
 

@@ -249,8 +249,10 @@ Each update produces one result word (*Deneb-BFA Interface*, section 4).
 result is written when the FIFO has two free entries, or one free entry for
 position *L* - 1, so that the last beat of a trace is kept when room is short.
 Otherwise it is dropped, counted in ``fifo_drops`` and the next written
-result carries the ``dropped`` flag. The sample stream cannot be stalled, so
-results are never held back.
+result carries the ``dropped`` flag. Other results therefore fill at most 15
+entries. Room is judged from the write side's synchronized view of the read
+pointer, so an entry freed by the sink is seen up to four ``clk_core`` cycles
+later. The sample stream cannot be stalled, so results are never held back.
 
 A trace whose results are being sent can be cut by an early start or by the
 idle rule of section 2.4. The loop then writes one closing word after the
@@ -300,7 +302,9 @@ and a read and a write never meet on one address in one cycle.
 
 Every SRAM read result is captured in a register at the macro's pins with no
 logic before it. The macro's clock-to-output is about 6.6 ns of the 8.68 ns
-period at the slow corner.
+period at the slow corner. The capture register loads in every cycle, and
+because the macro holds its output between reads, a read word stays there
+until the next read.
 
 5 Clocks, modes and resets
 ==========================
@@ -392,7 +396,9 @@ Reset           Effect alone
 No port accepts a transfer while the logic behind it is in reset: ADC beats
 are ignored during a core reset, ``res_tvalid`` is low during a system reset
 and ring commands are ignored during a ring reset. The result FIFO accepts
-writes only when both of its sides are out of reset. Each domain acts on its
+writes only when both of its sides are out of reset. Results written in the
+last two or three ``clk_core`` cycles before the write side sees a system
+reset are lost with the FIFO's contents and are not counted. Each domain acts on its
 port from the third rising edge of its clock after its reset pin rises, since
 the release passes two synchronizer stages. The ring's status copy keeps the
 last status that it received while the core is in reset.
@@ -414,8 +420,9 @@ foreign resets             each               each        two-stage synchronizer
 
 The configuration is captured into a staging copy and committed four cycles
 later only if no ring reset was seen meanwhile, which leaves one cycle over
-the worst-case latency of the two-stage ring-reset synchronizer. Requests are levels, never
-toggles. Every synchronizer is the wrapper ``bfa_sync``.
+the worst-case latency of the two-stage ring-reset synchronizer. An update
+that was committed before the core sees a ring reset can still be applied in
+that time. Requests are levels, never toggles. Every synchronizer is the wrapper ``bfa_sync``.
 
 6 Power management
 ==================

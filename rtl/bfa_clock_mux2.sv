@@ -1,0 +1,20 @@
+// ============================================================================
+// bfa_clock_mux2.sv
+// Static two-input clock multiplexer from the kit
+// ============================================================================
+
+module bfa_clock_mux2 (
+    input  logic a0,
+    input  logic a1,
+    input  logic sel,
+    output logic y
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (a0),
+        .A1 (a1),
+        .S  (sel),
+        .X  (y)
+    );
+
+endmodule
