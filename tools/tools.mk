@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk
+# Tool commands and options of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ----------------------------------------------------------------------------
+
+SYNTH_EXE      = gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1)
+SYNTH_SCRIPT   = $(TOOLS_ROOT)/synth.tcl
+SYNTH_EFFORT   = medium
+
+# The script takes its inputs from the environment: SYNTH_TOP, SYNTH_SOURCES,
+# SYNTH_OUT, SYNTH_SDC, SYNTH_MACRO_LIBS, SYNTH_BLACKBOXES and the kit's files.
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+            $(SYNTH_EXE) --run-record $(1)/run-record.json $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route (laypnr, driven by the stock flow as its OpenROAD)
+# ----------------------------------------------------------------------------
+
+PNR_EXE      = /usr/local/bin/laypnr
+PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null | head -1)
+export OPENROAD_EXE = $(PNR_EXE)
+
+# Same layout at every run: one seed and a fixed thread count.
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# Hooks with the router's own commands
+export TOOL_REPORT_HOOK = $(TOOLS_ROOT)/hooks/report_paths.tcl
+
+# ----------------------------------------------------------------------------
+# Versions (part of every stage signature)
+# ----------------------------------------------------------------------------
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
