@@ -432,3 +432,128 @@ sequencer's trace window reaches the partition and stays open for 12 cycles
 after the window closes, so that the last position leaves the partition
 (its pipeline holds 10). The gate is closed while the partition's tone is
 off, and is forced open in ``test_mode``.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle whose width is set by its SRAMs. Two SRAMs
+(685.49 um each) and an 80 um pin window between them give 1,450.98 um,
+which rounds up to 3,023 sites of 0.48 um. The height of 341 rows of 3.78 um
+holds the four SRAMs and the logic between them. The die adds 2.40 um at the
+sides and one row at the top and bottom for the pins.
+
+The table gives the partition's outline.
+
+==========================  ==========================  ===============
+Item                        Size (um)                   Rule
+==========================  ==========================  ===============
+core                        1,451.04 x 1,288.98         3,023 sites, 341 rows
+die                         1,455.84 x 1,296.54         core + 2.40, + 3.78
+pin windows                 80.06 wide                  between the SRAMs of an edge
+SRAM area                   602,600                     4 x 685.49 x 219.77
+planned utilization         53%                         602,600 + 380,000 of cells
+placed utilization          46%                         run P4 (*Deneb-BFA Runs*)
+==========================  ==========================  ===============
+
+The SRAMs lie in the corners of the core. The two northern ones are placed
+as drawn (N), so their pins face south, and the two southern ones are
+mirrored (FS), so their pins face north. Every SRAM thus turns its pin edge
+to the logic between them. The signal pins enter in the north window, next
+to the distribution registers of the top, and the scan and test pins in the
+south window. No pins lie on the east and west edges.
+
+The table gives the SRAM slots, which are filled in the order of the instance
+names.
+
+=======================  ============  ===================  ======
+Instance                 Slot          Lower left (um)      Orient
+=======================  ============  ===================  ======
+``u_accum/u_sum0``       north-west    (2.40, 1,072.99)     N
+``u_accum/u_sum1``       north-east    (767.95, 1,072.99)   N
+``u_accum/u_sum2``       south-west    (2.40, 3.78)         FS
+``u_accum/u_sum3``       south-east    (767.95, 3.78)       FS
+=======================  ============  ===================  ======
+
+A hard placement blockage keeps cells 6 um off each SRAM's pin edge and 2 um
+off its sides toward the window, so that the router can reach the 376 pins
+on the Metal2 edge from below. Sides that meet the core boundary get none.
+
+The partition routes on Metal2 to Metal5. Its grid has Metal1 rails under
+the rows, TopMetal1 straps 2.2 um wide at a pitch of 75.6 um, which are also
+its supply pins, and Metal5 straps over each SRAM at a pitch of 20 um that
+cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+Metal5 carries no straps over the logic, because there they would block the
+via stacks from the rails to TopMetal1.
+
+7.2 Block
+---------
+
+The block is a strip of five columns, each as wide as a partition die, with
+a band along the north edge. From west to east the columns hold ``u_tone0``,
+``u_tone1``, the loop column, ``u_tone2`` and ``u_tone3``. The loop column
+holds the block's four SRAMs in the same slots as a partition, and the top's
+logic fills it and the band.
+
+The table derives the outline.
+
+==============  ==========================================  ====================
+Item            Derivation                                  Size (um)
+==============  ==========================================  ====================
+width           5 x 1,455.84 + 4 x 20 + 20.16 + 20.80       7,400.16
+height          22.68 + 1,296.54 + 154.98 + 7.56            1,481.76
+core            die less 4.80 at the sides, 7.56 at top     7,390.56 x 1,466.64
+                and bottom
+column pitch    1,455.84 + 20 channel                       1,475.84
+column origin   lower left of the first column              (20.16, 22.68)
+north band      core top less partition top                 154.98
+==============  ==========================================  ====================
+
+The samples (``adc_*``) and both sample clocks enter on the north edge above
+``u_tone0``. All other pins leave on the south edge below the loop column.
+No pins lie on the east and west edges.
+
+The block routes up to TopMetal1. TopMetal2 straps, 4 um wide at a pitch of
+60 um, carry the chip's power and are the block's supply pins. They cross the
+partitions and join their TopMetal1 pins by TopVia2. TopMetal1 straps and
+Metal1 rails serve the block's own cells, and the loop column's SRAMs get
+Metal5 straps as in the partition.
+
+7.3 Scan
+--------
+
+Plain flops are replaced by scan flops of the same drive after the
+floorplan, and the chains are stitched after global placement. Each chain
+holds at most 700 flops of one clock domain, in the order of a serpentine
+over 40 um bands of the layout. A chain never ends on the first stage of a
+synchronizer, taken as a flop whose data comes from another domain, from a
+tie cell or from an asynchronous reset input. The flops of the clock mux's
+enables (``clk_hr`` and ``clk_lr`` domains) are not scanned. ``scan_en``
+is buffered by the placement's repair like any other net of high fanout.
+
+The table gives the chains.
+
+==========  ===================  ======  ==================================
+Level       Ports                Chains  Domains
+==========  ===================  ======  ==================================
+partition   ``scan_in[3:0]``     4       ``clk_core``
+block       ``scan_in[25:16]``   10      ``clk_core``, ``clk_sys``, ``ring_clk``
+==========  ===================  ======  ==================================
+
+The block's chains are shared among its domains by the number of flops in
+each, after every domain has the chains that its length needs.
+
+7.4 Layout pictures
+-------------------
+
+The placed partition of run P4 (*Deneb-BFA Runs*, section 1) is shown below.
+
+.. image:: images/tone_chan_placed.png
+
+The block below is run T1 (*Deneb-BFA Runs*, section 1), a floorplan trial with a stand-in netlist of the
+top (the top's RTL was not complete), so only its outline, columns, SRAMs,
+pins and grid are those of the design.
+
+.. image:: images/deneb_bfa_placed.png

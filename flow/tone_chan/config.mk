@@ -1,0 +1,50 @@
+# ============================================================================
+# config.mk
+# Flow configuration of the tone-channel partition
+# ============================================================================
+
+export DESIGN_NAME     = tone_chan
+export DESIGN_NICKNAME = tone_chan
+
+include $(FLOW_ROOT)/common/settings.mk
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 3023 sites by 341 rows: two SRAMs and an 80 um window wide.
+export DIE_AREA            = 0 0 1455.84 1296.54
+export CORE_AREA           = 2.40 3.78 1453.44 1292.76
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/tone_chan/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_ROOT)/tone_chan/pins.tcl
+export PDN_TCL             = $(FLOW_ROOT)/tone_chan/pdn.tcl
+export MACRO_HALO_PINS     = 6.0
+export MACRO_HALO_SIDES    = 2.0
+export MACRO_PLACE_HALO    = 2.0 2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_ENABLE  = scan_en
+export SCAN_PORTS   = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1] \
+                      scan_in[2]:scan_out[2] scan_in[3]:scan_out[3]
+export SCAN_EXCLUDE =
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = Metal5
