@@ -235,6 +235,8 @@ A position with ``smp_valid`` high in cycle *t* at the ports gives
 ``seq_*`` inputs count only with ``smp_valid``, except ``seq_run``, which
 drives the clock gate. The ``cfg_`` inputs change only between traces with the
 pipeline empty. ``amp_`` keeps its last value while the clock is gated.
+``amp_data`` is 0 after a core reset and changes only in a cycle in which
+``amp_valid`` is high.
 
 6 Requests that meet
 ====================

@@ -38,13 +38,13 @@ def table(osc_w):
 
 def render(osc_w):
     values = table(osc_w)
-    value_w = osc_w - 1
-    width = len(f"{value_w}'d{max(values)}")
+    stride = 1 << (osc_w - 2).bit_length()
+    width = len(f"{stride}'d{max(values)}")
     per_line = 8
     rows = []
     for first in range(0, len(values), per_line):
         chunk = values[first:first + per_line]
-        words = ", ".join(f"{value_w}'d{v}".rjust(width) for v in chunk)
+        words = ", ".join(f"{stride}'d{v}".rjust(width) for v in chunk)
         last = first + per_line >= len(values)
         rows.append(f"        {words}{'' if last else ','}")
     lines = [
@@ -68,14 +68,18 @@ def render(osc_w):
         "        end",
         "    endgenerate",
         "",
-        "    localparam int WORD_W = OSC_W - 1;",
+        f"    localparam int STRIDE = {stride};",
         "",
-        "    // Ascending range, so the first word listed is entry 0",
-        "    localparam logic [0:WORD_W*2**(OSC_W-2)-1] TABLE = {",
+        "    // Entries are padded to a power-of-two stride so that the index needs",
+        "    // no multiplier. The range ascends, so the first entry listed is 0.",
+        "    localparam logic [0:STRIDE*2**(OSC_W-2)-1] TABLE = {",
         *rows,
         "    };",
         "",
-        "    assign value = TABLE[WORD_W*addr +: WORD_W];",
+        "    logic [STRIDE-1:0] entry;",
+        "",
+        "    assign entry = TABLE[STRIDE*addr +: STRIDE];",
+        "    assign value = entry[OSC_W-2:0];",
         "",
         "endmodule",
         "",
