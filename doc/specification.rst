@@ -205,7 +205,8 @@ The tones' positions on the shift scale are ``tone_pos0`` to ``tone_pos3``.
 The pair that brackets a value *v* is 0 if *v* < ``tone_pos1``, 1 if
 ``tone_pos1`` <= *v* < ``tone_pos2``, and 2 otherwise (unsigned
 comparisons). The tones are expected in ascending order and equally spaced,
-because one table serves every pair.
+because one table serves every pair. The loop never reads ``tone_pos3``,
+since the measured shift of pair 2 is taken from ``tone_pos2``.
 
 Each update of position *p* on the last trace of an average, while
 ``loop_en`` is set, runs these steps.
@@ -441,22 +442,40 @@ off, and is forced open in ``test_mode``.
 
 The partition is a rectangle whose width is set by its SRAMs. Two SRAMs
 (685.49 um each) and an 80 um pin window between them give 1,450.98 um,
-which rounds up to 3,023 sites of 0.48 um. The height of 341 rows of 3.78 um
-holds the four SRAMs and the logic between them. The die adds 2.40 um at the
+which rounds up to 3,023 sites of 0.48 um. The height is set by the area
+that placement starts with, which must be 53% of the core. That area is the
+four SRAMs, the synthesized cells and the extra area of the scan flops that
+replace the plain ones after the floorplan. The die adds 2.40 um at the
 sides and one row at the top and bottom for the pins.
+
+The table derives the core height from the synthesis of run P5 (*Deneb-BFA Runs*).
+``scripts/size_partition.py`` repeats the derivation from any later
+synthesis.
+
+==========================  ==============================  ==============
+Item                        Derivation                      Value
+==========================  ==============================  ==============
+SRAMs                       4 x 685.49 x 219.77             602,600 um2
+cells                       synthesis, without SRAMs        223,587 um2
+scan flops                  1,566 x 14.52 + 20 x 21.77      23,166 um2
+area at placement start     sum of the above                849,354 um2
+core area at 53%            849,354 / 0.53                  1,602,555 um2
+core height                 1,602,555 / 1,451.04            1,104.40 um
+rows                        1,104.40 / 3.78, rounded        292
+==========================  ==============================  ==============
 
 The table gives the partition's outline.
 
-==========================  ==========================  ===============
-Item                        Size (um)                   Rule
-==========================  ==========================  ===============
-core                        1,451.04 x 1,288.98         3,023 sites, 341 rows
-die                         1,455.84 x 1,296.54         core + 2.40, + 3.78
-pin windows                 80.06 wide                  between the SRAMs of an edge
-SRAM area                   602,600                     4 x 685.49 x 219.77
-planned utilization         53%                         602,600 + 380,000 of cells
-placed utilization          46%                         run P4 (*Deneb-BFA Runs*)
-==========================  ==========================  ===============
+==========================  ==========================  ==========================
+Item                        Size                        Rule
+==========================  ==========================  ==========================
+core                        1,451.04 x 1,103.76 um      3,023 sites, 292 rows
+die                         1,455.84 x 1,111.32 um      core + 2.40, + 3.78
+pin windows                 80.06 um wide               between the SRAMs of an edge
+utilization at start        53.0%                       849,354 of 1,601,620 um2
+utilization after placement 54.0%                       run P5
+utilization after routing   55%                         run R1
+==========================  ==========================  ==========================
 
 The SRAMs lie in the corners of the core. The two northern ones are placed
 as drawn (N), so their pins face south, and the two southern ones are
@@ -471,8 +490,8 @@ names.
 =======================  ============  ===================  ======
 Instance                 Slot          Lower left (um)      Orient
 =======================  ============  ===================  ======
-``u_accum/u_sum0``       north-west    (2.40, 1,072.99)     N
-``u_accum/u_sum1``       north-east    (767.95, 1,072.99)   N
+``u_accum/u_sum0``       north-west    (2.40, 887.77)       N
+``u_accum/u_sum1``       north-east    (767.95, 887.77)     N
 ``u_accum/u_sum2``       south-west    (2.40, 3.78)         FS
 ``u_accum/u_sum3``       south-east    (767.95, 3.78)       FS
 =======================  ============  ===================  ======
@@ -503,13 +522,18 @@ The table derives the outline.
 Item            Derivation                                  Size (um)
 ==============  ==========================================  ====================
 width           5 x 1,455.84 + 4 x 20 + 20.16 + 20.80       7,400.16
-height          22.68 + 1,296.54 + 154.98 + 7.56            1,481.76
+height          22.68 + 1,111.32 + 340.20 + 7.56            1,481.76
 core            die less 4.80 at the sides, 7.56 at top     7,390.56 x 1,466.64
                 and bottom
 column pitch    1,455.84 + 20 channel                       1,475.84
 column origin   lower left of the first column              (20.16, 22.68)
-north band      core top less partition top                 154.98
+north band      core top less partition top                 340.20
 ==============  ==========================================  ====================
+
+The outline is 4.99 times as wide as it is high. When the partitions were
+lowered to 292 rows, the 185.22 um that they gave up went to the north band,
+so the block kept its outline. The band holds the top's logic, the
+distribution registers and the wiring along the columns.
 
 The samples (``adc_*``) and both sample clocks enter on the north edge above
 ``u_tone0``. All other pins leave on the south edge below the loop column.
@@ -545,15 +569,52 @@ block       ``scan_in[25:16]``   10      ``clk_core``, ``clk_sys``, ``ring_clk``
 The block's chains are shared among its domains by the number of flops in
 each, after every domain has the chains that its length needs.
 
-7.4 Layout pictures
+7.4 Clock tree, routing and views
+---------------------------------
+
+The partition's tree starts at its clock gate and drives every register and
+SRAM clock pin. Leaves are built with 7 registers, so that each stays within
+the cells' fanout limit of 8 when an SRAM clock pin is added. The SRAMs'
+clock pins are taken off the clock net while the tree is built and are then
+connected to the nearest leaf with room, so that the SRAMs are clocked with
+the registers around them. The port budgets of the partition's constraints
+count from the mean clock arrival at its registers, so they are read again
+once the tree exists, and timing is repaired after that.
+
+The table gives the rules of these steps.
+
+========================  ===========================================
+Item                      Rule
+========================  ===========================================
+skew at registers, SRAMs  at most 0.5 ns
+leaf fanout               at most 8
+corners                   slow for setup, slow and fast for hold
+hold margin of repair     0.1 ns
+signal layers             Metal2 to Metal5
+antenna margin            30% below the kit's ratios after global route
+input ports               one antenna diode each, next to the pin
+fill                      fill cells only, no decap cells
+========================  ===========================================
+
+The partition's abstract carries no antenna values, so the diodes at its
+inputs protect its gates from the top's wires. Its views are one LEF and one
+timing view for each mode and corner. Each timing view is written in a
+session with only its corner loaded, from the partition's constraints
+without the driving cells of the slow library, so that neither the other
+corner nor the driver is counted into its arcs.
+
+7.5 Layout pictures
 -------------------
 
-The placed partition of run P4 (*Deneb-BFA Runs*, section 1) is shown below.
+The placed partition of run P5 (*Deneb-BFA Runs*, section 1) is shown below.
 
 .. image:: images/tone_chan_placed.png
 
-The block below is run T1 (*Deneb-BFA Runs*, section 1), a floorplan trial with a stand-in netlist of the
-top (the top's RTL was not complete), so only its outline, columns, SRAMs,
-pins and grid are those of the design.
+The routed partition of run R1 is shown below, with its fill cells in grey.
+
+.. image:: images/tone_chan_routed.png
+
+The placed block of run T2 is shown below. The top's cells fill the loop
+column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
