@@ -131,8 +131,8 @@ Each partition has a 24-bit phase accumulator and the frequency word
     theta(n) = (n x tone_freq) mod 2^24
 
 so the phase is 0 at the first sample of every trace. The top ``OSC_W`` bits
-of the phase form the index *i* (``OSC_W`` = 10 in this design; the plan
-allows 8 to 12). The oscillator holds a quarter-wave table of
+of the phase form the index *i* (``OSC_W`` = 8 in this design, chosen from the
+allowed 8 to 12 after the first synthesis, see section 8). The oscillator holds a quarter-wave table of
 *M* = 2^(OSC_W-2) entries,
 
     Q[a] = round((2^(OSC_W-1) - 1) x sin(pi x (2a + 1) / 2^OSC_W))
@@ -150,7 +150,7 @@ Each sample is multiplied by the oscillator:
 
     I(n) = x(n) x cos(n),  Q(n) = -x(n) x sin(n)
 
-Both products are exact signed values of ``OSC_W`` + 11 bits (21 bits).
+Both products are exact signed values of ``OSC_W`` + 11 bits (19 bits).
 
 3.3 Integrator-comb filter
 --------------------------
@@ -164,7 +164,7 @@ for position *p* is
 with the weights h = 1, 3, 6, 10, 12, 12, 10, 6, 3, 1 (gain 64), applied to
 I and Q alike. The filter state is zero at the first sample of every trace:
 X(n) = 0 for *n* < 0, so each trace depends on its own samples only. The
-outputs are exact signed values of ``OSC_W`` + 17 bits (27 bits).
+outputs are exact signed values of ``OSC_W`` + 17 bits (25 bits).
 
 3.4 Power detector
 ------------------
@@ -175,7 +175,7 @@ is exact (2 ``OSC_W`` + 33 bits) and is then rounded to 24 bits:
 
     W(p) = min(floor((P(p) + 2^(s-1)) / 2^s), 2^24 - 1),  s = 2 OSC_W + 9
 
-With ``OSC_W`` = 10 the shift *s* is 29.
+With ``OSC_W`` = 8 the shift *s* is 25.
 
 3.5 Accumulator
 ---------------
@@ -466,16 +466,16 @@ rows                        1,104.40 / 3.78, rounded        292
 
 The table gives the partition's outline.
 
-==========================  ==========================  ==========================
-Item                        Size                        Rule
-==========================  ==========================  ==========================
-core                        1,451.04 x 1,103.76 um      3,023 sites, 292 rows
-die                         1,455.84 x 1,111.32 um      core + 2.40, + 3.78
-pin windows                 80.06 um wide               between the SRAMs of an edge
-utilization at start        53.0%                       849,354 of 1,601,620 um2
-utilization after placement 54.0%                       run P5
-utilization after routing   55%                         run R1
-==========================  ==========================  ==========================
+=============================  ==========================  ===============================
+Item                           Size                        Rule
+=============================  ==========================  ===============================
+core                           1,451.04 x 1,103.76 um      3,023 sites, 292 rows
+die                            1,455.84 x 1,111.32 um      core + 2.40, + 3.78
+pin windows                    80.06 um wide               between the SRAMs of an edge
+utilization at start           53.0%                       849,354 of 1,601,620 um2
+utilization after placement    54.0%                       run P5
+utilization after routing      55%                         run R1
+=============================  ==========================  ===============================
 
 The SRAMs lie in the corners of the core. The two northern ones are placed
 as drawn (N), so their pins face south, and the two southern ones are
@@ -618,3 +618,30 @@ The placed block of run T2 is shown below. The top's cells fill the loop
 column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
+
+8 Size
+======
+
+The oscillator width ``OSC_W`` was set after the first synthesis of both
+levels, to come nearest the planned total of 82,000 placed cells. The
+partition was synthesized at three widths with the same script and
+constraints, and the top once. Placed counts are estimated from the ratio of
+placed to synthesized cells of the partition at ``OSC_W`` = 10 (19,485 to
+17,089, run P5) and from the placed top of run T2 (26,472 cells).
+
+The table gives the counts.
+
+========  ==================  ====================  ====================
+OSC_W     Partition, synth.   Partition, placed     Total placed
+========  ==================  ====================  ====================
+8         12,856              about 14,660          about 85,100
+9         14,810              about 16,890          about 94,000
+10        17,089              19,485                about 104,400
+========  ==================  ====================  ====================
+
+``OSC_W`` = 8 comes nearest, so it is used. The top holds 21,582 synthesized
+cells against the planned 14,000, mostly because the ring, its held copy,
+the core's staging copy and the working configuration are about 2,950
+registers, each with its own enable mux, since the kit has no enable flop.
+The counts are estimates, and no function was added or removed for them.
+

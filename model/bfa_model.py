@@ -7,7 +7,7 @@ import math
 import random
 from dataclasses import dataclass, field
 
-OSC_W = 10
+OSC_W = 8
 PHASE_BITS = 24
 SAMPLE_BITS = 12
 POWER_BITS = 24

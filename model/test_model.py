@@ -53,18 +53,22 @@ def test_quarter_table_values():
 def test_oscillator_quadrants():
     table = quarter_table(10)
     for index in range(1024):
-        assert sine_word(index + 512, table) == -sine_word(index, table)
-        assert sine_word(511 - index, table) == sine_word(index, table)
-        assert cosine_word(index, table) == sine_word(index + 256, table)
+        assert sine_word(index + 512, table, 10) == -sine_word(index, table, 10)
+        assert sine_word(511 - index, table, 10) == sine_word(index, table, 10)
+        assert cosine_word(index, table, 10) == sine_word(index + 256, table, 10)
 
     # phase 2^22 is index 256, the start of quadrant 1
-    assert oscillator(0, 0x400000) == (511, 2)
-    assert oscillator(1, 0x400000) == (-2, 511)
-    assert oscillator(2, 0x400000) == (-511, -2)
+    assert oscillator(0, 0x400000, osc_w=10) == (511, 2)
+    assert oscillator(1, 0x400000, osc_w=10) == (-2, 511)
+    assert oscillator(2, 0x400000, osc_w=10) == (-511, -2)
 
     # the phase wraps modulo 2^24
-    assert oscillator(3, 0x800000) == (-511, -2)
-    assert oscillator(0x1000, 0x1000) == (511, 2)
+    assert oscillator(3, 0x800000, osc_w=10) == (-511, -2)
+    assert oscillator(0x1000, 0x1000, osc_w=10) == (511, 2)
+
+    # the design's width
+    assert oscillator(0, 0x400000) == (127, 2)
+    assert oscillator(2, 0x400000) == (-127, -2)
 
 
 def test_mixer_signs():
@@ -103,7 +107,7 @@ def mixed_trace(beats, tone_freq):
     i_samples, q_samples = [], []
     for p, (_, _, data) in enumerate(beats):
         for k, x in enumerate(split_samples(data)):
-            cos_word, sin_word = oscillator(4 * p + k, tone_freq, table)
+            cos_word, sin_word = oscillator(4 * p + k, tone_freq, table, 10)
             i_mixed, q_mixed = mixer(x, cos_word, sin_word)
             i_samples.append(i_mixed)
             q_samples.append(q_mixed)
@@ -120,16 +124,16 @@ def test_polyphase_equals_cic_recursion():
 def test_filter_state_is_zero_at_each_trace_start():
     rng = random.Random(12)
     freqs = [0x123456, 0x0ABCDE, 0x654321, 0x00FFFF]
-    analyzer = Analyzer(short_config(tone_freq=freqs, loop_en=0))
+    analyzer = Analyzer(short_config(tone_freq=freqs, loop_en=0), osc_w=10)
     for _ in range(3):
         beats = random_trace(rng, 32)
         analyzer.run(beats)
         for tone, freq in enumerate(freqs):
             i_samples, q_samples = mixed_trace(beats, freq)
-            expected = [power(i, q) for i, q in
+            expected = [power(i, q, 10) for i, q in
                         zip(cic_recursion(i_samples), cic_recursion(q_samples))]
             assert analyzer.sums[tone][:32] == expected
-            assert channel_powers([data for _, _, data in beats], freq) == expected
+            assert channel_powers([data for _, _, data in beats], freq, 10) == expected
 
 
 # ============================================================================
@@ -138,15 +142,22 @@ def test_filter_state_is_zero_at_each_trace_start():
 
 def test_power_rounding():
     # s = 29, so one LSB of W is 2^29 and the half is 2^28
-    assert power(16383, 0) == 0
-    assert power(16384, 0) == 1
-    assert power(-16384, 0) == 1
-    assert power(0, 16384) == 1
-    assert power(16384, 16384) == 1
-    assert power(28377, 0) == 1
-    assert power(28378, 0) == 2
-    assert power(1 << 27, 1 << 27) == POWER_MAX
-    assert power(1 << 26, 0) == 1 << 23
+    assert power(16383, 0, osc_w=10) == 0
+    assert power(16384, 0, osc_w=10) == 1
+    assert power(-16384, 0, osc_w=10) == 1
+    assert power(0, 16384, osc_w=10) == 1
+    assert power(16384, 16384, osc_w=10) == 1
+    assert power(28377, 0, osc_w=10) == 1
+    assert power(28378, 0, osc_w=10) == 2
+    assert power(1 << 27, 1 << 27, osc_w=10) == POWER_MAX
+    assert power(1 << 26, 0, osc_w=10) == 1 << 23
+
+
+def test_power_rounding_design_width():
+    # s = 25 at OSC_W = 8
+    assert power(4095, 0) == 0
+    assert power(4096, 0) == 1
+    assert power(1 << 25, 1 << 25) == POWER_MAX
 
 
 def test_accumulator_saturation():
@@ -164,7 +175,7 @@ def test_accumulator_saturation():
 
 
 def test_full_scale_over_256_traces():
-    analyzer = Analyzer(short_config(tone_on=0x1, avg_m1=255))
+    analyzer = Analyzer(short_config(tone_on=0x1, avg_m1=255), osc_w=10)
     results = []
     for trace in range(256):
         results.append(analyzer.run(constant_trace(32, -2048)))
@@ -176,6 +187,18 @@ def test_full_scale_over_256_traces():
     exact = (2048 * 511 * 64) ** 2 + (2048 * 2 * 64) ** 2
     word = int(Fraction(exact, 1 << 29) + Fraction(1, 2))
     assert word == 8356000
+    for p in range(2, 32):
+        assert analyzer.sums[0][p] == 256 * word
+
+
+def test_full_scale_design_width():
+    analyzer = Analyzer(short_config(tone_on=0x1, avg_m1=255))
+    for trace in range(256):
+        analyzer.run(constant_trace(32, -2048))
+
+    # cos = Q[63] = 127, sin = Q[0] = 2, gain 64, s = 25
+    exact = (2048 * 127 * 64) ** 2 + (2048 * 2 * 64) ** 2
+    word = int(Fraction(exact, 1 << 25) + Fraction(1, 2))
     for p in range(2, 32):
         assert analyzer.sums[0][p] == 256 * word
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tc_accum #(
-    parameter int OSC_W = 10
+    parameter int OSC_W = 8
 ) (
     input  logic                        clk,
     input  logic                        rst_n,

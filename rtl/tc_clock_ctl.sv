@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tc_clock_ctl #(
-    parameter int OSC_W = 10
+    parameter int OSC_W = 8
 ) (
     input  logic                        clk_core,
     input  logic                        rst_n,

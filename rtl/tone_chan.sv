@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tone_chan #(
-    parameter int OSC_W = 10
+    parameter int OSC_W = 8
 ) (
     input  logic                        clk_core,
     input  logic                        core_rst_n,
