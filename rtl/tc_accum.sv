@@ -98,6 +98,11 @@ module tc_accum #(
         assign write_enable[b] = sum_valid & (sum_pos[10:9] == b);
     end
 
+    // The macro has no collision handling, so a read never meets the write
+    // of the same position.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(read_valid && sum_valid && (read_pos == sum_pos)));
+
     bfa_sram_2p512x32 u_sum0 (
         .clk     (clk),
         .wr_en   (write_enable[0]),
