@@ -49,7 +49,7 @@ Clock         Defined at                             hr (ns)   lr (ns)   shift  
 ============  =====================================  ========  ========  ========  ===========
 
 ``clk_core`` is a generated clock of the selected source at the output of
-the test mux (``u_clkmux/u_test_mux/u_cell/X``). It is declared
+the test NAND pair (``u_clkmux/u_test_mux/u_cell/Y``). It is declared
 combinational, so its latency follows the clock path through the NAND gates
 and never the clock-to-output of the enable flops. In the partition
 ``clk_core`` is a primary clock on its port, and the clock gate of
@@ -59,21 +59,24 @@ and never the clock-to-output of the enable flops. In the partition
 =======
 
 The case analysis of each mode is given in the table, with the master of
-``clk_core``. The mux enables are set on the enable inputs of the NAND
-gates.
+``clk_core``. In the functional modes the NAND gate of the unused source is
+held at its idle output.
 
 =========  ==============  =============  ===========  ========================  ========================
-Mode       Master          ``test_mode``  ``scan_en``  ``u_nand_hr/u_cell/B``    ``u_nand_lr/u_cell/B``
+Mode       Master          ``test_mode``  ``scan_en``  ``u_nand_hr/u_cell/Y``    ``u_nand_lr/u_cell/Y``
 =========  ==============  =============  ===========  ========================  ========================
-``hr``     ``clk_hr``      0              0            1                         0
-``lr``     ``clk_lr``      0              0            0                         1
+``hr``     ``clk_hr``      0              0            free                      1
+``lr``     ``clk_lr``      0              0            1                         free
 ``shift``  ``scan_clk``    1              1            free                      free
 =========  ==============  =============  ===========  ========================  ========================
 
-The enable values are placed on the NAND inputs and not on the enable flops,
-because the flops' outputs also reach the other source's synchronizer and
-the running-source synchronizers in ``clk_core``. Those crossings therefore
-stay timed in every mode.
+The enable flops themselves are left free. The live enable therefore keeps
+the clock gating check that the timer infers at its NAND gate (the enable
+must change while its clock is low), and both enables stay visible where they
+cross to the other source's synchronizer and to the running-source
+synchronizers. In ``shift`` the test mux blocks both sources, and the gating
+checks of both NAND gates are reported. A switch of source is not timed in
+any mode. Its phases are the subject of the switching simulation.
 
 The source that drives ``clk_core`` is the same clock as ``clk_core``. Paths
 between the two (the select into that source's synchronizer, and its
@@ -82,18 +85,12 @@ the enable flops sit before the clock tree and the running-source
 synchronizers after it, the flag path needs hold repair of up to the tree's
 insertion delay less half a period.
 
-In ``hr`` and ``lr`` the enable of each NAND gate is a constant, so the
-timer infers no clock gating check there. In ``shift`` both enables are
-free, and the gating checks of ``u_nand_hr`` and ``u_nand_lr`` are reported
-against ``clk_hr`` and ``clk_lr``. A switch of source is not timed in any
-mode. Its phases are the subject of the switching simulation.
-
 4 Block ports
 =============
 
 The budgets of the block's ports are listed below. They count from the mean
-clock arrival at the block's registers (``at_mean_arrival`` of the sign-off
-helper). The figures of ``adc_*``, the result outputs and the ring are those
+clock arrival at the block's registers (``at_mean_arrival`` of
+``/opt/signoff/sdc.tcl``). The figures of ``adc_*``, the result outputs and the ring are those
 of *Deneb-BFA Interface*, section 1.1.
 
 =================================  ===========  ========  ===============  ===============
@@ -106,15 +103,23 @@ Ports                              Clock        Modes     Input (ns)       Outpu
 ``res_tready``                     clk_sys      all       0.0 to 4.0
 ``ring_si/shift/update/capture``   ring_clk     all       0.0 to 16.0
 ``ring_so``                        ring_clk     all                        0.0 to 16.0
-``scan_in``, ``scan_out``          clk_core     all       25% of period    25% of period
+``scan_in``, ``scan_out``          chain's      all       25% of period    25% of period
 ``core/sys/ring_rst_n``            none         all       8.0 bound
 ``test_mode``, ``scan_en``         none         all       case analysis
 =================================  ===========  ========  ===============  ===============
 
-In ``shift`` the tester holds the ADC, result and ring pins, and they keep
-their ``lr`` budgets so that no port goes untimed. The scan budget is 10 ns
-at the 25 MHz shift rate. Scan ports are given the same share in the
-functional modes, where only ``scan_out`` carries paths.
+In ``shift`` the tester holds the ADC pins, which keep the ``lr`` budget so
+that no input goes untimed. The result and ring ports keep their budgets in
+every mode.
+
+Each scan port is timed on the clock of the register at its end of the
+chain, which the constraint file finds in the stitched netlist, because the
+block's own chains shift on ``clk_sys`` and ``ring_clk`` as well as
+``clk_core`` (*Deneb-BFA Specification*, section 7.3). A port that reaches no
+such register, such as a partition's chain or any chain before stitching,
+is timed on ``clk_core``. The budget is 10 ns at the 25 MHz shift rate.
+Scan ports keep the same share in the functional modes, where only
+``scan_out`` carries paths.
 
 5 Partition budgets
 ===================
@@ -137,37 +142,42 @@ Buffer stage driving 0.5 mm of Metal3, slow corner          0.18 ns
 RC of 0.5 mm of Metal3                                      0.035 ns
 Repeated wire, slow corner                                  0.44 ns/mm
 Clock-to-output of a register, fast corner                  0.14 ns
-Clock skew across the block (*Deneb-BFA Specification*)     0.8 ns
+Skew allowed between a top register and the partition       0.8 ns
 ==========================================================  ===========
 
 5.2 Budgets
 -----------
 
+The distances follow the floorplan of *Deneb-BFA Specification*, section 7.
 The distribution registers of the top sit in the north band right above
 each partition, 0.1 to 0.3 mm of wire from the partition's north pin
-window. The pin windows lie in the middle of the 1,451 um columns, and the
-loop's return registers at the loop column's window, so ``u_tone1`` and
-``u_tone2`` are one column pitch (1.47 mm) from them and ``u_tone0`` and
-``u_tone3`` two (2.94 mm), with up to 0.15 mm more into the band. The working
-configuration and the reset synchronizer may be placed anywhere in the top,
-up to 4 mm from a partition's window. Each budget is the path delay at the
-slow corner with the 5% derate, plus 0.8 ns of skew, rounded up.
+window. The pin windows lie in the middle of the columns, whose pitch is
+1.48 mm, and the loop's return registers at the loop column's window. So
+``u_tone1`` and ``u_tone2`` are one pitch (1.48 mm) from them and ``u_tone0``
+and ``u_tone3`` two (2.95 mm), with up to 0.15 mm more through the band. The
+working configuration and the core reset synchronizer lie in the loop column
+or the band, whose far corner is about 5 mm of wire from the window of
+``u_tone0``. Each budget is the path delay at the slow corner with the 5%
+derate, plus 0.8 ns of skew, rounded up to 0.5 ns.
+
+The table gives the budgets.
 
 ==============================  ==========================  ============  =========  ========
 Ports                           Top end                     Path (ns)     Max (ns)   Min (ns)
 ==============================  ==========================  ============  =========  ========
 ``smp_*``, ``seq_*`` (in)       distribution registers      0.50          1.5        0.0
-``cfg_*`` (in)                  working configuration       2.2           3.0        0.0
-``core_rst_n`` (in)             reset synchronizer, tree    2.8           4.0        0.0
-``amp_*`` (out)                 return register, setup      1.55          3.0        0.0
+``cfg_*`` (in)                  working configuration       2.64          3.5        0.0
+``core_rst_n`` (in)             reset synchronizer, tree    3.2           4.0        0.0
+``amp_*`` (out)                 return register, setup      1.55          2.5        0.0
 ``scan_in``, ``scan_out``       top scan ports              0.3           30%        0.0
 ==============================  ==========================  ============  =========  ========
 
 The same figures hold in every mode, since they are cell and wire delays.
 In ``hr`` the partition keeps 6.9 ns from a stream input to its input
-register, 5.4 ns from its output register to ``amp_*`` and 4.4 ns for its
-reset tree and recovery. The scan budget is the top's quarter of the period
-and its feedthrough to the partition's south pin window.
+register, 4.9 ns from ``cfg_tone_freq`` to the oscillator's registers,
+5.9 ns from its output register to ``amp_*`` and 4.4 ns for its reset tree
+and recovery. The scan budget covers the top's quarter of the period and its
+feedthrough to the partition's south pin window.
 
 ``core_rst_n`` is released by the top's synchronizer in ``clk_core``, so it
 is timed as a synchronous input with recovery and removal in every mode. In
@@ -189,10 +199,10 @@ case analysis.
 Exception                                             Modes        Reason
 ====================================================  ===========  =====================================================
 case analysis on ``test_mode`` and ``scan_en``        all          static test pins that select the mode
-case analysis on ``u_nand_hr``, ``u_nand_lr`` pin B   hr, lr       one master for ``clk_core``
+case analysis on the unused NAND's output pin Y       hr, lr       one master for ``clk_core``
 generated clock ``clk_core`` at the test mux          all          one name for the core's registers in every mode
 bound on the three reset pins                         all          asynchronous pins released through synchronizers
-``clk_core`` to and from ``clk_sys``                  all          result FIFO: Gray pointers, words, foreign resets
+``clk_core`` to and from ``clk_sys``                  all          result FIFO pointers, words and foreign resets
 ``clk_core`` to and from ``ring_clk``                 all          held configuration and status with their handshakes
 ``clk_hr`` to and from ``clk_lr``                     all          each mux enable into the other source's synchronizer
 ``clk_core`` to and from ``clk_lr``                   hr, shift    select into the ``clk_lr`` synchronizer, flag back
@@ -208,9 +218,122 @@ reach their synchronizer within one cycle of each other.
 7 Crossings
 ===========
 
-.. crossings table
+Every crossing of *Deneb-BFA Specification*, section 5.5, and every
+asynchronous input has a ``[[crossing]]`` entry in the block's sign-off
+configuration. The entries are listed below. The registers are named as in
+the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 35 15
+
+   * - Data
+     - From
+     - To
+     - Scheme
+   * - reset pins
+     - ``core_rst_n``, ``sys_rst_n``, ``ring_rst_n``
+     - their own reset synchronizers
+     - reset
+   * - reset pins in ``shift``
+     - the same pins
+     - every register of the domain, through the bypass
+     - other
+   * - ring reset seen by the core
+     - ``ring_rst_n``
+     - ``u_ring.u_sync_ring_rst``
+     - synchronizer
+   * - foreign resets
+     - ``u_rst_core.u_sync``, ``u_rst_sys.u_sync``
+     - ``u_fifo.u_sync_sys_rst``, ``u_fifo.u_sync_core_rst``
+     - reset
+   * - FIFO pointers
+     - ``u_fifo.wr_gray``, ``u_fifo.rd_gray``
+     - ``u_fifo.g_ptr_sync[*]``, three stages
+     - synchronizer
+   * - results
+     - ``u_fifo.entry``
+     - ``u_axis.res_tdata``, ``u_axis.res_tlast``
+     - qualified
+   * - transfer requests and acknowledges
+     - ``u_ring.update_req``, ``update_ack``, ``resend_req``, ``status_req``, ``u_sync_status_req``
+     - the ring's ``u_sync_*`` synchronizers
+     - synchronizer
+   * - configuration
+     - ``u_ring.cfg_held``
+     - ``u_ring.cfg_stage``
+     - qualified
+   * - status
+     - ``u_ring.status_hold``
+     - ``u_ring.status_copy``
+     - qualified
+   * - mux enables
+     - ``u_clkmux.en_hr``, ``u_clkmux.en_lr``
+     - the other request synchronizer and the running-source synchronizers, gated by ``u_seq.sel_lr``
+     - synchronizer
+   * - clock select
+     - ``u_seq.sel_lr``
+     - ``u_clkmux.u_sync_hr``, ``u_clkmux.u_sync_lr``, gated by the enables
+     - synchronizer
+
+In ``shift`` the reset synchronizers pass their pins straight through, so a
+reset pin reaches every register of its domain. The tester holds the resets
+inactive while the chains shift, and that entry is taken on its reason
+alone.
+
+The crossings check finds the enable and select crossings in ``hr`` and
+``lr`` as well as in ``shift``, because the case values sit on the NAND
+outputs and leave the enable nets free.
 
 8 Early sign-off
 ================
 
-.. results
+The early runs were made on the current RTL and the flow's placed layouts.
+The table gives their verdicts.
+
+==========  ======================================  ==========================================  ================
+Level       Input                                   Configuration                               Verdict
+==========  ======================================  ==========================================  ================
+tone_chan   placed layout of the flow (DEF)         project                                     SIGNOFF PARTIAL
+deneb_bfa   placed layout of the flow (DEF)         project                                     SIGNOFF FAIL
+deneb_bfa   the same layout                         project with a ``[[macro]]`` for            SIGNOFF PARTIAL
+                                                    ``tone_chan`` that gives its LEF
+==========  ======================================  ==========================================  ================
+
+The partition passed lock, sdc (29 items), constrained (26) and exceptions
+(3) in ``build/signoff-early-tone_chan``, with 10,560 timed endpoints. The
+block's run in ``build/signoff-early-deneb_bfa`` could not read its layout,
+because the configuration has no ``[[macro]]`` for the partition
+(``ODB-0092 unknown library cell referenced (tone_chan) for instance
+(u_tone0)``), so placement, sdc, constrained and exceptions ended in an
+error. With a LEF-only entry for the partition the block passed sdc (36),
+constrained (16) and exceptions (3). Neither block run had the partition's
+Liberty, so paths into and out of ``u_tone0`` to ``u_tone3`` were not judged.
+
+The crossings check was also run with that entry. On a netlist synthesized
+from the RTL without scan it passed all 17 items. On the placed layout it
+failed one item, because the ``clk_sys`` scan chain leaves through
+``scan_out[22]`` from the middle stage of a pointer synchronizer::
+
+    fail synchroniser/u_fifo.wr_gray: u_fifo.wr_gray[4] to
+    u_fifo.g_ptr_sync[4].u_sync_wr.stage[0]: stage 2 of 3
+    (u_fifo.g_ptr_sync[4].u_sync_wr.stage[1]) must feed one flip-flop of its
+    own clock and nothing else, and feeds scan_out[22],
+    u_fifo.g_ptr_sync[4].u_sync_wr.stage[2]
+
+This is a fault of the chain order, not of the constraints. With the chains
+stitched, ``shift`` only shifts and is not searched.
+
+9 Not covered
+=============
+
+The following are not judged by these constraints or the runs above.
+
+* A switch of the clock source. Its phases rest on the switching
+  simulation.
+* Hold across the partition boundary with real clock skew, which is left to
+  flat timing of both levels.
+* Paths through the partitions at the block level until ``tone_chan`` has a
+  Liberty view for each corner. A view for the typical corner alone needs a
+  10% derate on ``u_tone0`` to ``u_tone3``.
+* Slack. The early runs use ideal clocks and no parasitics.

@@ -21,3 +21,66 @@ gds = "build/tone_chan/final/tone_chan.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "hr"
+sdc = ["constraints/tone_chan.sdc"]
+vars = { TIMING_MODE = "hr" }
+
+[[mode]]
+name = "lr"
+sdc = ["constraints/tone_chan.sdc"]
+vars = { TIMING_MODE = "lr" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tone_chan.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's share of each cycle, from the floorplan. The same figures hold in
+# every mode because they are wire and cell delays.
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# distribution registers in the north band
+[[timing.port]]
+name = ["smp_*", "seq_*"]
+input_ns = [0.0, 1.5]
+against = "mean"
+
+# working configuration
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.5]
+against = "mean"
+
+# synchronized core reset
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 4.0]
+against = "mean"
+
+# return register at the loop
+[[timing.port]]
+name = "amp_*"
+output_ns = [0.0, 2.5]
+against = "mean"
+
+# scan chains, 30% of the clk_core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+against = "mean"
