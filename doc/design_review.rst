@@ -50,7 +50,7 @@ testbench, and flow runs by their record in ``runs/``.
      - Either reset clears both pointers, each side released by its own
        synchronizer. No write and no ``res_tvalid`` until both sides are out
        of reset. Results in the FIFO are lost.
-     - ``run:resets`` (each reset alone with the FIFO partly full)
+     - ``run:resets`` (each reset alone with the FIFO partly full), ``run:reset_min``
    * - 3
      - With ``mode_lr`` driving the mux straight from the ring, a ring reset
        alone moved ``clk_core`` to ``clk_hr`` under a running core. A core
@@ -59,14 +59,14 @@ testbench, and flow runs by their record in ``runs/``.
      - The select is a ``clk_core`` register loaded only when an update is
        applied. Enable flops have no reset. No trace starts until the running
        source matches the mode.
-     - ``run:switch``, ``run:resets`` in mode ``lr``
+     - ``run:lr_switch``, ``run:resets``
    * - 4
      - With an update toggle, the core's configuration after a one-sided reset
        depended on the parity of earlier updates.
      - serious
      - Level request and acknowledge. The core captures once after its own
        reset. A ring reset alone sends no update.
-     - ``run:ring``
+     - ``run:resets`` (update during a core reset), ``run:reset_min`` (core reset at 32 offsets of an update)
    * - 5
      - NAND, OR and mux levels add 67 to 92 ps of duty-cycle distortion, so a
        4.340 ns ``clk_hr`` phase falls under 4.3 ns at the mux output.
@@ -80,13 +80,13 @@ testbench, and flow runs by their record in ``runs/``.
      - serious
      - The first update after a core reset, a loop start or a longer trace
        uses the start estimate, a zero integrator and the bracketing pair.
-     - ``run:workload`` (first averages checked), four-state simulation
+     - ``run:workload`` (first averages checked), four-state check (``make xcheck``)
    * - 7
      - A partition clock enable that falls with the last sample freezes the
        trace's last 10 positions in the pipeline.
      - serious
      - The gate stays open 12 cycles after the trace window closes.
-     - ``run:len32`` (trace followed by a long gap, latency checked)
+     - ``run:lengths`` (trace followed by a long gap), ``run:workload`` (latency checked)
    * - 8
      - A start 14 positions after the previous one (length 32) makes the loop
        read position 0 in the cycle in which it is written.
@@ -98,7 +98,7 @@ testbench, and flow runs by their record in ``runs/``.
        overflow 32 bits.
      - minor
      - Power rounded to 24 bits, sums saturate.
-     - ``run:fullscale``
+     - ``run:averages`` (full-scale tones over 256 traces)
    * - 10
      - Port registers can meet insertion and skew targets and still miss
        sign-off's window around the mean arrival by 0.6 ns.
@@ -111,7 +111,7 @@ testbench, and flow runs by their record in ``runs/``.
      - serious
      - Updates are applied only between traces with the pipeline drained,
        all fields at once, and restart the average.
-     - ``run:ring`` (update during traces)
+     - ``run:update_mid``, ``run:lr_switch``
    * - 12
      - A full FIFO drops the beat with ``res_tlast``, so two traces merge into
        one packet, and dropped beats shift every later estimate to another
@@ -134,13 +134,13 @@ testbench, and flow runs by their record in ``runs/``.
        frozen sum of another position.
      - serious
      - A pair with an off tone keeps the state and is flagged ``held``.
-     - ``run:toneoff``
+     - ``run:tone_off``
    * - 15
      - A filter that is never cleared puts 44/64 of the previous trace's far
        end into position 0 of the next trace.
      - serious
      - The filter state is zero at the first sample of every trace.
-     - ``run:workload`` (traces with different profiles back to back)
+     - ``run:update_mid`` (a trace after a very different trace against the same trace after reset)
    * - 16
      - A ring reset as the core captures the held configuration gives a mix
        of new and default bits. A toggle request returns to 0 and looks like
@@ -148,7 +148,7 @@ testbench, and flow runs by their record in ``runs/``.
      - serious
      - Capture into a staging copy, commit three cycles later only if no ring
        reset was seen. Level requests.
-     - ``run:ring`` (ring reset during a transfer)
+     - ``run:resets`` (ring reset during a transfer), ``run:reset_min`` (ring reset at 32 offsets)
    * - 17
      - The plan gave no floorplan, power grid, split of the IR-drop limit or
        partition port budgets, so area, pins and channels could not be
@@ -173,14 +173,14 @@ testbench, and flow runs by their record in ``runs/``.
      - The configuration transfer after a core reset counts as a pending
        update. ADC inputs are ignored entirely while the running source
        differs from the mode.
-     - ``run:resets`` (mode ``lr``, start right after release)
+     - ``run:resets`` (access in the first cycle after each reset)
    * - 20
      - A stream that stops at position 1,000 of 2,048 holds a pending update
        back forever.
      - serious
      - While an update is pending, a trace with no valid beat for 64 cycles
        is cut. The mode change order is specified.
-     - ``run:ring``
+     - ``run:update_mid`` (idle cut)
    * - 21
      - An early start at beat 1,000 leaves positions 0 to 999 without
        ``res_tlast``, so two traces merge into one packet.
@@ -193,7 +193,7 @@ testbench, and flow runs by their record in ``runs/``.
        runs the old configuration, so a read-modify-write changes every field.
      - minor
      - Specified: the host writes the whole configuration after a ring reset.
-     - ``run:ring`` (readback after a ring reset)
+     - ``run:resets`` (read-back after a ring reset)
    * - 23
      - The status age bound of 12 ``ring_clk`` cycles fails during a core
        reset and a clock switch.
@@ -206,13 +206,13 @@ testbench, and flow runs by their record in ``runs/``.
      - minor
      - The core asks the ring to resend its configuration through the
        handshake.
-     - ``run:ring`` (update at the release of a core reset)
+     - ``run:reset_min`` (core reset at 32 offsets of an update)
    * - 25
      - Saturation of ``skipped_traces``, a start in the cycle of an apply and
        ring commands right after a ring reset were not specified.
      - minor
      - Specified in the interface document.
-     - ``run:ring``
+     - ``run:lengths`` (commands on one ring edge); the start in an apply cycle has no directed test yet
 
 3 Suspected, not shown
 ======================
