@@ -31,6 +31,7 @@ module deneb_bfa_tb;
   localparam logic [7:0] OP_INIT       = 8'h13;
   localparam logic [7:0] OP_TEST       = 8'h14;
   localparam logic [7:0] OP_RELEASE    = 8'h15;
+  localparam logic [7:0] OP_POLL       = 8'h16;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   localparam int RING_CAPTURE     = 1;
@@ -40,6 +41,7 @@ module deneb_bfa_tb;
   localparam int RING_CHECK       = 16;
   localparam int RING_BENCH_DROPS = 32;
   localparam int RING_COLLIDE     = 64;
+  localparam int RING_DROPS_RANGE = 128;
 
   localparam int EXACT  = 0;
   localparam int PREFIX = 1;
@@ -63,6 +65,10 @@ module deneb_bfa_tb;
   localparam int CONFIG_BITS = 721;
   localparam real SYS_PERIOD = 8.0;
   localparam int ERRORS_SHOWN = 40;
+
+  // Results lost at a system reset without being counted: the FIFO's
+  // entries, the output register and up to three writes in flight
+  localparam int UNCOUNTED_MAX = 20;
 
   logic [63:0]  ops_mem [OPS_MAX];
   logic [49:0]  adc_mem [ADC_MAX];
@@ -314,7 +320,8 @@ module deneb_bfa_tb;
   int       results_checked = 0;
   int       results_lost = 0;
   int       drops_seen = 0;
-  logic [31:0] slot_words [3][$];
+  int       any_lost = 0;
+  logic [31:0] slot_words [16][$];
 
   bit  latency_on = 1'b0;
   real latency_max = 0.0;
@@ -368,6 +375,7 @@ module deneb_bfa_tb;
             fail($sformatf("result dropped that the FIFO must keep: %s", describe(exp_mem[index])));
           end
         end
+        ANY: any_lost++;
         default: ;
       endcase
       results_lost++;
@@ -471,6 +479,10 @@ module deneb_bfa_tb;
   logic        last_tlast = 1'b0;
   bit          sys_reset_seen = 1'b0;
   bit          sys_low_before = 1'b0;
+  // The read side sees a core reset through two clk_sys stages, so the
+  // output register may load a new beat on the first two clk_sys edges after
+  // core_rst_n falls and never later. A beat loaded on edge N is seen here
+  // on edge N + 1, when core_reset_age is N.
   int          core_reset_age = 0;
   int          quiet = 0;
 
@@ -489,7 +501,7 @@ module deneb_bfa_tb;
                          last_data, res_tdata));
         end
       end
-      if (res_tvalid && (!last_valid || last_ready || sys_reset_seen) && core_reset_age > 4) begin
+      if (res_tvalid && (!last_valid || last_ready || sys_reset_seen) && core_reset_age > 2) begin
         fail($sformatf("new beat %08h offered during the core reset", res_tdata));
       end
       if (res_tvalid && res_tready) begin
@@ -544,7 +556,7 @@ module deneb_bfa_tb;
   endfunction
 
   task automatic check_readback(input logic [788:0] readback, input int held, input int status,
-                                input bit bench_drops);
+                                input bit bench_drops, input bit drops_range);
     logic [67:0] seen;
     logic [67:0] mask;
     logic [67:0] value;
@@ -565,6 +577,14 @@ module deneb_bfa_tb;
     if (bench_drops) begin
       mask[47:32] = 16'hFFFF;
       value[47:32] = 16'(drops_seen);
+    end
+    if (drops_range) begin
+      mask[47:32] = 16'h0000;
+      if (int'(seen[47:32]) > drops_seen + any_lost
+          || int'(seen[47:32]) < drops_seen + any_lost - UNCOUNTED_MAX) begin
+        fail($sformatf("status fifo_drops: seen %0d, expected %0d to %0d", seen[47:32],
+                       drops_seen + any_lost - UNCOUNTED_MAX, drops_seen + any_lost));
+      end
     end
     for (int field = 0; field < 8; field++) begin
       lsb = field < 4 ? 16 * field : 60 + field;
@@ -589,10 +609,12 @@ module deneb_bfa_tb;
     int position;
     readback = '0;
     image = cfg_mem[write];
-    shifts = (flags & RING_PAD) != 0 ? RING_BITS + 2 : RING_BITS;
+    shifts = (flags & RING_PAD) != 0 && (flags & RING_CAPTURE) == 0 ? RING_BITS + 2 : RING_BITS;
 
-    // A padded write starts at once, so that its first shift is sampled on
-    // the first ring_clk edge after a ring reset ends.
+    // A padded access starts at once, so that its first command is sampled
+    // on the first ring_clk edge after a ring reset ends. The ring ignores
+    // the first two edges, which a padded capture is held over and a padded
+    // write fills with two spare shifts.
     if ((flags & RING_PAD) == 0) begin
       @(posedge ring_clk);
       #2.0;
@@ -604,7 +626,7 @@ module deneb_bfa_tb;
       ring_capture = 1'b1;
       ring_shift = (flags & RING_COLLIDE) != 0;
       ring_update = (flags & RING_COLLIDE) != 0;
-      @(posedge ring_clk);
+      repeat ((flags & RING_PAD) != 0 ? 3 : 1) @(posedge ring_clk);
       #2.0;
       ring_capture = 1'b0;
       ring_shift = 1'b0;
@@ -632,8 +654,40 @@ module deneb_bfa_tb;
       ring_update = 1'b0;
     end
     if ((flags & RING_CHECK) != 0) begin
-      check_readback(readback, held, status, (flags & RING_BENCH_DROPS) != 0);
+      check_readback(readback, held, status, (flags & RING_BENCH_DROPS) != 0,
+                     (flags & RING_DROPS_RANGE) != 0);
     end
+  endtask
+
+  // Captures and shifts out the whole ring, with zeros shifted in
+  task automatic ring_read(output logic [788:0] readback);
+    readback = '0;
+    @(posedge ring_clk);
+    #2.0;
+    ring_capture = 1'b1;
+    @(posedge ring_clk);
+    #2.0;
+    ring_capture = 1'b0;
+    for (int index = 0; index < RING_BITS; index++) begin
+      ring_si = 1'b0;
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+      readback[index] = ring_so;
+      @(posedge ring_clk);
+      #2.0;
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  // Reads the status until the mux reports the configured source
+  task automatic poll_source(input logic lr, input int tries);
+    logic [788:0] readback;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      ring_read(readback);
+      if (readback[786] === 1'b0 && readback[785] === lr) return;
+    end
+    fail($sformatf("switching %0d, src_lr %0d after %0d status reads, expected src_lr %0d",
+                   readback[786], readback[785], tries, lr));
   endtask
 
   // --------------------------------------------------------------------------
@@ -683,7 +737,17 @@ module deneb_bfa_tb;
     if (args[3] && !(res_tvalid && !res_tready)) begin
       fail("no beat was offered when the core reset was asserted");
     end
-    if (args[0]) core_rst_n = 1'b0;
+    // Sink ready from the first clk_sys edge that can see the reset
+    if (args[4]) begin
+      @(posedge clk_sys);
+      #0.5;
+      ready_mode = 1;
+    end
+    if (args[0]) begin
+      core_rst_n = 1'b0;
+      drops_seen = 0;
+      any_lost = 0;
+    end
     if (args[1]) sys_rst_n = 1'b0;
     if (args[2]) ring_rst_n = 1'b0;
     if (length == 0.0) return;
@@ -820,6 +884,7 @@ module deneb_bfa_tb;
           if (args[1]) sys_rst_n = 1'b1;
           if (args[2]) ring_rst_n = 1'b1;
         end
+        OP_POLL: poll_source(args[0], int'(args[15:8]));
         OP_EXPECT: do_expect(args);
         OP_DRAIN: do_drain(real'(args[31:0]));
         OP_READY: begin
@@ -837,6 +902,8 @@ module deneb_bfa_tb;
         OP_COMPARE: do_compare(int'(args[3:0]), int'(args[7:4]));
         OP_TEST: begin
           core_rst_n = 1'b0;
+          drops_seen = 0;
+          any_lost = 0;
           #(real'(args[31:8]) / 2.0);
           test_mode = args[0];
           scan_en = args[1];

@@ -47,6 +47,7 @@ OP_COMPARE = 0x12
 OP_INIT = 0x13
 OP_TEST = 0x14
 OP_RELEASE = 0x15
+OP_POLL = 0x16
 OP_END = 0xFF
 
 RING_CAPTURE = 0x01
@@ -56,6 +57,7 @@ RING_PAD = 0x08
 RING_CHECK = 0x10
 RING_BENCH_DROPS = 0x20
 RING_COLLIDE = 0x40
+RING_DROPS_RANGE = 0x80
 
 RESET_CORE = 0x1
 RESET_SYS = 0x2
@@ -102,6 +104,13 @@ RESET_MIN_NS = 320
 UPDATE_SEEN = 4
 UPDATE_APPLIED = 64
 DRAIN_CYCLES = 32
+
+# An update that is held by the core well before a trace ends is applied in
+# a known cycle: the drain runs 32 cycles after the last beat leaves the
+# capture register, and the apply takes one more. The beat at the pins
+# APPLY_BEAT cycles after the last beat of the trace meets the apply.
+UPDATE_HELD = 16
+APPLY_BEAT = DRAIN_CYCLES + 2
 
 TONE_FREQ = [0x080000 + tone * 0x400000 for tone in range(4)]
 
@@ -208,6 +217,8 @@ class Case:
         self.fresh = []
         self.request_cycle = None
         self.last_accept = -10 ** 9
+        self.trace_closed = None
+        self.apply_after = False
         self.drop_pending = False
         self.update_lost = 0
         self.core_held = False
@@ -273,6 +284,14 @@ class Case:
         model = self.model
         if model.pending is None or model.in_trace:
             return
+        if self.trace_closed is not None and self.request_cycle + UPDATE_HELD <= self.trace_closed:
+            apply_at = self.trace_closed + APPLY_BEAT
+            if stamp > apply_at:
+                model.apply_update()
+                self.request_cycle = None
+            elif stamp == apply_at:
+                self.apply_after = True
+            return
         free_since = max(self.request_cycle, self.last_accept + DRAIN_CYCLES)
         if stamp - free_since >= UPDATE_APPLIED:
             model.apply_update()
@@ -293,6 +312,13 @@ class Case:
             result = self.model.beat(valid, start, data)
             if valid and (self.model.in_trace or accepted_before):
                 self.last_accept = stamp
+            if accepted_before and not self.model.in_trace:
+                self.trace_closed = stamp if valid else None
+            if self.apply_after:
+                # a start in the cycle of the apply is skipped first
+                self.model.apply_update()
+                self.request_cycle = None
+                self.apply_after = False
             if result is not None:
                 self.fresh.append((number, result))
 
@@ -366,6 +392,7 @@ class Case:
         self.model.core_reset(self.held)
         self.request_cycle = self.clock
         self.last_accept = -10 ** 9
+        self.trace_closed = None
         self.op(OP_TEST, ns << 8 | int(on),
                 f"test_mode {'high' if on else 'low'} inside a {ns} ns core reset")
 
@@ -387,24 +414,27 @@ class Case:
         self.op(OP_FLUSH, 0, "drop the beats still queued")
 
     def ring(self, write=None, capture=False, update=False, pad=False,
-             status=None, bench_drops=False, collide=False, lost=False, note=""):
+             status=None, bench_drops=False, drops_range=False, collide=False, lost=False,
+             note=""):
         """One ring access; status holds the expected status fields of a capture."""
-        check = capture and write is not None and not pad and status is not None
+        check = capture and write is not None and status is not None
         flags = ((RING_CAPTURE if capture else 0) | (RING_SHIFT if write is not None else 0)
                  | (RING_UPDATE if update else 0) | (RING_PAD if pad else 0)
                  | (RING_CHECK if check else 0) | (RING_BENCH_DROPS if bench_drops else 0)
-                 | (RING_COLLIDE if collide else 0))
+                 | (RING_COLLIDE if collide else 0) | (RING_DROPS_RANGE if drops_range else 0))
         write_index = self.config_index(write) if write is not None else 0
         held_index = self.config_index(self.held) if check else 0
         status_index = 0
-        if check:
+        if check and not pad:
             # Status reaches the ring up to 12 ring_clk cycles late.
             self.idle(600)
+        if check:
             self.statuses.append(status_entry(**status))
             status_index = len(self.statuses) - 1
 
-        shifts = (RING_BITS + (2 if pad else 0)) if write is not None else 0
-        self.clock += (shifts + int(capture) + int(update) + 1) * RING_PERIOD / self.period
+        shifts = (RING_BITS + (2 if pad and not capture else 0)) if write is not None else 0
+        captures = (3 if pad else 1) if capture else 0
+        self.clock += (shifts + captures + int(update) + 1) * RING_PERIOD / self.period
         if update and lost:
             # The transfer before this one is still busy, so nothing is sent.
             self.update_lost = 1
@@ -445,7 +475,19 @@ class Case:
         if ns >= 1000:
             self.model.source_lr = self.model.config.mode_lr
 
-    def reset(self, mask, ns=RESET_MIN_NS, offered=False, note=""):
+    def wait_switch(self, tries=8):
+        """Reads the status until the clock mux runs on the configured source."""
+        if self.model.pending is not None and not self.model.in_trace:
+            self.model.apply_update()
+            self.request_cycle = None
+        mode_lr = self.model.config.mode_lr
+        self.clock += (RING_BITS + 2) * RING_PERIOD / self.period
+        self.model.source_lr = mode_lr
+        self.op(OP_POLL, tries << 8 | mode_lr,
+                f"poll the status until switching is 0 and src_lr is {mode_lr}, "
+                f"at most {tries} reads")
+
+    def reset(self, mask, ns=RESET_MIN_NS, offered=False, ready=False, note=""):
         if mask & RESET_RING:
             self.held = Config()
             self.shift = Config()
@@ -459,9 +501,10 @@ class Case:
             self.model.core_reset(self.held)
             self.request_cycle = self.clock
             self.last_accept = -10 ** 9
+            self.trace_closed = None
         names = [name for bit, name in ((RESET_CORE, "core"), (RESET_SYS, "sys"),
                                         (RESET_RING, "ring")) if mask & bit]
-        self.op(OP_RESET, ns << 8 | int(offered) << 3 | mask,
+        self.op(OP_RESET, ns << 8 | int(ready) << 4 | int(offered) << 3 | mask,
                 f"reset {'+'.join(names)} for {ns} ns{': ' + note if note else ''}")
 
     def hold(self, mask, note=""):
@@ -471,6 +514,7 @@ class Case:
         self.model.core_reset(self.held)
         self.core_held = True
         self.last_accept = -10 ** 9
+        self.trace_closed = None
         self.op(OP_RESET, mask, f"core reset asserted{': ' + note if note else ''}")
 
     def release(self, mask):
@@ -549,21 +593,27 @@ def run_lr_switch():
     lr_config = base_config(256, mode_lr=1, kp_shift=1, ki_shift=5)
     case.ring(write=lr_config, note="loaded, not sent")
 
-    # to lr while traces run: T2 meets the pending update and is skipped
+    # To lr while traces run. T2 meets the pending update and is skipped.
+    # T3 starts in the cycle after the apply, during the switch, where the
+    # ADC inputs are gated off, so it is neither processed nor counted and
+    # opens no window for the first lr trace.
     starts = []
-    for trace in range(3):
+    for trace in range(2):
         starts.append(case.play(fiber_trace(hr_config, wave_profile(0x7000, 0x2800, 200, trace),
                                             200 + trace), f"hr trace {trace}"))
+    case.play(fiber_trace(hr_config, 0x7000, 202)[:20], "hr trace 2, skipped")
+    case.play([(0, 0, 0)] * (APPLY_BEAT - 20), "gap up to the apply")
+    case.play(fiber_trace(lr_config, 0x7000, 203)[:4], "hr trace 3, start during the switch")
     case.wait_beats(starts[1] + 100, "(trace 1 position 100)")
     case.ring(update=True, note="switch to lr")
     case.wait_adc()
     case.expect(note="hr before the switch")
     case.drain()
-    case.settle(1000)
+    case.wait_switch()
     case.source(SOURCE_LR)
     back_config = base_config(256, kp_shift=3)
     case.ring(write=back_config, capture=True, status=case.status_now(),
-              note="running on clk_lr, back configuration loaded")
+              note="running on clk_lr, trace 2 counted, trace 3 not")
 
     # lr workload, then back to hr the same way
     case.latency(True)
@@ -578,7 +628,7 @@ def run_lr_switch():
     case.drain()
     case.rate(starts[0], starts[6] - 1, lr=True)
     case.latency(False)
-    case.settle(1000)
+    case.wait_switch()
     case.source(SOURCE_HR)
     for trace in range(2):
         case.play(fiber_trace(back_config, wave_profile(0x6000, 0x2000, 150), 240 + trace),
@@ -615,7 +665,19 @@ def run_averages():
     case.wait_adc()
     case.expect(note="one average of 256 full-scale traces")
     case.drain()
-    case.ring(write=many, capture=True, status=case.status_now(), note="final status")
+    case.ring(write=many, capture=True, status=case.status_now(), note="status after one average")
+
+    # 130 averages of one trace, so that bits 6 and 7 of the count are set
+    counted = base_config(32, loop=0)
+    case.ring(write=counted, capture=True, update=True, status=case.status_now())
+    case.settle()
+    base = len(case.adc)
+    case.play(fiber_trace(counted, 0x8000, 330), "trace 0 of 130, loop off")
+    for trace in range(1, 130):
+        case.replay(base, 32, f"trace {trace} of 130")
+    case.wait_adc()
+    case.expect(note="none while the loop is off")
+    case.ring(write=counted, capture=True, status=case.status_now(), note="averages counted")
     return case
 
 
@@ -762,6 +824,20 @@ def run_resets():
     case.expect(note="C0 and C1, loop started afresh")
     case.drain()
 
+    # Core reset with the FIFO full, as the sink becomes ready. Only the
+    # beats that the read side loads before it sees the reset may follow.
+    case.ready(READY_LOW)
+    case.play(fiber_trace(config, wave_profile(0x8000, 0x3000, 200, 2), 706), "trace C2, stalled")
+    case.wait_adc()
+    case.idle(500)
+    case.expect(PREFIX, note="C2, cut by the core reset")
+    case.reset(RESET_CORE, RESET_MIN_NS, ready=True, note="res_tready rises with it")
+    case.settle()
+    case.play(fiber_trace(config, wave_profile(0x8000, 0x3000, 200, 3), 707), "trace C3")
+    case.wait_adc()
+    case.expect(note="C3, loop started afresh")
+    case.drain()
+
     # update during a core reset, sent in place of the resend
     fourth = base_config(256, ki_shift=5, start_est=0x8800)
     case.ring(write=fourth, note="loaded, not sent")
@@ -794,8 +870,10 @@ def run_resets():
     case.wait_beats(first + 50, "(F1 position 50)")
     case.reset(RESET_RING, 400, note="traffic goes on")
     second = base_config(256, kp_shift=3, start_est=0x7000)
-    case.ring(write=second, pad=True, update=True,
-              note="shift from the first cycle after release, two spare bits")
+    cleared = {name: 0 for name in ("early_starts", "skipped_traces", "fifo_drops", "averages",
+                                    "src_lr", "switching", "update_busy", "update_lost")}
+    case.ring(write=second, capture=True, pad=True, update=True, status=cleared,
+              note="capture from the first cycle after release, status still 0")
     case.expect(note="F1 and F2, untouched by the ring reset")
     case.settle()
     case.play(fiber_trace(second, 0xA800, 722), "trace G on the new configuration")
@@ -816,7 +894,7 @@ def run_resets():
     case.expect(note="H1 and H2 on the configuration in use")
     case.drain()
     case.ring(write=second, capture=True,
-              status=case.status_now(skipped_traces=None, fifo_drops=None),
+              status=case.status_now(fifo_drops=None), drops_range=True,
               note="held configuration back at its defaults")
     return case
 
@@ -913,6 +991,39 @@ def run_early():
     case.expect(note="averages of two traces with an early start")
     case.drain()
     case.ring(write=pairs, capture=True, status=case.status_now(), note="early_starts counted")
+
+    # A start in the cycle of an apply is skipped and counted, and the apply
+    # closes its window, so a start soon after it is not early.
+    single = base_config(64)
+    case.ring(write=single, capture=True, update=True, status=case.status_now())
+    case.settle()
+    moved = base_config(64, kp_shift=1, start_est=0x9000)
+    case.ring(write=moved, note="loaded, not sent")
+    first = case.play(fiber_trace(single, profile, 920), "A1, update sent during it")
+    case.play([(0, 0, 0)] * (APPLY_BEAT - 1), "gap up to the apply")
+    case.play(fiber_trace(moved, profile, 921)[:10], "A2, start in the cycle of the apply")
+    case.play(fiber_trace(moved, profile, 922), "A3, ten positions later, not early")
+    case.wait_beats(first + 10, "(A1 position 10)")
+    case.ring(update=True, note="applied after A1")
+    case.wait_adc()
+    case.expect(note="A1 on the old configuration, A2 skipped, A3 on the new")
+    case.drain()
+    case.ring(write=moved, capture=True, status=case.status_now(), note="A2 counted as skipped")
+
+    # A start one cycle after the apply is accepted and opens a window, so
+    # the start that cuts it is early.
+    case.ring(write=single, note="loaded, not sent")
+    first = case.play(fiber_trace(moved, profile, 923), "B1, update sent during it")
+    case.play([(0, 0, 0)] * APPLY_BEAT, "gap up to the cycle after the apply")
+    case.play(fiber_trace(single, profile, 924)[:20], "B2, accepted, cut after 20 positions")
+    case.play(fiber_trace(single, profile, 925), "B3, early start")
+    case.play(fiber_trace(single, profile, 926), "B4, on time")
+    case.wait_beats(first + 10, "(B1 position 10)")
+    case.ring(update=True, note="applied after B1")
+    case.wait_adc()
+    case.expect(note="B1, B2 with its closing word, B3 not processed, B4")
+    case.drain()
+    case.ring(write=single, capture=True, status=case.status_now(), note="B3 counted as early")
     return case
 
 
@@ -957,34 +1068,38 @@ def run_update_mid():
     case.expect(note="positions 0 to 49, the closing word, then a whole trace")
     case.drain()
 
-    # filter carry: a very different trace, then the same trace after a reset
-    quiet = base_config(128, loop=0)
-    case.ring(write=quiet, capture=True, update=True, status=case.status_now(),
-              note="update_lost read back, then cleared")
-    case.settle()
-    case.play(tone_trace(128, [2047, 2047, 2047, 2047], 1100, full_scale=True),
-              "very different trace, loop off")
-    case.wait_adc()
-    case.expect(note="none while the loop is off")
-    probe = base_config(128)
-    case.ring(write=probe, capture=True, update=True, status=case.status_now())
-    case.settle()
-    index = len(case.adc)
-    case.play(fiber_trace(probe, ramp_profile(0x4000, 0xC000, 128), 1101), "probe trace")
-    case.wait_adc()
-    after_trace = [result.word for _, result in case.fresh]
-    case.expect(slot=1, note="probe after the very different trace")
-    case.drain()
-    case.reset(RESET_CORE, RESET_MIN_NS)
-    case.settle()
-    case.replay(index, 128, "probe trace after a core reset")
-    case.wait_adc()
-    after_reset = [result.word for _, result in case.fresh]
-    if after_trace != after_reset:
-        raise RuntimeError("update_mid: the model gives the probe two different results")
-    case.expect(slot=2, note="probe after the core reset")
-    case.drain()
-    case.compare(1, 2)
+    # Filter carry: a very different trace, then the probe, then the same
+    # probe after a core reset. Every update of the probe starts from
+    # start_est, so each start estimate exposes the two tones of its pair.
+    for index, start_est in enumerate([0x8000, 0x1000, 0xC000]):
+        quiet = base_config(128, loop=0)
+        case.ring(write=quiet, capture=True, update=True, status=case.status_now(),
+                  note="update_lost read back, then cleared" if index == 0 else "")
+        case.settle()
+        case.play(tone_trace(128, [2047, 2047, 2047, 2047], 1100 + 2 * index, full_scale=True),
+                  "very different trace, loop off")
+        case.wait_adc()
+        case.expect(note="none while the loop is off")
+        probe = base_config(128, start_est=start_est)
+        case.ring(write=probe, capture=True, update=True, status=case.status_now())
+        case.settle()
+        first = len(case.adc)
+        case.play(fiber_trace(probe, ramp_profile(0x4000, 0xC000, 128), 1101 + 2 * index),
+                  f"probe trace from {start_est:#06x}")
+        case.wait_adc()
+        after_trace = [result.word for _, result in case.fresh]
+        case.expect(slot=2 * index + 1, note="probe after the very different trace")
+        case.drain()
+        case.reset(RESET_CORE, RESET_MIN_NS)
+        case.settle()
+        case.replay(first, 128, "probe trace after a core reset")
+        case.wait_adc()
+        after_reset = [result.word for _, result in case.fresh]
+        if after_trace != after_reset:
+            raise RuntimeError("update_mid: the model gives the probe two different results")
+        case.expect(slot=2 * index + 2, note="probe after the core reset")
+        case.drain()
+        case.compare(2 * index + 1, 2 * index + 2)
     case.ring(write=probe, capture=True, status=case.status_now(), note="final status")
     return case
 
