@@ -112,7 +112,7 @@ DRAIN_CYCLES = 32
 UPDATE_HELD = 16
 APPLY_BEAT = DRAIN_CYCLES + 2
 
-TONE_FREQ = [0x080000 + tone * 0x400000 for tone in range(4)]
+TONE_FREQ = [0x080000 + tone * 0x400000 + 0x00A5 * (2 * tone + 1) for tone in range(4)]
 
 # A bent table with one falling segment, and tones moved off the defaults
 BENT_BASE = [segment * 0x3C0 + (segment % 3) * 0x20 for segment in range(16)]
