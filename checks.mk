@@ -1,0 +1,303 @@
+# ============================================================================
+# checks.mk
+# Scan shift, clock switch and clock tree checks
+# ============================================================================
+
+include tools/netsim.mk
+
+CHECK_THREADS = 3
+CHECK_ROOT    = $(BUILD_ROOT)/checks
+CHECK_SESSION = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+PLATFORM_RC   = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+.PHONY: netlist-checks scan-shift clock-switch clock-report check-netlist-cases \
+        scan-shift-fails clock-switch-fails clock-report-fails
+
+netlist-checks: scan-shift clock-switch clock-report
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The routed partition and the latest block layout. A block layout without
+# extracted parasitics (BLOCK_SPEF empty) gets wires estimated from its
+# placement, and its figures are marked as estimates.
+PART_RESULTS  = $(BUILD_ROOT)/tone_chan/orfs/results/ihp-sg13g2/tone_chan/base
+BLOCK_RESULTS = $(BUILD_ROOT)/deneb_bfa/orfs/results/ihp-sg13g2/deneb_bfa/base
+PART_STAGE   ?= 6_final
+BLOCK_STAGE  ?= 3_5_place_dp
+PART_NETLIST ?= $(BUILD_ROOT)/tone_chan/netlist/$(PART_STAGE).v
+PART_ODB     ?= $(PART_RESULTS)/$(PART_STAGE).odb
+PART_SPEF    ?= $(PART_RESULTS)/$(PART_STAGE).spef
+BLOCK_NETLIST ?= $(BUILD_ROOT)/deneb_bfa/netlist/$(BLOCK_STAGE).v
+BLOCK_ODB    ?= $(BLOCK_RESULTS)/$(BLOCK_STAGE).odb
+BLOCK_SPEF   ?=
+
+BLOCK_PARASITICS = $(or $(BLOCK_SPEF),$(CHECK_ROOT)/spef/deneb_bfa_$(BLOCK_STAGE)_estimate.spef)
+BLOCK_LABEL      = $(if $(BLOCK_SPEF),,(ESTIMATE: $(BLOCK_STAGE) with placement parasitics))
+PARTITIONS       = u_tone0 u_tone1 u_tone2 u_tone3
+
+# The layout's files are read, never made here, so they are no
+# prerequisites. A signature of their content stands for them, and a
+# missing file stops the check.
+PART_SIG  = $(CHECK_ROOT)/sig/tone_chan.sig
+BLOCK_SIG = $(CHECK_ROOT)/sig/deneb_bfa.sig
+
+.PHONY: check-inputs-changed
+check-inputs-changed:
+
+$(PART_SIG): check-inputs-changed
+	@mkdir -p $(@D)
+	@sha256sum $(PART_NETLIST) $(PART_ODB) $(PART_SPEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLOCK_SIG): check-inputs-changed
+	@mkdir -p $(@D)
+	@sha256sum $(BLOCK_NETLIST) $(BLOCK_ODB) $(BLOCK_SPEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+CELL_LIB_slow = $(CELL_LIB_SLOW)
+CELL_LIB_typ  = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_slow = $(SRAM_LIB_SLOW)
+SRAM_LIB_typ  = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_LIB_fast = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# ----------------------------------------------------------------------------
+# Parasitics and delays
+# ----------------------------------------------------------------------------
+
+$(CHECK_ROOT)/spef/deneb_bfa_$(BLOCK_STAGE)_estimate.spef: $(BLOCK_SIG) $(ROOT)/scripts/estimate_spef.tcl
+	@mkdir -p $(@D)
+	ODB=$(BLOCK_ODB) SPEF=$@ PLATFORM_RC=$(PLATFORM_RC) $(CHECK_SESSION) $(ROOT)/scripts/estimate_spef.tcl > $@.log 2>&1
+
+# One SDF for each corner, from the layout's own parasitics, with the count
+# of its entries for cells that the netlist leaves out. Both levels use the
+# same wire values at every corner.
+$(CHECK_ROOT)/sdf/tone_chan_%.sdf: $(PART_SIG) $(ROOT)/scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(PART_ODB) SPEF=$(PART_SPEF) SDF=$@ \
+	  $(CHECK_SESSION) $(ROOT)/scripts/write_sdf.tcl > $@.log 2>&1
+	python3 $(ROOT)/scripts/sdf_missing.py --sdf $@ --netlist $(PART_NETLIST) --top tone_chan > $@.missing
+
+$(CHECK_ROOT)/sdf/deneb_bfa_%.sdf: $(BLOCK_SIG) $(ROOT)/scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(BLOCK_ODB) SPEF=$(BLOCK_SPEF) PLATFORM_RC=$(PLATFORM_RC) SDF=$@ \
+	  $(CHECK_SESSION) $(ROOT)/scripts/write_sdf.tcl > $@.log 2>&1
+	python3 $(ROOT)/scripts/sdf_missing.py --sdf $@ --netlist $(BLOCK_NETLIST) --top deneb_bfa > $@.missing
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Chains are traced from scan_in to scan_out in the netlist and shifted on
+# the clock that the shift-mode constraints give their flops.
+SCAN_CORNER ?= typ
+SCAN_DIR     = $(CHECK_ROOT)/scan
+SCAN_MODELS  = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+scan_netlists_tone_chan  = $(PART_NETLIST)
+scan_netlists_deneb_bfa  = $(PART_NETLIST) $(BLOCK_NETLIST)
+scan_sigs_tone_chan      = $(PART_SIG)
+scan_sigs_deneb_bfa      = $(PART_SIG) $(BLOCK_SIG)
+scan_partition_tone_chan =
+scan_partition_deneb_bfa = --partition tone_chan=$(PART_NETLIST)
+scan_define_deneb_bfa    = +define+SCAN_BLOCK
+scan_sdf_tone_chan       = +sdf=$(CHECK_ROOT)/sdf/tone_chan_$(SCAN_CORNER).sdf
+scan_sdf_deneb_bfa       = +sdf=$(CHECK_ROOT)/sdf/deneb_bfa_$(SCAN_CORNER).sdf \
+                           +sdf_partition=$(CHECK_ROOT)/sdf/tone_chan_$(SCAN_CORNER).sdf
+scan_annotations_tone_chan = $(CHECK_ROOT)/sdf/tone_chan_$(SCAN_CORNER).sdf:1
+scan_annotations_deneb_bfa = $(CHECK_ROOT)/sdf/deneb_bfa_$(SCAN_CORNER).sdf:1 \
+                             $(CHECK_ROOT)/sdf/tone_chan_$(SCAN_CORNER).sdf:4
+scan_delays = $(if $(filter none,$(SCAN_CORNER)),,$(foreach entry,$(scan_annotations_$(1)),$(firstword $(subst :, ,$(entry)))))
+
+scan-shift: scan-shift-tone_chan scan-shift-deneb_bfa
+
+# $(1): level
+define scan_rules
+.PHONY: scan-shift-$(1)
+
+$(SCAN_DIR)/$(1)/clocks.txt: $(scan_sigs_$(1)) $(SDC_$(1)) $(ROOT)/scripts/chain_clocks.tcl
+	@mkdir -p $$(@D)
+	CHAIN_LIBS="$(CELL_LIB_typ) $(SRAM_LIB_typ)" CHAIN_NETLISTS="$(scan_netlists_$(1))" CHAIN_TOP=$(1) \
+	CHAIN_SDC=$(SDC_$(1)) CHAIN_CLOCKS=$$@ \
+	  $(CHECK_SESSION) $(ROOT)/scripts/chain_clocks.tcl > $$(@D)/clocks.log 2>&1 || { tail -5 $$(@D)/clocks.log; exit 1; }
+
+$(SCAN_DIR)/$(1)/chains.txt: $(SCAN_DIR)/$(1)/clocks.txt $(ROOT)/scripts/scan_chains.py $(ROOT)/scripts/netlist.py
+	python3 $(ROOT)/scripts/scan_chains.py --netlist $(lastword $(scan_netlists_$(1))) --top $(1) \
+	  $(scan_partition_$(1)) --models $(SCAN_MODELS) --clocks $$< --chains $$@
+
+scan-shift-$(1): $(SCAN_DIR)/$(1)/chains.txt $(call scan_delays,$(1))
+	@printf '%s\n' $(SIM_KIT_MODELS) $(scan_netlists_$(1)) $(ROOT)/tb/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/files.f
+	@log=$(SCAN_DIR)/$(1)/shift_$(SCAN_CORNER).log; status=0; \
+	  $$(call NETSIM_RUN,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_CORNER),$(scan_define_$(1)) \
+	    +chains=$$< $(if $(filter none,$(SCAN_CORNER)),,$(scan_sdf_$(1)))) > $$$$log 2>&1 || status=$$$$?; \
+	  grep '^SCAN' $$$$log; \
+	  $(if $(filter none,$(SCAN_CORNER)),,$$(call NETSIM_SDF_CHECK,$$$$log,$(scan_annotations_$(1)));) \
+	  if ! $$(call NETSIM_PASSED,$$$$log,SCAN PASS); then \
+	    tail -3 $$$$log; echo "scan-shift: $(1) failed at corner $(SCAN_CORNER)"; exit 1; fi
+endef
+
+$(foreach level,tone_chan deneb_bfa,$(eval $(call scan_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Clock switch
+# ----------------------------------------------------------------------------
+
+# Offsets of clk_lr against clk_hr, in ps, across one clk_hr period.
+SWITCH_CORNERS ?= slow typ fast
+SWITCH_OFFSETS ?= 0 1300 2900 4100 5700 7300
+SWITCH_DIR      = $(CHECK_ROOT)/switch
+
+$(SWITCH_DIR)/switch_probes.svh: $(BLOCK_SIG) $(ROOT)/scripts/switch_probes.py $(ROOT)/scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 $(ROOT)/scripts/switch_probes.py --netlist $(BLOCK_NETLIST) --top deneb_bfa --output $@
+
+# One shell command that runs every corner and offset and fails if any run
+# fails. $(1): work folder, $(2): block netlist, $(3): corners
+switch_runs = mkdir -p $(1); \
+  printf '%s\n' $(SIM_KIT_MODELS) $(PART_NETLIST) $(2) $(ROOT)/tb/clock_switch_tb.sv > $(1)/files.f; \
+  failed=0; printf '%-6s %9s  %s\n' corner offset result > $(1)/summary.txt; \
+  for corner in $(3); do for offset in $(SWITCH_OFFSETS); do \
+    log=$(1)/switch_$${corner}_$${offset}.log; status=0; \
+    if [ $$corner = none ]; then sdf=; annotations=; \
+    else sdf="+sdf=$(CHECK_ROOT)/sdf/deneb_bfa_$$corner.sdf +sdf_partition=$(CHECK_ROOT)/sdf/tone_chan_$$corner.sdf"; \
+      annotations="$(CHECK_ROOT)/sdf/deneb_bfa_$$corner.sdf:1 $(CHECK_ROOT)/sdf/tone_chan_$$corner.sdf:4"; fi; \
+    $(call NETSIM_RUN,$(1)/files.f,clock_switch_tb,$$corner,+incdir+$(SWITCH_DIR) +offset_ps=$$offset $$sdf) \
+      > $$log 2>&1 || status=$$?; \
+    result=$$(grep -h 'SWITCH offset\|SWITCH FAIL' $$log | head -1); \
+    if [ -n "$$annotations" ]; then ( $(call NETSIM_SDF_CHECK,$$log,$$annotations) ) || status=1; fi; \
+    if $(call NETSIM_PASSED,$$log,SWITCH PASS); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+    printf '%-6s %9s  %s %s\n' $$corner $$offset $$verdict "$${result:-no result line}" >> $(1)/summary.txt; \
+  done; done; cat $(1)/summary.txt; [ $$failed -eq 0 ]
+
+clock-switch: $(SWITCH_DIR)/switch_probes.svh $(foreach corner,$(filter-out none,$(SWITCH_CORNERS)),\
+  $(CHECK_ROOT)/sdf/deneb_bfa_$(corner).sdf $(CHECK_ROOT)/sdf/tone_chan_$(corner).sdf)
+	@$(call switch_runs,$(SWITCH_DIR),$(BLOCK_NETLIST),$(SWITCH_CORNERS))
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Flat timing of the block with every partition's netlist and parasitics,
+# and of the partition alone. Insertion delay counts at the slow corner, the
+# skews and the port-path registers at the slow and fast corners.
+CLOCK_DIR     = $(CHECK_ROOT)/clocks
+CLOCK_MODES   = hr lr
+CLOCK_CORNERS = slow fast
+
+clock_top_tone_chan      = tone_chan
+clock_top_deneb_bfa      = deneb_bfa
+clock_sigs_tone_chan     = $(PART_SIG)
+clock_sigs_deneb_bfa     = $(PART_SIG) $(BLOCK_SIG)
+clock_sigs_tone_chan_case = $(PART_SIG)
+clock_netlists_tone_chan = $(PART_NETLIST)
+clock_netlists_deneb_bfa = $(PART_NETLIST) $(BLOCK_NETLIST)
+clock_spef_tone_chan     = $(PART_SPEF)
+clock_spef_deneb_bfa     = $(BLOCK_PARASITICS)
+clock_parts_tone_chan    =
+clock_parts_deneb_bfa    = $(foreach partition,$(PARTITIONS),$(partition) $(PART_SPEF))
+clock_inputs_deneb_bfa   = adc_* res_tready ring_si ring_shift ring_update ring_capture
+clock_outputs_deneb_bfa  = res_tdata* res_tvalid res_tlast ring_so
+clock_limits_tone_chan   = --skew 0.5
+clock_limits_deneb_bfa   = --skew 0.8 --insertion 4.3 5.1 --partitions $(PARTITIONS) --partition-skew 0.5 \
+                           --port-window 0.25 --label "$(BLOCK_LABEL)"
+
+clock-report: clock-report-tone_chan clock-report-deneb_bfa
+
+# $(1): name, $(2): mode, $(3): corner
+define clock_dump
+$(CLOCK_DIR)/$(1)/$(2)_$(3).txt: $(clock_sigs_$(1)) $(filter $(CHECK_ROOT)/%,$(clock_spef_$(1))) $(SDC_$(clock_top_$(1))) \
+  $(ROOT)/scripts/clock_report.tcl
+	@mkdir -p $$(@D)
+	CLOCK_LIBS="$(CELL_LIB_$(3)) $(SRAM_LIB_$(3))" CLOCK_NETLISTS="$(clock_netlists_$(1))" CLOCK_TOP=$(clock_top_$(1)) \
+	CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(SDC_$(clock_top_$(1))) CLOCK_SPEF=$(clock_spef_$(1)) \
+	CLOCK_PARTITION_SPEF="$(clock_parts_$(1))" CLOCK_INPUT_PORTS="$(clock_inputs_$(1))" \
+	CLOCK_OUTPUT_PORTS="$(clock_outputs_$(1))" CLOCK_DUMP=$$@ \
+	  $(CHECK_SESSION) $(ROOT)/scripts/clock_report.tcl > $$(@D)/$(2)_$(3).log 2>&1 || { tail -5 $$(@D)/$(2)_$(3).log; exit 1; }
+endef
+
+clock_dumps = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(1)/$(mode)_$(corner).txt))
+
+# $(1): level
+define clock_report
+.PHONY: clock-report-$(1)
+clock-report-$(1): $(call clock_dumps,$(1)) $(ROOT)/scripts/check_clocks.py
+	python3 $(ROOT)/scripts/check_clocks.py $(call clock_dumps,$(1)) $(clock_limits_$(1)) \
+	  --report $(CLOCK_DIR)/$(1)/report.txt
+endef
+
+$(foreach level,tone_chan deneb_bfa,$(eval $(call clock_report,$(level))))
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must fail its bad input with the named failure.
+CASE_DIR = $(CHECK_ROOT)/cases
+
+check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails
+
+# One partition flop held out of shift by its scan enable. The edit leaves
+# the stitching as it is, so the chains traced from the unchanged netlist
+# still hold.
+scan-shift-fails: $(SCAN_DIR)/tone_chan/chains.txt $(CHECK_ROOT)/sdf/tone_chan_typ.sdf
+	@mkdir -p $(CASE_DIR)/scan
+	sed -f $(ROOT)/tests/cases/tone_chan_scan_enable_low.sed $(PART_NETLIST) > $(CASE_DIR)/scan/tone_chan.v
+	@printf '%s\n' $(SIM_KIT_MODELS) $(CASE_DIR)/scan/tone_chan.v $(ROOT)/tb/scan_shift_tb.sv > $(CASE_DIR)/scan/files.f
+	@log=$(CASE_DIR)/scan/shift.log; status=0; \
+	  $(call NETSIM_RUN,$(CASE_DIR)/scan/files.f,scan_shift_tb,typ,+chains=$< \
+	    +sdf=$(CHECK_ROOT)/sdf/tone_chan_typ.sdf) > $$log 2>&1 || status=$$?; \
+	  grep '^SCAN chain 2 ' $$log || true; \
+	  if $(call NETSIM_PASSED,$$log,SCAN PASS) || ! grep -qE '^SCAN chain 2 -> 2 .* [1-9][0-9]* wrong' $$log; then \
+	    echo "scan-shift-fails: the flop out of shift was not caught"; exit 1; fi; \
+	  echo "scan-shift-fails: the flop out of shift was caught as expected"
+
+# The clk_hr enable clocked on the rising edge must cut a clk_core phase,
+# and a clk_lr enable held low must leave a switch unfinished. The cases run
+# without delays until the block has a clock tree, because the placed
+# block's clk_core passes no pulse with its SDF.
+SWITCH_CASE_CORNER ?= none
+SWITCH_CASES        = enable_rising lr_enable_stuck
+switch_expect_enable_rising   = SWITCH high phase of
+switch_expect_lr_enable_stuck = SWITCH hr->lr .*no clk_core from the new source
+
+.PHONY: $(foreach case,$(SWITCH_CASES),clock-switch-fails-$(case))
+clock-switch-fails: $(foreach case,$(SWITCH_CASES),clock-switch-fails-$(case))
+
+$(foreach case,$(SWITCH_CASES),clock-switch-fails-$(case)): SWITCH_OFFSETS = 1300
+$(foreach case,$(SWITCH_CASES),clock-switch-fails-$(case)): clock-switch-fails-%: $(SWITCH_DIR)/switch_probes.svh $(if $(filter none,$(SWITCH_CASE_CORNER)),,\
+  $(CHECK_ROOT)/sdf/deneb_bfa_$(SWITCH_CASE_CORNER).sdf $(CHECK_ROOT)/sdf/tone_chan_$(SWITCH_CASE_CORNER).sdf)
+	@mkdir -p $(CASE_DIR)/switch_$*
+	sed -f $(ROOT)/tests/cases/deneb_bfa_$*.sed $(BLOCK_NETLIST) > $(CASE_DIR)/switch_$*/deneb_bfa.v
+	@log=$(CASE_DIR)/switch_$*/switch_$(SWITCH_CASE_CORNER)_1300.log; \
+	  if ( $(call switch_runs,$(CASE_DIR)/switch_$*,$(CASE_DIR)/switch_$*/deneb_bfa.v,$(SWITCH_CASE_CORNER)) ) \
+	      > $(CASE_DIR)/switch_$*/summary.log 2>&1 || ! grep -q '$(switch_expect_$*)' $$log; then \
+	    cat $(CASE_DIR)/switch_$*/summary.log; echo "clock-switch-fails: $* was not caught"; exit 1; fi; \
+	  grep -m2 '$(switch_expect_$*)' $$log; \
+	  echo "clock-switch-fails: $* was caught as expected"
+
+# One clock leaf of the partition loaded with 0.5 pF
+clock_top_tone_chan_case      = tone_chan
+clock_netlists_tone_chan_case = $(PART_NETLIST)
+clock_spef_tone_chan_case     = $(CASE_DIR)/clocks/tone_chan.spef
+
+$(CASE_DIR)/clocks/tone_chan.spef: $(PART_SIG) $(ROOT)/tests/cases/tone_chan_clock_leaf_load.awk
+	@mkdir -p $(@D)
+	awk -f $(ROOT)/tests/cases/tone_chan_clock_leaf_load.awk $(PART_SPEF) > $@
+
+clock-report-fails: $(call clock_dumps,tone_chan_case) $(ROOT)/scripts/check_clocks.py
+	@report=$(CLOCK_DIR)/tone_chan_case/report.txt; \
+	  if python3 $(ROOT)/scripts/check_clocks.py $(filter %.txt,$^) $(clock_limits_tone_chan) --report $$report \
+	      > /dev/null || ! grep -q 'FAIL hr/slow: skew .* over 0.5 ns' $$report; then \
+	    cat $$report; echo "clock-report-fails: the loaded clock leaf was not caught"; exit 1; fi; \
+	  grep -m1 'FAIL hr/slow: skew' $$report; \
+	  echo "clock-report-fails: the loaded clock leaf was caught as expected"
+
+$(foreach name,tone_chan deneb_bfa tone_chan_case,$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+  $(eval $(call clock_dump,$(name),$(mode),$(corner))))))
