@@ -29,7 +29,20 @@ export OPENROAD_EXE = $(PNR_EXE)
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Hooks with the router's own commands
-export TOOL_REPORT_HOOK = $(TOOLS_ROOT)/hooks/report_paths.tcl
+export TOOL_REPORT_HOOK  = $(TOOLS_ROOT)/hooks/report_paths.tcl
+export TOOL_SDC_MESSAGES = $(TOOLS_ROOT)/hooks/sdc_messages.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence (eqcheck, with a reference written by gatesyn)
+# ----------------------------------------------------------------------------
+
+# $(1): level, $(2): netlist, $(3): work folder, $(4): list of RTL files
+EQUIV_RUN = EQUIV_TOP=$(1) EQUIV_NETLIST=$(2) EQUIV_DIR=$(3) EQUIV_SOURCES=$(4) \
+            EQUIV_LIBS="$(EQUIV_LIBS_$(1))" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+            EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(1))" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+            EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_STAGES=$(BUILD_ROOT)/$(1)/synth/stages \
+            EQUIV_SCRIPTS=$(ROOT)/scripts EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=1800 \
+            $(TOOLS_ROOT)/equiv.sh
 
 # ----------------------------------------------------------------------------
 # Versions (part of every stage signature)
