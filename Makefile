@@ -21,6 +21,7 @@ export FLOW_ROOT BUILD_ROOT PDK_ROOT
 $(shell if [ -L build ] && [ ! -d build ]; then rm build; fi; mkdir -p build)
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/common/synth.mk
 
 LEVELS = tone_chan deneb_bfa
@@ -30,21 +31,25 @@ MODES  = hr lr shift
 SDC_tone_chan ?= $(ROOT)/constraints/tone_chan.sdc
 SDC_deneb_bfa ?= $(ROOT)/constraints/deneb_bfa.sdc
 
-# The top is built around the partition's placed views.
+# The top is built around the routed partition's views.
 PARTITION_VIEWS              = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef \
-                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_slow.lib
+                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib \
+                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_fast.lib
 SYNTH_BLACKBOXES_deneb_bfa   = tone_chan
-SYNTH_LIBS_deneb_bfa         = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_slow.lib
+SYNTH_LIBS_deneb_bfa         = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
 SYNTH_DEPENDS_deneb_bfa      = $(PARTITION_VIEWS)
 LAYOUT_DEPENDS_deneb_bfa     = $(PARTITION_VIEWS)
 PICTURE_LEFS_deneb_bfa       = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef
 
 # Picture scale in um a pixel
 PICTURE_RESOLUTION_tone_chan = 1.0
-PICTURE_RESOLUTION_deneb_bfa = 5.0
+PICTURE_RESOLUTION_deneb_bfa = 2.0
 
 
-.PHONY: all synth place check check-cases clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-report $(level)-picture $(level)-check $(level)-abstract)
+LEVEL_TARGETS = synth floorplan place gp cts grt route final report reports picture picture-routed \
+                check gp-checks views equiv
+.PHONY: all synth place check check-cases clean \
+        $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),$(level)-$(target)))
 all: place
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-check $(level)-report)
@@ -75,7 +80,8 @@ FORCE:
 # files that it reads.
 LAYOUT_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-               3_4_place_resized 3_5_place_dp
+               3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell \
+               6_1_fill 6_final
 
 before_2_1_floorplan         = 1_synth
 before_2_2_floorplan_macro   = 2_1_floorplan
@@ -86,6 +92,23 @@ before_3_2_place_iop         = 3_1_place_gp_skip_io
 before_3_3_place_gp          = 3_2_place_iop
 before_3_4_place_resized     = 3_3_place_gp
 before_3_5_place_dp          = 3_4_place_resized
+before_4_1_cts               = 3_5_place_dp
+before_5_1_grt               = 4_1_cts
+before_5_2_route             = 5_1_grt
+before_5_3_fillcell          = 5_2_route
+before_6_1_fill              = 5_3_fillcell
+before_6_final               = 6_1_fill
+
+# Stock flow targets of each step, where they are more than do-STEP. The
+# last of the floorplan and placement steps also write the copies that the
+# next stage reads.
+orfs_2_4_floorplan_pdn       = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+orfs_3_5_place_dp            = do-3_5_place_dp do-3_place do-3_place.sdc
+orfs_4_1_cts                 = do-4_1_cts do-4_cts
+orfs_5_3_fillcell            = do-5_3_fillcell do-5_route do-5_route.sdc
+orfs_6_1_fill                = do-6_1_fill do-6_1_fill.sdc
+orfs_6_final                 = do-6_final.sdc do-6_report do-gds
+orfs_targets                 = $(or $(orfs_$(1)),do-$(1))
 
 COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOLS_ROOT)/tools.mk
 inputs_1_synth               = $(BUILD_ROOT)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_DEPENDS_$(1))
@@ -93,11 +116,17 @@ inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/sc
                                $(FLOW_ROOT)/common/scan_util.tcl
 inputs_2_2_floorplan_macro   = $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/common/macro_util.tcl
 inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
-inputs_3_3_place_gp          = $(FLOW_ROOT)/common/scan_stitch.tcl $(FLOW_ROOT)/common/scan_util.tcl
+inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
+                               $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/check_place.tcl \
+                               $(TOOL_SDC_MESSAGES)
+inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl
+inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl
 
+# FLOW_SDC keeps the project's constraints in reach of the hooks, because
+# the stock flow drops SDC_FILE after the floorplan.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk WORK_HOME=$(BUILD_ROOT)/$(1)/orfs \
-       SDC_FILE=$(SDC_$(1))
+       SDC_FILE=$(SDC_$(1)) FLOW_SDC=$(SDC_$(1))
 results = $(BUILD_ROOT)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 # The stock flow reads the netlist and constraints as its own synthesis
@@ -108,8 +137,6 @@ define import_netlist
 	cp $(SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
 endef
 
-# The floorplan ends with copies of the last floorplan step, which the
-# placement steps read.
 # $(1): level, $(2): step
 define layout_step
 $(BUILD_ROOT)/$(1)/sig/$(2).sig: FORCE $(if $(before_$(2)),$(BUILD_ROOT)/$(1)/sig/$(before_$(2)).sig)
@@ -119,9 +146,54 @@ $(BUILD_ROOT)/$(1)/sig/$(2).sig: FORCE $(if $(before_$(2)),$(BUILD_ROOT)/$(1)/si
 $(call results,$(1))/$(2).odb: $(BUILD_ROOT)/$(1)/sig/$(2).sig $(if $(before_$(2)),$(call results,$(1))/$(before_$(2)).odb) \
   | $(BUILD_ROOT)/$(1)/synth/$(1).v $(LAYOUT_DEPENDS_$(1))
 	$(if $(filter 1_synth,$(2)),$$(call import_netlist,$(1)))
-	$$(call ORFS,$(1)) do-$(2) $(if $(filter 2_4_floorplan_pdn,$(2)),do-2_floorplan do-2_floorplan.sdc) \
-	  $(if $(filter 3_5_place_dp,$(2)),do-3_place do-3_place.sdc)
+	$$(call ORFS,$(1)) $(call orfs_targets,$(2))
 endef
+
+# ----------------------------------------------------------------------------
+# Reports and views
+# ----------------------------------------------------------------------------
+
+REPORT_STAGES = 3_5_place_dp 4_1_cts 5_1_grt 6_final
+VIEW_CORNERS  = slow fast
+
+# Timing of one saved stage in each mode
+# $(1): level, $(2): stage
+define stage_report
+$(BUILD_ROOT)/$(1)/reports/$(2)_%.rpt: $(call results,$(1))/$(2).odb $(FLOW_ROOT)/common/report_stage.tcl
+	@mkdir -p $$(@D)
+	TIMING_MODE=$$* REPORT_STAGE=$(2) RESULTS=$(call results,$(1)) REPORT=$$@ $(call ORFS,$(1)) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(2)_$$* run > /dev/null
+	@head -9 $$@
+endef
+
+# Timing views of a routed level, one session for each corner and mode, and
+# its LEF from the first. The constraints lose the driving cells of the slow
+# library.
+# $(1): level, $(2): corner
+define view_rule
+$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $$(@D)/abstract.sdc
+	TIMING_MODE=$$* ABSTRACT_SDC=$$(@D)/abstract.sdc ABSTRACT_DIR=$$(@D) RESULTS=$(call results,$(1)) \
+	ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(call ORFS,$(1)) CORNERS=$(2) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*_$(2) run > $$(@D)/abstract_$$*_$(2).log
+endef
+
+$(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef: $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The final layout's netlist by default. Scan is held off and the scan
+# outputs, which the RTL ties low, are left out of the comparison.
+EQUIV_STAGE              ?= 6_final
+EQUIV_CLOCKS_tone_chan    = clk_core
+EQUIV_CLOCKS_deneb_bfa    = clk_hr clk_lr clk_sys ring_clk scan_clk
+EQUIV_CONSTANTS           = scan_en: 0
+EQUIV_REMOVE_PORTS        = scan_out
+EQUIV_LIBS_tone_chan      = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+EQUIV_LIBS_deneb_bfa      = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(SYNTH_LIBS_deneb_bfa)
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -149,31 +221,56 @@ $(foreach step,$(LAYOUT_STEPS),$$(eval $$(call layout_step,$(1),$(step))))
 
 $(1)-floorplan: $(call results,$(1))/2_4_floorplan_pdn.odb
 $(1)-place: $(BUILD_ROOT)/$(1)/place/$(1).def
+$(1)-gp: $(call results,$(1))/3_3_place_gp.odb
+$(1)-cts: $(call results,$(1))/4_1_cts.odb
+$(1)-grt: $(call results,$(1))/5_1_grt.odb
+$(1)-route: $(call results,$(1))/5_3_fillcell.odb
+$(1)-final: $(foreach kind,def gds v,$(BUILD_ROOT)/$(1)/final/$(1).$(kind))
+
+$(BUILD_ROOT)/$(1)/final/$(1).%: $(call results,$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(call results,$(1))/6_final.$$* $$@
 
 $(BUILD_ROOT)/$(1)/place/$(1).def: $(call results,$(1))/3_5_place_dp.odb $(FLOW_ROOT)/common/write_def.tcl
 	@mkdir -p $$(@D)
 	ODB=$$< DEF=$$@ $(PNR_RUN) $(FLOW_ROOT)/common/write_def.tcl > $$(@D)/write_def.log 2>&1
 
-$(1)-report: $(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/place/timing_$(mode).rpt)
-$(BUILD_ROOT)/$(1)/place/timing_%.rpt: $(call results,$(1))/3_5_place_dp.odb $(FLOW_ROOT)/common/report_place.tcl
-	@mkdir -p $$(@D)
-	TIMING_MODE=$$* RESULTS=$(call results,$(1)) REPORT=$$@ $(call ORFS,$(1)) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/common/report_place.tcl RUN_LOG_NAME_STEM=report_place_$$* run > /dev/null
-	@head -4 $$@
+$(1)-report: $(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/3_5_place_dp_$(mode).rpt)
+$(1)-reports: $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/$(stage)_$(mode).rpt))
+$(foreach stage,$(REPORT_STAGES),$$(eval $$(call stage_report,$(1),$(stage))))
 
 $(1)-picture: $(ROOT)/doc/images/$(1)_placed.png
+$(1)-picture-routed: $(ROOT)/doc/images/$(1)_routed.png
 $(ROOT)/doc/images/$(1)_placed.png: $(BUILD_ROOT)/$(1)/place/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)_routed.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)_%.png:
 	@mkdir -p $$(@D)
 	DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PICTURE_LEFS_$(1))" \
-	  openroad -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/common/picture.tcl > $(BUILD_ROOT)/$(1)/place/picture.log 2>&1
+	  openroad -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/common/picture.tcl > $(BUILD_ROOT)/$(1)/picture_$$*.log 2>&1
 
-$(1)-abstract: $(BUILD_ROOT)/$(1)/abstract/$(1)_slow.lib
-$(BUILD_ROOT)/$(1)/abstract/$(1)_slow.lib: $(call results,$(1))/3_5_place_dp.odb $(FLOW_ROOT)/common/abstract.tcl
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib))
+$(foreach corner,$(VIEW_CORNERS),$$(eval $$(call view_rule,$(1),$(corner))))
+
+$(1)-equiv: $(BUILD_ROOT)/$(1)/equiv/$(EQUIV_STAGE).verdict
+$(BUILD_ROOT)/$(1)/equiv/%.verdict: $(BUILD_ROOT)/$(1)/netlist/%.v $(TOOLS_ROOT)/equiv.sh $(ROOT)/scripts/strip_ports.py
 	@mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $$(@D)/abstract.sdc
-	ABSTRACT_SDC=$$(@D)/abstract.sdc ABSTRACT_DIR=$$(@D) ABSTRACT_CORNER=slow RESULTS=$(call results,$(1)) \
-	  $(call ORFS,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run > $$(@D)/abstract.log
+	printf '%s\n' $(RTL_SOURCES) > $$(@D)/sources.f
+	$(call EQUIV_RUN,$(1),$$<,$$(@D)/$$*,$$(@D)/sources.f) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	@cat $$@
+
+$(BUILD_ROOT)/$(1)/netlist/%.v: $(call results,$(1))/%.odb $(FLOW_ROOT)/common/write_netlist.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< NETLIST=$$@ $(PNR_RUN) $(FLOW_ROOT)/common/write_netlist.tcl > $$(@D)/$$*.log 2>&1
+
+$(1)-gp-checks: $(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/check_place_gp_$(mode).rpt)
+$(BUILD_ROOT)/$(1)/reports/check_place_gp_%.rpt: $(call results,$(1))/3_3_place_gp.odb $(FLOW_ROOT)/common/check_stage.tcl \
+  $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
+	@mkdir -p $$(@D)
+	TIMING_MODE=$$* RESULTS=$(call results,$(1)) CHECK_STAGE=3_3_place_gp CHECK_REPORT=$$@ $(call ORFS,$(1)) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/common/check_stage.tcl RUN_LOG_NAME_STEM=check_place_gp_$$* run > /dev/null
+	@cat $$@
 
 $(1)-check: $(BUILD_ROOT)/$(1)/place/$(1).def
 	python3 $(ROOT)/scripts/check_floorplan.py --level $(1) --def $$< --config $(FLOW_ROOT)/$(1)/config.mk \
@@ -181,6 +278,17 @@ $(1)-check: $(BUILD_ROOT)/$(1)/place/$(1).def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+.PRECIOUS: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/netlist/%.v)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The partition through global placement with the design checks of every
+# mode, the equivalence of that netlist to the RTL, and the checker cases.
+.PHONY: ci-flow
+ci-flow: tone_chan-gp tone_chan-gp-checks check-cases
+	$(MAKE) --no-print-directory tone_chan-equiv EQUIV_STAGE=3_3_place_gp
 
 # ----------------------------------------------------------------------------
 # Checker cases
@@ -191,8 +299,27 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 CHECK_PINS = python3 $(ROOT)/scripts/check_floorplan.py --level tone_chan --config $(FLOW_ROOT)/tone_chan/config.mk \
              $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF),--lef $(lef)) --only size,macros,pins,layers
 
-.PHONY: check-cases
-check-cases:
+# Each bad input runs the partition's flow through global placement in a
+# folder of its own, which must stop there with the named failure in the
+# check's report.
+CASE_ROOT  = $(BUILD_ROOT)/cases
+CASE_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+             3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+FLOW_CASES = unmatched unconstrained macro_overlap supply_open
+
+case_sdc_unmatched         = $(ROOT)/tests/cases/tone_chan_unmatched.sdc
+case_expect_unmatched      = FAIL sdc: .*cfg_tone_phase
+case_sdc_unconstrained     = $(ROOT)/tests/cases/tone_chan_unconstrained.sdc
+case_expect_unconstrained  = FAIL setup: unconstrained endpoints: amp_
+case_flow_macro_overlap    = MACRO_PLACEMENT_TCL=$(ROOT)/tests/cases/tone_chan_macro_overlap.tcl
+case_expect_macro_overlap  = FAIL macro: .* overlaps
+case_flow_supply_open      = PDN_TCL=$(ROOT)/tests/cases/tone_chan_pdn_no_array.tcl
+case_expect_supply_open    = FAIL supply: .*VDDARRAY! is not connected
+
+.PHONY: check-cases check-pin-cases
+check-cases: check-pin-cases $(foreach case,$(FLOW_CASES),check-case-$(case)) check-case-equiv
+
+check-pin-cases:
 	$(CHECK_PINS) --def $(ROOT)/tests/cases/tone_chan_pins.def
 	@status=0; $(CHECK_PINS) --def $(ROOT)/tests/cases/tone_chan_pin_west.def > $(BUILD_ROOT)/pin_west.out || status=$$?; \
 	  cat $(BUILD_ROOT)/pin_west.out; \
@@ -200,5 +327,70 @@ check-cases:
 	    echo "check-cases: the pin on the west edge was not caught"; exit 1; fi; \
 	  echo "check-cases: the pin on the west edge was caught as expected"
 
+# $(1): case
+define flow_case
+.PHONY: check-case-$(1)
+check-case-$(1): $(BUILD_ROOT)/tone_chan/synth/tone_chan.v
+	@rm -rf $(CASE_ROOT)/$(1)
+	@mkdir -p $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base
+	@cp $$< $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base/1_2_yosys.v
+	@echo 'source $(or $(case_sdc_$(1)),$(SDC_tone_chan))' > $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base/1_2_yosys.sdc
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	  WORK_HOME=$(CASE_ROOT)/$(1) SDC_FILE=$(or $(case_sdc_$(1)),$(SDC_tone_chan)) \
+	  FLOW_SDC=$(or $(case_sdc_$(1)),$(SDC_tone_chan)) $(case_flow_$(1)) \
+	  $(foreach step,$(CASE_STEPS),$(call orfs_targets,$(step))) > $(CASE_ROOT)/$(1)/flow.log 2>&1 || status=$$$$?; \
+	  report=$(CASE_ROOT)/$(1)/reports/ihp-sg13g2/tone_chan/base/check_place_hr.rpt; \
+	  grep -hE '$(case_expect_$(1))' $$$$report 2>/dev/null | head -4; \
+	  if [ $$$$status -eq 0 ] || ! grep -qE '$(case_expect_$(1))' $$$$report 2>/dev/null; then \
+	    tail -5 $(CASE_ROOT)/$(1)/flow.log; echo "check-cases: $(1) was not caught"; exit 1; fi; \
+	  echo "check-cases: $(1) was caught as expected"
+endef
+
+$(foreach case,$(FLOW_CASES),$(eval $(call flow_case,$(case))))
+
+# The equivalence check must fail the placed netlist with one gate changed.
+.PHONY: check-case-equiv
+check-case-equiv: $(BUILD_ROOT)/tone_chan/netlist/3_3_place_gp.v
+	@mkdir -p $(CASE_ROOT)/equiv
+	printf '%s\n' $(RTL_SOURCES) > $(CASE_ROOT)/equiv/sources.f
+	@status=0; EQUIV_MUTATION=$(ROOT)/tests/cases/tone_chan_nand_to_nor.sed \
+	  $(call EQUIV_RUN,tone_chan,$<,$(CASE_ROOT)/equiv/run,$(CASE_ROOT)/equiv/sources.f) \
+	  > $(CASE_ROOT)/equiv/verdict || status=$$?; cat $(CASE_ROOT)/equiv/verdict; \
+	  if [ $$status -ne 1 ]; then echo "check-cases: the changed gate was not caught"; exit 1; fi; \
+	  echo "check-cases: the changed gate was caught as expected"
+
+# The checks before detailed routing must stop a global route whose layers
+# are cut to a tenth of their tracks, and one held to a setup slack that it
+# cannot reach. They start from the partition's clock tree, so they are not
+# part of check-cases.
+ROUTE_CASES = overflow setup
+route_case_overflow = GRT_ADJUST_METAL2=0.90 GRT_ADJUST_METAL3=0.90 GRT_ADJUST_UPPER=0.80
+route_expect_overflow = global route: [0-9]* congested places
+route_case_setup = GRT_MIN_SETUP_SLACK=5.0
+route_expect_setup = global route: worst setup slack .* below 5.0 ns
+
+.PHONY: check-route-cases
+check-route-cases: $(foreach case,$(ROUTE_CASES),check-case-$(case))
+
+# $(1): case
+define route_case
+.PHONY: check-case-$(1)
+check-case-$(1): $(call results,tone_chan)/4_1_cts.odb
+	@rm -rf $(CASE_ROOT)/$(1)
+	@mkdir -p $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan
+	@cp -r $(call results,tone_chan) $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	  WORK_HOME=$(CASE_ROOT)/$(1) SDC_FILE=$(SDC_tone_chan) FLOW_SDC=$(SDC_tone_chan) \
+	  $(route_case_$(1)) do-5_1_grt > $(CASE_ROOT)/$(1)/flow.log 2>&1 || status=$$$$?; \
+	  log=$(CASE_ROOT)/$(1)/logs/ihp-sg13g2/tone_chan/base/5_1_grt.log; \
+	  grep -hE '$(route_expect_$(1))' $$$$log 2>/dev/null | head -1; \
+	  if [ $$$$status -eq 0 ] || ! grep -qE '$(route_expect_$(1))' $$$$log 2>/dev/null; then \
+	    echo "check-cases: the route case $(1) was not caught"; exit 1; fi; \
+	  echo "check-cases: the route case $(1) was caught as expected"
+endef
+
+$(foreach case,$(ROUTE_CASES),$(eval $(call route_case,$(case))))
+
 clean:
 	rm -rf $(BUILD_ROOT)/*
+include checks.mk

@@ -455,13 +455,13 @@ synthesis.
 ==========================  ==============================  ==============
 Item                        Derivation                      Value
 ==========================  ==============================  ==============
-SRAMs                       4 x 685.49 x 219.77             602,600 um2
-cells                       synthesis, without SRAMs        223,587 um2
-scan flops                  1,566 x 14.52 + 20 x 21.77      23,166 um2
-area at placement start     sum of the above                849,354 um2
-core area at 53%            849,354 / 0.53                  1,602,555 um2
-core height                 1,602,555 / 1,451.04            1,104.40 um
-rows                        1,104.40 / 3.78, rounded        292
+SRAMs                       4 x 685.49 x 219.77             602,601 um2
+cells                       synthesis, without SRAMs        182,155 um2
+scan flops                  1,483 x 14.52 + 15 x 21.77      21,853 um2
+area at placement start     sum of the above                806,609 um2
+core area at 53%            806,609 / 0.53                  1,521,903 um2
+core height                 1,521,903 / 1,451.04            1,048.84 um
+rows                        1,048.84 / 3.78, rounded        277
 ==========================  ==============================  ==============
 
 The table gives the partition's outline.
@@ -469,12 +469,12 @@ The table gives the partition's outline.
 =============================  ==========================  ===============================
 Item                           Size                        Rule
 =============================  ==========================  ===============================
-core                           1,451.04 x 1,103.76 um      3,023 sites, 292 rows
-die                            1,455.84 x 1,111.32 um      core + 2.40, + 3.78
+core                           1,451.04 x 1,047.06 um      3,023 sites, 277 rows
+die                            1,455.84 x 1,054.62 um      core + 2.40, + 3.78
 pin windows                    80.06 um wide               between the SRAMs of an edge
-utilization at start           53.0%                       849,354 of 1,601,620 um2
-utilization after placement    54.0%                       run P5
-utilization after routing      55%                         run R1
+utilization at start           53.1%                       806,609 of 1,519,326 um2
+utilization after placement    54.2%                       run P5
+utilization after routing      54.6%                       run R1
 =============================  ==========================  ===============================
 
 The SRAMs lie in the corners of the core. The two northern ones are placed
@@ -490,8 +490,8 @@ names.
 =======================  ============  ===================  ======
 Instance                 Slot          Lower left (um)      Orient
 =======================  ============  ===================  ======
-``u_accum/u_sum0``       north-west    (2.40, 887.77)       N
-``u_accum/u_sum1``       north-east    (767.95, 887.77)     N
+``u_accum/u_sum0``       north-west    (2.40, 831.07)       N
+``u_accum/u_sum1``       north-east    (767.95, 831.07)     N
 ``u_accum/u_sum2``       south-west    (2.40, 3.78)         FS
 ``u_accum/u_sum3``       south-east    (767.95, 3.78)       FS
 =======================  ============  ===================  ======
@@ -522,17 +522,17 @@ The table derives the outline.
 Item            Derivation                                  Size (um)
 ==============  ==========================================  ====================
 width           5 x 1,455.84 + 4 x 20 + 20.16 + 20.80       7,400.16
-height          22.68 + 1,111.32 + 340.20 + 7.56            1,481.76
+height          22.68 + 1,054.62 + 396.90 + 7.56            1,481.76
 core            die less 4.80 at the sides, 7.56 at top     7,390.56 x 1,466.64
                 and bottom
 column pitch    1,455.84 + 20 channel                       1,475.84
 column origin   lower left of the first column              (20.16, 22.68)
-north band      core top less partition top                 340.20
+north band      core top less partition top                 396.90
 ==============  ==========================================  ====================
 
 The outline is 4.99 times as wide as it is high. When the partitions were
-lowered to 292 rows, the 185.22 um that they gave up went to the north band,
-so the block kept its outline. The band holds the top's logic, the
+lowered from 341 to 277 rows, the 241.92 um that they gave up went to the
+north band, so the block kept its outline. The band holds the top's logic, the
 distribution registers and the wiring along the columns.
 
 The samples (``adc_*``) and both sample clocks enter on the north edge above
@@ -591,6 +591,7 @@ leaf fanout               at most 8
 corners                   slow for setup, slow and fast for hold
 hold margin of repair     0.1 ns
 signal layers             Metal2 to Metal5
+start of detailed route   no global-route overflow, setup above -0.1 ns
 antenna margin            30% below the kit's ratios after global route
 input ports               one antenna diode each, next to the pin
 fill                      fill cells only, no decap cells

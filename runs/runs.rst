@@ -11,41 +11,55 @@ Deneb-BFA Runs
 =========
 
 Each run below changed the flow or fixed a figure of the design. Slacks are
-in ns at the slow corner in mode ``hr`` (``clk_core`` at 8.680 ns, 5%
-derates, 0.261 ns setup uncertainty), with placement parasitics and ideal
-clocks. Hold is read before the clock tree and hold repair, so a negative
-value there is expected. Overflow is that of the last global placement. No
-run has been routed, so there is no DRC count yet.
+in ns in mode ``hr`` (``clk_core`` at 8.680 ns, 5% derates, 0.261 ns setup
+uncertainty). Up to placement they are read with placement parasitics and
+ideal clocks, so a negative hold there is expected. After the clock tree
+the clocks are propagated, and the parasitics are those of the stage:
+placement estimates after the tree, global routes after global routing and
+extraction at the end. Setup is the worst of the slow corner and hold the
+worst of both corners. Overflow is that of the last global placement, or of
+the final global route for a routing stage. DRC counts the router's own
+violations. The final layout of R1 also passed the kit's DRC and LVS decks
+in sign-off.
 
 The table lists the runs. Each has a record of its own, titled by its run.
 
-=====  =========  ===========  ========  ======  ======  ========  =====  ===========
-Run    Level      Stage        WNS       TNS     Hold    Overflow  DRC    Area (um2)
-=====  =========  ===========  ========  ======  ======  ========  =====  ===========
-S1     tone_chan  synthesis    -1.452    -55.93  .       .         .      822,068
-P1     tone_chan  power grid   .         .       .       .         .      .
-P2     tone_chan  pins         .         .       .       .         .      .
-P3     tone_chan  SRAM places  .         .       .       .         .      .
-P4     tone_chan  placement    +0.910    0.000   -0.455  0.0987    .      866,942
-T1     deneb_bfa  placement    .         .       .       0.0979    .      .
-=====  =========  ===========  ========  ======  ======  ========  =====  ===========
+=====  =========  =============  ========  ======  ======  ========  =====  ===========
+Run    Level      Stage          WNS       TNS     Hold    Overflow  DRC    Area (um2)
+=====  =========  =============  ========  ======  ======  ========  =====  ===========
+S1     tone_chan  synthesis      -1.452    -55.93  .       .         .      822,068
+P1     tone_chan  power grid     .         .       .       .         .      .
+P2     tone_chan  pins           .         .       .       .         .      .
+P3     tone_chan  SRAM places    .         .       .       .         .      .
+P4     tone_chan  placement      +0.910    0.000   -0.455  0.0987    .      866,942
+T1     deneb_bfa  placement      .         .       .       0.0979    .      .
+P5     tone_chan  placement      +0.836    0.000   -0.424  0.0993    .      822,876
+C1     tone_chan  checks         .         .       .       .         .      .
+R1     tone_chan  clock tree     +0.763    0.000   +0.102  .         .      .
+R1     tone_chan  global route   +0.757    0.000   +0.104  0         .      .
+R1     tone_chan  final          +0.831    0.000   +0.049  0         0      829,843
+T2     deneb_bfa  placement      +0.244    0.000   -0.413  0.0995    .      .
+=====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
+Areas are those of cells and SRAMs without fill.
 
 2 Cell counts
 =============
 
-The counts below are those of the first synthesis of each level, before
-scan insertion and placement repair.
+The counts below are those of synthesis, before scan insertion and
+placement repair.
 
 =========  ======  =========  ==========  =========================  ======
 Level      Run     Cells      Registers   Area (um2)                 Plan
 =========  ======  =========  ==========  =========================  ======
 tone_chan  S1      17,219     1,454       822,068 (SRAM 602,600)     17,000
-deneb_bfa  .       .          .           .                          14,000
+tone_chan  P5      12,856     1,498       784,756 (SRAM 602,600)     17,000
+deneb_bfa  T2      21,601     5,764       7,016,713 (with boxes)     14,000
 =========  ======  =========  ==========  =========================  ======
 
-The top was not synthesized, because its RTL (``deneb_bfa`` and ``bfa_seq``)
-was not yet in the repository.
+The partition's count is that of ``OSC_W`` = 8. The top's count includes
+its four SRAMs and the four partitions, which count as one cell each, and
+is 54% over the plan.

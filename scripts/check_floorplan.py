@@ -16,7 +16,7 @@ from collections import defaultdict
 # Sizes in um. The north band is the strip above the partitions.
 TARGETS = {
     "tone_chan": {
-        "core": (1451.0, 1289.0),
+        "core": (1451.0, 1047.1),
         "size_tolerance": 0.01,
         "utilization_max": 0.60,
         "macro_count": 4,
@@ -32,7 +32,7 @@ TARGETS = {
         "max_routing_layer": "TopMetal1",
         "supply_pin_layer": "TopMetal2",
         "channel": 20.0,
-        "north_band_min": 150.0,
+        "north_band_min": 396.0,
         "partitions": ["tone_chan"],
         "chains": 10,
     },

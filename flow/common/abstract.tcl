@@ -1,21 +1,28 @@
 # ============================================================================
 # abstract.tcl
-# LEF and timing view of a placed partition
+# LEF and timing view of a routed partition
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS)/3_5_place_dp.odb
+read_db $::env(RESULTS)/6_final.odb
 
 # The constraints come without set_driving_cell, which would otherwise be
 # counted into every arc of the view.
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
-# One corner is loaded per session, so that the view holds that corner's
+# The session holds one corner, so that the view gets that corner's
 # clock-to-output alone.
-write_timing_model -corner $::env(ABSTRACT_CORNER) \
-  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 960 "abstract: one corner per session, not '$corner'"
+}
+write_timing_model -corner $corner \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(TIMING_MODE)_$corner.lib
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -19,9 +19,8 @@ SRAM_TYP    = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-# Placement is judged at the slow corner alone. The fast corner joins when
-# the clock tree and hold repair are run.
-export CORNERS                = slow
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS                = slow fast
 export ADDITIONAL_LEFS       += $(SRAM_LEF)
 export ADDITIONAL_GDS        += $(SRAM_GDS)
 export ADDITIONAL_SLOW_LIBS  += $(SRAM_SLOW)
@@ -45,10 +44,50 @@ export SCAN_MAX_LENGTH    = 700
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/common/post_global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 holds for the tree's leaves too. Leaves are
+# built with 7 registers, so that each keeps room for one SRAM clock pin.
+export CTS_MAX_FANOUT         = 8
+export CTS_LEAF_SIZE          = 7
+export CTS_MAX_SKEW           = 0.5
+export CTS_ARGS               = -sink_clustering_size $(CTS_LEAF_SIZE) -max_skew $(CTS_MAX_SKEW) \
+                                -repair_clock_nets
+export SRAM_CLOCK_PINS        = A_CLK B_CLK
+export PRE_CTS_TCL            = $(FLOW_ROOT)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/common/post_cts.tcl
+
+# Repair runs in the clock tree hook, after the constraints are read again
+# with the tree's arrivals.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAM inputs need 0.1 ns of hold margin at the fast corner.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = Metal2
+export MIN_ROUTING_LAYER            = Metal2
+export GRT_ADJUST_METAL2            = 0.50
+export GRT_ADJUST_METAL3            = 0.30
+export GRT_ADJUST_UPPER             = 0.15
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_ROOT)/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_ROOT)/common/post_global_route.tcl
+export ANTENNA_MARGIN               = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Detailed routing starts only from global routes within 0.1 ns of setup.
+export GRT_MIN_SETUP_SLACK          = -0.1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b of the kit, so rows are filled with plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,9 +12,12 @@ include $(FLOW_ROOT)/common/settings.mk
 # Partition views
 # ----------------------------------------------------------------------------
 
+# The views of mode hr stand for every mode. Their arcs differ only in the
+# clock period that they were written with.
 PARTITION_DIR = $(BUILD_ROOT)/tone_chan/abstract
 export ADDITIONAL_LEFS      += $(PARTITION_DIR)/tone_chan.lef
-export ADDITIONAL_SLOW_LIBS += $(PARTITION_DIR)/tone_chan_slow.lib
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_DIR)/tone_chan_hr_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_DIR)/tone_chan_hr_fast.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -47,6 +50,15 @@ export SCAN_PORTS           = scan_in[16]:scan_out[16] scan_in[17]:scan_out[17] 
 export SCAN_EXCLUDE         =
 export SCAN_EXCLUDE_DOMAINS = clk_hr clk_lr clk_hr:fall clk_lr:fall
 export SCAN_ASYNC_INPUTS    = core_rst_n sys_rst_n ring_rst_n
+
+# ----------------------------------------------------------------------------
+# Design checks
+# ----------------------------------------------------------------------------
+
+# In modes hr and lr scan_clk has no clock and reaches only the test mux,
+# which test_mode holds on clk_core's functional source, so it needs no
+# input delay there.
+export CHECK_WAIVE = scan_clk
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -18,9 +18,13 @@ include $(FLOW_ROOT)/common/settings.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 3023 sites by 341 rows: two SRAMs and an 80 um window wide.
-export DIE_AREA            = 0 0 1455.84 1296.54
-export CORE_AREA           = 2.40 3.78 1453.44 1292.76
+# Core of 3023 sites: two SRAMs and an 80 um pin window wide. The height
+# puts placement at 53%: the SRAMs (602,601 um2), the synthesized cells
+# (182,155 um2) and the scan flops' extra area (21,853 um2) make 806,609 um2,
+# which over 0.53 and the 1451.04 um width is 1048.8 um, or 277 rows
+# (scripts/size_partition.py prints the same from a new synthesis).
+export DIE_AREA            = 0 0 1455.84 1054.62
+export CORE_AREA           = 2.40 3.78 1453.44 1050.84
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/tone_chan/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_ROOT)/tone_chan/pins.tcl
 export PDN_TCL             = $(FLOW_ROOT)/tone_chan/pdn.tcl
@@ -48,3 +52,4 @@ export PLACE_DENSITY = 0.60
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER = Metal5
+export PORT_DIODES       = 1

@@ -1,0 +1,7 @@
+# ============================================================================
+# post_global_place.tcl
+# Scan stitching and design checks after global placement
+# ============================================================================
+
+source $::env(FLOW_ROOT)/common/scan_stitch.tcl
+source $::env(FLOW_ROOT)/common/check_place.tcl

@@ -1,0 +1,79 @@
+# ============================================================================
+# report_stage.tcl
+# Timing of a saved layout stage in one mode
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage  $::env(REPORT_STAGE)
+set report $::env(REPORT)
+set mode   $::env(TIMING_MODE)
+read_db $::env(RESULTS)/$stage.odb
+
+# After the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints find only with the tree marked as built.
+set tree_built [expr {[string index $stage 0] >= 4}]
+set ::clock_tree_built $tree_built
+read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+switch -glob -- $stage {
+  5_1_* {
+    read_guides $::env(RESULTS)/route.guide
+    estimate_parasitics -global_routing
+    set parasitics "global routes"
+  }
+  6_* {
+    read_spef $::env(RESULTS)/6_final.spef
+    set parasitics "extracted"
+  }
+  default {
+    estimate_parasitics -placement
+    set parasitics "placement"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set summary [open $report w]
+puts $summary "stage $stage"
+puts $summary "mode $mode"
+puts $summary "parasitics $parasitics"
+puts $summary "clocks [expr {$tree_built ? {propagated} : {ideal}}]"
+close $summary
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+# The skew report pairs the clock gate with the registers that it feeds,
+# so the spread of arrivals at the registers is listed too.
+if {$tree_built} {
+  foreach corner $::env(CORNERS) {
+    report_clock_latency -corner $corner -digits 3 >> $report
+  }
+  report_clock_skew -setup -digits 3 >> $report
+  report_clock_skew -hold -digits 3 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout slew cap} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+if {[info exists ::env(TOOL_REPORT_HOOK)]} {
+  source $::env(TOOL_REPORT_HOOK)
+}
