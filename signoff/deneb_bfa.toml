@@ -162,3 +162,13 @@ reason = "the clock select into the request synchronizers of both sources"
 [[mutants.keep]]
 module = "tone_chan"
 reason = "its registers sit behind its clock gate; in the flat zero-delay netlist the simulator raises the gated clock after the core's registers have updated, so every transfer into the partition moves by a cycle (the same flat netlist passes in the four-state simulator)"
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"

@@ -84,3 +84,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 against = "mean"
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"
