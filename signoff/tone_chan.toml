@@ -94,3 +94,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The mutant check cannot run on this partition (see signoff/pending), so
+# these faults in its data path and clock gate must each fail the bench.
+[[fault]]
+patch = "tests/faults/cic_carry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cic_weight.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/power_round.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_drain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/nco_cos_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/accum_bank.patch"
+fails = "bench"

@@ -696,11 +696,12 @@ def run_lengths():
     case.expect(note="short traces")
     case.drain()
 
-    long = base_config(2048, kp_shift=1, pwl_slope=BENT_SLOPE)
+    # Two-trace averages read every sum back from all four SRAMs
+    long = base_config(2048, averages=2, kp_shift=1, pwl_slope=BENT_SLOPE)
     case.ring(write=long, capture=True, update=True, status=case.status_now(),
               note="length raised, positions from 32 start afresh")
     case.settle()
-    for trace in range(2):
+    for trace in range(4):
         case.play(fiber_trace(long, wave_profile(0x8000, 0x5000, 700, trace), 420 + trace),
                   f"2048-position trace {trace}")
     case.wait_adc()
