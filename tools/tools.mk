@@ -32,6 +32,11 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 export TOOL_REPORT_HOOK  = $(TOOLS_ROOT)/hooks/report_paths.tcl
 export TOOL_SDC_MESSAGES = $(TOOLS_ROOT)/hooks/sdc_messages.tcl
 
+# Prefixes that laypnr prints before the flow's own stop messages after
+# global routing, as the route cases of the Makefile look for them
+ROUTE_OVERFLOW_MESSAGE = \[ERROR FLW-0970\]
+ROUTE_SETUP_MESSAGE    = \[ERROR FLW-0972\]
+
 # ----------------------------------------------------------------------------
 # Equivalence (eqcheck, with a reference written by gatesyn)
 # ----------------------------------------------------------------------------
