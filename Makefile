@@ -38,7 +38,7 @@ PARTITION_VIEWS              = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef \
 SYNTH_BLACKBOXES_deneb_bfa   = tone_chan
 SYNTH_LIBS_deneb_bfa         = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
 SYNTH_DEPENDS_deneb_bfa      = $(PARTITION_VIEWS)
-LAYOUT_DEPENDS_deneb_bfa     = $(PARTITION_VIEWS)
+LAYOUT_DEPENDS_deneb_bfa     = $(PARTITION_VIEWS) $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 PICTURE_LEFS_deneb_bfa       = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef
 
 # Picture scale in um a pixel
@@ -119,8 +119,10 @@ inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/check_place.tcl \
                                $(TOOL_SDC_MESSAGES)
-inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl
-inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl
+inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl \
+                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl)
+inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \
+                               $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl)
 
 # FLOW_SDC keeps the project's constraints in reach of the hooks, because
 # the stock flow drops SDC_FILE after the floorplan.
@@ -139,7 +141,8 @@ endef
 
 # $(1): level, $(2): step
 define layout_step
-$(BUILD_ROOT)/$(1)/sig/$(2).sig: FORCE $(if $(before_$(2)),$(BUILD_ROOT)/$(1)/sig/$(before_$(2)).sig)
+$(BUILD_ROOT)/$(1)/sig/$(2).sig: FORCE $(if $(before_$(2)),$(BUILD_ROOT)/$(1)/sig/$(before_$(2)).sig) \
+  $(filter $(BUILD_ROOT)/%,$(call inputs_$(2),$(1)))
 	$$(call write_signature,$$@,$(call inputs_$(2),$(1)) $(call COMMON_FLOW,$(1)) \
 	  $(if $(before_$(2)),$(BUILD_ROOT)/$(1)/sig/$(before_$(2)).sig))
 
@@ -154,7 +157,7 @@ endef
 # ----------------------------------------------------------------------------
 
 REPORT_STAGES = 3_5_place_dp 4_1_cts 5_1_grt 6_final
-VIEW_CORNERS  = slow fast
+VIEW_CORNERS  = slow typ fast
 
 # Timing of one saved stage in each mode
 # $(1): level, $(2): stage
@@ -202,7 +205,7 @@ EQUIV_LIBS_deneb_bfa      = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(SYNTH_LIBS_deneb
 define level_rules
 $(1)-synth: $(BUILD_ROOT)/$(1)/synth/$(1).v
 
-$(BUILD_ROOT)/$(1)/sig/synth.sig: FORCE
+$(BUILD_ROOT)/$(1)/sig/synth.sig: FORCE $(SYNTH_DEPENDS_$(1))
 	$$(call write_signature,$$@,$(RTL_SOURCES) $(SDC_$(1)) $(SYNTH_SCRIPT) \
 	  $(TOOLS_ROOT)/tools.mk $(FLOW_ROOT)/common/synth.mk $(SYNTH_DEPENDS_$(1)))
 
@@ -365,9 +368,9 @@ check-case-equiv: $(BUILD_ROOT)/tone_chan/netlist/3_3_place_gp.v
 # part of check-cases.
 ROUTE_CASES = overflow setup
 route_case_overflow = GRT_ADJUST_METAL2=0.90 GRT_ADJUST_METAL3=0.90 GRT_ADJUST_UPPER=0.80
-route_expect_overflow = global route: [0-9]* congested places
+route_expect_overflow = $(ROUTE_OVERFLOW_MESSAGE) global route: [0-9]* congested places
 route_case_setup = GRT_MIN_SETUP_SLACK=5.0
-route_expect_setup = global route: worst setup slack .* below 5.0 ns
+route_expect_setup = $(ROUTE_SETUP_MESSAGE) global route: worst setup slack .* below 5.0 ns
 
 .PHONY: check-route-cases
 check-route-cases: $(foreach case,$(ROUTE_CASES),check-case-$(case))
@@ -391,6 +394,95 @@ endef
 
 $(foreach case,$(ROUTE_CASES),$(eval $(call route_case,$(case))))
 
+# The block's clock tree must stop when the delay cells cannot bring its
+# mean insertion to the target, here one below the tree's own insertion.
+.PHONY: check-case-insertion
+check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
+	@rm -rf $(CASE_ROOT)/insertion
+	@mkdir -p $(CASE_ROOT)/insertion/results/ihp-sg13g2/deneb_bfa
+	@cp -r $(call results,deneb_bfa) $(CASE_ROOT)/insertion/results/ihp-sg13g2/deneb_bfa/
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/deneb_bfa/config.mk \
+	  WORK_HOME=$(CASE_ROOT)/insertion SDC_FILE=$(SDC_deneb_bfa) FLOW_SDC=$(SDC_deneb_bfa) \
+	  CLOCK_INSERTION_TARGET=2.0 do-4_1_cts > $(CASE_ROOT)/insertion/flow.log 2>&1 || status=$$?; \
+	  log=$(CASE_ROOT)/insertion/logs/ihp-sg13g2/deneb_bfa/base/4_1_cts.log; \
+	  grep -hE 'clock trunk: mean insertion .* not within' $$log 2>/dev/null | head -1; \
+	  if [ $$status -eq 0 ] || ! grep -qE 'clock trunk: mean insertion .* not within' $$log 2>/dev/null; then \
+	    echo "check-cases: the missed insertion target was not caught"; exit 1; fi; \
+	  echo "check-cases: the missed insertion target was caught as expected"
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views of both levels for chip integration. The SPEF of each corner is
+# the one that the level's sign-off run extracted and timed, so a level's
+# sign-off must have run first. The constraints are one file for all three
+# modes, selected by TIMING_MODE, and they source the sign-off helper
+# /opt/signoff/sdc.tcl.
+HANDOFF_ROOT = $(BUILD_ROOT)/handoff
+SIGNOFF_RUN_tone_chan ?= $(BUILD_ROOT)/signoff/tone_chan
+SIGNOFF_RUN_deneb_bfa ?= $(BUILD_ROOT)/signoff/deneb_bfa
+
+# $(1): level
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(1)-final $(1)-views
+	@rm -rf $(HANDOFF_ROOT)/$(1)
+	@mkdir -p $(HANDOFF_ROOT)/$(1)/lib $(HANDOFF_ROOT)/$(1)/spef
+	cp $(BUILD_ROOT)/$(1)/final/$(1).gds $(BUILD_ROOT)/$(1)/final/$(1).v $(HANDOFF_ROOT)/$(1)/
+	cp $(BUILD_ROOT)/$(1)/abstract/$(1).lef $(HANDOFF_ROOT)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib)) \
+	  $(HANDOFF_ROOT)/$(1)/lib/
+	cp $(SDC_$(1)) $(HANDOFF_ROOT)/$(1)/$(1).sdc
+	@spefs=$$$$(ls $(SIGNOFF_RUN_$(1))/parasitics/*.spef 2>/dev/null || true); \
+	  if [ -z "$$$$spefs" ]; then echo "handoff: no parasitics of a sign-off run in $(SIGNOFF_RUN_$(1))"; exit 1; fi; \
+	  cp $$$$spefs $(HANDOFF_ROOT)/$(1)/spef/
+	@ls -R $(HANDOFF_ROOT)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean build to GDS, the sign-off command on the
+# partition and then on the block, whose levels check reads the
+# partition's run in build/signoff, and the project's own checks on the
+# routed netlists. A failed build stops the target. The sign-off runs and
+# the checks all run, and the target fails at the end if any of them did.
+SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
+FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
+
+.PHONY: signoff signoff-clean signoff-build signoff-runs signoff-checks
+signoff: signoff-clean
+	$(MAKE) --no-print-directory signoff-build
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-runs || status=1; \
+	  $(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	  exit $$status
+
+signoff-clean:
+	rm -rf $(BUILD_ROOT)/tone_chan $(BUILD_ROOT)/deneb_bfa $(BUILD_ROOT)/checks $(SIGNOFF_ROOT)
+
+signoff-build:
+	$(MAKE) --no-print-directory tone_chan-final tone_chan-views
+	$(MAKE) --no-print-directory deneb_bfa-final deneb_bfa-views
+
+signoff-runs:
+	@status=0; \
+	  signoff run signoff/tone_chan.toml --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
+	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
+	  exit $$status
+
+signoff-checks: xcheck tone_chan-check deneb_bfa-check
+	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
+	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
+
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
+include ci.mk

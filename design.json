@@ -102,7 +102,8 @@
   "spec": "doc/specification.rst",
   "model": "model/bfa_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "tone_chan"
   ],
   "platform": "ihp-sg13g2",
   "flow": null,

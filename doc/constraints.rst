@@ -333,7 +333,7 @@ The following are not judged by these constraints or the runs above.
   simulation.
 * Hold across the partition boundary with real clock skew, which is left to
   flat timing of both levels.
-* Paths through the partitions at the block level until ``tone_chan`` has a
-  Liberty view for each corner. A view for the typical corner alone needs a
-  10% derate on ``u_tone0`` to ``u_tone3``.
+* Shift-mode paths through the partitions' scan ports at the block level.
+  The block's sign-off reads the partition's ``hr`` views at every corner,
+  whose scan arcs are those of ``scan_en`` held low.
 * Slack. The early runs use ideal clocks and no parasitics.

@@ -620,6 +620,12 @@ column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
 
+The routed block of run R2 is shown below. The clock mux sits at the top
+left beside the clock pins, and the top's logic fills the loop column and
+the band along the partitions' north edges.
+
+.. image:: images/deneb_bfa_routed.png
+
 8 Size
 ======
 

@@ -11,12 +11,10 @@ P1: tone_chan, Metal5 straps removed
 =======
 
 The first grid had Metal5 straps over the whole core as well as over the
-SRAMs. The grid generator stopped:
-
-::
-
-   [WARNING PDN-0178] Remaining channel (2.4000, 241.7000) - (1453.4400, 257.2600) on Metal1 for nets: VDD
-   [ERROR PDN-0179] Unable to repair all channels.
+SRAMs. The grid generator stopped with an error, because a channel of
+Metal1 rails across the core (at y = 241.7 to 257.3 um) was left without a
+VDD connection and could not be repaired. The generator's lines are kept in
+``tools/logs/p1_p2_p3_s1_t1.txt``.
 
 Metal5 runs east and west like the Metal1 rails, so it never crosses them.
 Its VDD and VSS straps sat across the via stacks from the rails to the
@@ -32,7 +30,7 @@ SRAMs' Metal4 supply pins. The rails join TopMetal1 directly.
 Item                   Before              After
 =====================  ==================  ==================
 Metal5 straps          core and SRAMs      SRAMs only
-grid step              PDN-0179            passes
+grid step              stopped             passes
 =====================  ==================  ==================
 
 3 Not checked

@@ -10,12 +10,9 @@ P2: tone_chan, pins on Metal4
 1 Cause
 =======
 
-The 124 signal pins of the north window did not fit on one layer:
-
-::
-
-   [WARNING PPL-0110] Constraint has 124 pins, but only 91 available slots.
-   [ERROR PPL-0111] 1 constraint(s) does not have available slots for the pins.
+The 124 signal pins of the north window did not fit on one layer. The pin
+placer found only 91 places for them and stopped with an error. Its lines
+are kept in ``tools/logs/p1_p2_p3_s1_t1.txt``.
 
 The window is 80 um wide, and the pin placer takes every second Metal2
 track (0.42 um pitch), which gives 91 places.
@@ -32,5 +29,5 @@ Item                   Before              After
 =====================  ==================  ==================
 pin layers (N and S)   Metal2              Metal2, Metal4
 places in the window   91                  182
-pin step               PPL-0111            passes
+pin step               stopped             passes
 =====================  ==================  ==================

@@ -11,12 +11,9 @@ P3: tone_chan, SRAMs placed exact
 =======
 
 The SRAMs were first placed with ``place_macro``, which moves a macro to line
-its pins up with the routing tracks:
-
-::
-
-   [INFO MPL-0035] Macro u_accum\/u_sum0\/u_mem placed. Bounding box (2.720um, 1072.990um), (688.210um, 1292.760um).
-   [INFO MPL-0035] Macro u_accum\/u_sum1\/u_mem placed. Bounding box (767.960um, 1072.990um), (1453.450um, 1292.760um).
+its pins up with the routing tracks. The placer reported the new outlines
+of ``u_accum/u_sum0`` at x = 2.720 um and of ``u_accum/u_sum1`` ending at
+x = 1,453.450 um (``tools/logs/p1_p2_p3_s1_t1.txt``).
 
 The western SRAMs moved 0.32 um east and the eastern ones ended 10 nm past
 the core (1,453.44 um). Only 7 of 372 pins lie on a track in any position,

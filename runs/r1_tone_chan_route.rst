@@ -20,11 +20,7 @@ The tree is built from the clock gate. Its leaves hold 7 registers, and the
 eight SRAM clock pins, taken off the clock net before the tree, were hung
 on the nearest leaf with room. The tree builder reported a latency of 1.072
 to 1.120 ns, 47.6 ps of skew and 100.3 ps of slew at the registers, and the
-flow's hook reported:
-
-::
-
-   [INFO FLW-0933] cts: 8 SRAM clock pins hung on register leaves
+flow's hook reported all eight SRAM clock pins hung on register leaves.
 
 After the tree the constraints were read again with the mean clock arrival,
 and repair at the slow and fast corners with a hold margin of 0.1 ns
@@ -79,12 +75,9 @@ routes are updated once more into a congestion report of their own, and any
 congested place stops the flow. Then the worst setup slack on the global
 routes must be above -0.1 ns. Both were seen to fail on a bad input
 (``make check-route-cases``): every layer cut to a tenth of its tracks, and
-a required slack of 5.0 ns.
-
-::
-
-   [ERROR FLW-0970] global route: 12599 congested places, listed in .../congestion_final.rpt
-   [ERROR FLW-0972] global route: worst setup slack 0.788 ns, below 5.0 ns
+a required slack of 5.0 ns. The first case stopped with 12,599 congested
+places and the second with a worst setup slack of 0.788 ns, below the 5.0 ns
+asked for. The flow's error lines are kept in ``tools/logs/c1_r1_t2.txt``.
 
 The layer adjustments were set in three steps. With 0.65 on Metal2 and 0.50
 on Metal3, the route at ``OSC_W`` = 10 ended with three gcell edges over the
@@ -93,11 +86,8 @@ keep-outs meet the logic. The router noted that real tracks remained and
 went on, so the overflow check was added. The router's lines for this run
 are kept with the tool files. With 0.50 and 0.40 that route was
 clean, but a later synthesis at ``OSC_W`` = 8 left one edge over at the
-east mouth of the north window, and the check stopped the flow:
-
-::
-
-   [ERROR FLW-0970] global route: 1 congested places, listed in .../congestion_final.rpt
+east mouth of the north window, and the check stopped the flow on that one
+congested place.
 
 The table gives the three settings. Metal4 and Metal5 kept 0.15 in all.
 

@@ -20,7 +20,8 @@ extraction at the end. Setup is the worst of the slow corner and hold the
 worst of both corners. Overflow is that of the last global placement, or of
 the final global route for a routing stage. DRC counts the router's own
 violations. The final layout of R1 also passed the kit's DRC and LVS decks
-in sign-off.
+in sign-off. The block's hold in R2 is the worst of its three modes, since
+its flow repairs shift-mode hold as well.
 
 The table lists the runs. Each has a record of its own, titled by its run.
 
@@ -39,6 +40,9 @@ R1     tone_chan  clock tree     +0.763    0.000   +0.102  .         .      .
 R1     tone_chan  global route   +0.757    0.000   +0.104  0         .      .
 R1     tone_chan  final          +0.831    0.000   +0.049  0         0      829,843
 T2     deneb_bfa  placement      +0.244    0.000   -0.413  0.0995    .      .
+R2     deneb_bfa  clock tree     +0.983    0.000   +0.046  .         .      .
+R2     deneb_bfa  global route   +0.943    0.000   +0.045  0         .      .
+R2     deneb_bfa  final          +0.951    0.000   +0.002  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.

@@ -30,12 +30,9 @@ well below the 380,000 um2 that the floorplan was planned for.
 The worst slack is that of the synthesis timing without wires. The path runs
 from the port ``cfg_tone_freq[0]`` (3.0 ns input budget) through 30 gates of
 an adder chain to ``u_nco/next_phase[71]``. The same synthesis' own layout
-estimate reports the clock met with 0.14 ns to spare:
-
-::
-
-   Note: [FLOW-040] 17219 cells, 1454 of them registers, area 822067.9;
-   the clock of 8.68 ns is met with 0.14 ns to spare, by an estimate of the layout
+estimate reports the clock of 8.68 ns met with 0.14 ns to spare, for 17,219
+cells with 1,454 registers. Its note is kept in
+``tools/logs/p1_p2_p3_s1_t1.txt``.
 
 A path of the same kind, from ``cfg_tone_freq`` into ``u_nco``, is still the
 partition's worst after placement (run P4).

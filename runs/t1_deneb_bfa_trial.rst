@@ -31,18 +31,14 @@ Every layout step ran. The floorplan check passes on the placed stand-in:
 
 Six flops of the clock mux's enables were kept out of the chains. The grid
 generator warned that no TopVia2 fits where the TopMetal2 straps overlap the
-ends of the partitions' TopMetal1 pins by 0.1 um (PDN-0110). Those slivers
-need no via.
+ends of the partitions' TopMetal1 pins by 0.1 um. Those slivers need no
+via.
 
 3 Constraint mismatch
 =====================
 
-The block's constraints could not be read on this netlist:
-
-::
-
-   [ERROR STA-7606] create_generated_clock: it names no pin.
-
+The block's constraints could not be read on this netlist, because the
+generated clock named no existing pin (``tools/logs/p1_p2_p3_s1_t1.txt``).
 They define ``clk_core`` on ``u_clkmux/u_test_mux/u_cell/X``, the output of
 a mux cell. The RTL builds the test mux from NAND gates
 (``bfa_clock_nand2 u_test_mux``), whose output pin is ``Y``. The trial used a

@@ -99,38 +99,135 @@ proc port_net {block name} {
   return $net
 }
 
+# The flop that a flop's Q feeds alone, through buffers at most. Until
+# stitching a scan data pin shares the net of its D pin, so it is not
+# counted. The stages of a synchronizer are linked so.
+proc sole_follower {inst domain} {
+  set net [[$inst findITerm Q] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set load [lindex $loads 0]
+    set cell [$load getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm X] getNet]
+      continue
+    }
+    if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] eq "D"
+        && [clock_domain $cell] eq $domain} {
+      return $cell
+    }
+    return ""
+  }
+  return ""
+}
+
+# Runs of flops that each feed the next alone, as units of the scan order.
+# Every synchronizer is such a run, also one whose first stage takes its
+# data through logic, like the FIFO's foreign-reset synchronizers.
+proc synchronizer_units {flops domain async_inputs} {
+  set member [dict create]
+  foreach inst $flops {
+    dict set member [$inst getName] 1
+  }
+  set follower [dict create]
+  set led [dict create]
+  foreach inst $flops {
+    set next [sole_follower $inst $domain]
+    if {$next ne "" && [dict exists $member [$next getName]] && $next ne $inst} {
+      dict set follower [$inst getName] $next
+      dict set led [$next getName] 1
+    }
+  }
+  set taken [dict create]
+  set units {}
+  foreach inst $flops {
+    if {![dict exists $follower [$inst getName]] || [dict exists $led [$inst getName]]} {
+      continue
+    }
+    set unit [list $inst]
+    dict set taken [$inst getName] 1
+    while {[dict exists $follower [[lindex $unit end] getName]]} {
+      set next [dict get $follower [[lindex $unit end] getName]]
+      if {[dict exists $taken [$next getName]]} {
+        break
+      }
+      lappend unit $next
+      dict set taken [$next getName] 1
+    }
+    lappend units $unit
+  }
+  foreach inst $flops {
+    if {![dict exists $taken [$inst getName]]} {
+      lappend units [list $inst]
+    }
+  }
+  return $units
+}
+
 set buffer_master [$db findMaster sg13g2_buf_1]
 set report {}
 set port_index 0
 dict for {domain flops} $domains {
+  # A synchronizer is placed in the order by its first stage.
   set keyed {}
-  foreach inst $flops {
-    lappend keyed [list [serpentine_key $inst $band] $inst]
+  foreach unit [synchronizer_units $flops $domain $async_inputs] {
+    lappend keyed [list [serpentine_key [lindex $unit 0] $band] $unit]
   }
   set ordered {}
   foreach item [lsort -command {apply {{a b} {compare_keys [lindex $a 0] [lindex $b 0]}}} $keyed] {
     lappend ordered [lindex $item 1]
   }
 
+  # Chains are cut between units only, so that every stage of a
+  # synchronizer but the last feeds the next stage and nothing else.
   set chains [dict get $chain_count $domain]
-  set length [expr {([llength $ordered] + $chains - 1) / $chains}]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set target [expr {double([llength $flops]) / $chains}]
+  set runs {}
+  set run {}
+  set placed 0
+  foreach unit $ordered {
+    set run_end [expr {[llength $runs] + 1}]
+    if {[llength $run] && [llength $runs] < $chains - 1
+        && $placed + [llength $unit] / 2.0 > $run_end * $target} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $unit
+    incr placed [llength $unit]
+  }
+  lappend runs $run
+
+  foreach units $runs {
     lassign [split [lindex $ports $port_index] :] scan_in scan_out
     incr port_index
 
     # A chain must not end on the first stage of a synchronizer.
-    for {set tail [expr {[llength $members] - 1}]} {$tail > 0} {incr tail -1} {
-      if {![synchronizer_first_stage [lindex $members $tail] $domain $async_inputs]} {
+    for {set tail [expr {[llength $units] - 1}]} {$tail > 0} {incr tail -1} {
+      set unit [lindex $units $tail]
+      if {[llength $unit] > 1 || ![synchronizer_first_stage [lindex $unit 0] $domain $async_inputs]} {
         break
       }
     }
-    if {$tail != [llength $members] - 1} {
-      set last [lindex $members $tail]
-      set members [linsert [lreplace $members $tail $tail] end $last]
+    if {$tail != [llength $units] - 1} {
+      set last [lindex $units $tail]
+      set units [linsert [lreplace $units $tail $tail] end $last]
     }
-    if {[synchronizer_first_stage [lindex $members end] $domain $async_inputs]} {
+    set members [concat {*}$units]
+    set last_unit [lindex $units end]
+    if {[llength $last_unit] == 1 && [synchronizer_first_stage [lindex $members end] $domain $async_inputs]} {
       utl::error FLW 922 "scan: chain $scan_out ends on a synchronizer"
+    }
+    if {[llength $members] > $max_length} {
+      utl::error FLW 925 "scan: chain $scan_out has [llength $members] flops, over $max_length"
     }
 
     set previous [port_net $block $scan_in]

@@ -18,6 +18,7 @@ PARTITION_DIR = $(BUILD_ROOT)/tone_chan/abstract
 export ADDITIONAL_LEFS      += $(PARTITION_DIR)/tone_chan.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_DIR)/tone_chan_hr_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_DIR)/tone_chan_hr_fast.lib
+export ADDITIONAL_GDS       += $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -67,7 +68,51 @@ export CHECK_WAIVE = scan_clk
 export PLACE_DENSITY = 0.60
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The mux sits beside the clock pins, and a trunk of buffers carries
+# clk_core along the north band to the hub in the middle of the strip. The
+# tree builder grows the branches from the hub and the other clocks from
+# their pins, and leaves the trunk as it is.
+export CLOCK_MUX_PINS            = clk_hr clk_lr
+export CLOCK_MUX_OUTPUT          = u_clkmux/u_test_mux/u_cell
+export CLOCK_MUX_IDLE_PINS       = u_clkmux/u_nand_hr/u_cell/Y u_clkmux/u_nand_lr/u_cell/Y
+export CLOCK_TRUNK_BUFFER        = sg13g2_buf_16
+export CLOCK_TRUNK_STEP          = 450
+
+# Mean insertion at the block's own registers, as the flow estimates it
+# from placement. The routed block reads about 0.16 ns less there, and its
+# partitions' registers arrive up to 0.42 ns before that mean, so the
+# window of 4.3 to 5.1 ns is met with the target set above its middle.
+export CLOCK_INSERTION_TARGET    = 4.95
+export CLOCK_HUB_NET             = clock_hub
+export CLOCK_DELAY_CELLS         = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export CLOCK_INSERTION_TOLERANCE = 0.05
+export PRE_CTS_TCL               = $(FLOW_ROOT)/deneb_bfa/clock_trunk.tcl
+export POST_CTS_TCL              = $(FLOW_ROOT)/deneb_bfa/post_cts.tcl
+export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_skew $(CTS_MAX_SKEW) \
+                                   -repair_clock_nets -clk_nets {$(CLOCK_HUB_NET) clk_sys ring_clk clk_hr clk_lr}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MAX_ROUTING_LAYER = TopMetal1
+# With the partition's 0.50 and 0.30, global routing left one gcell edge
+# over at the mouth of u_tone1's north window and two right below the pin
+# edges of the loop column's northern SRAMs. Metal3 at 0.25 cleared the
+# first, and Metal2 needed 0.30 for the others.
+export MAX_ROUTING_LAYER    = TopMetal1
+export GRT_ADJUST_METAL2    = 0.30
+export GRT_ADJUST_METAL3    = 0.25
+
+# With the upper clock nets on Metal4 and Metal5 alone, their vertical
+# steps, which only Metal4 could take, overflowed a gcell right below the
+# pin edges of the loop column's northern SRAMs by one track. TopMetal1
+# gives them room.
+export CLOCK_MIN_LAYER      = Metal4
+export CLOCK_MAX_LAYER      = TopMetal1
+export PORT_DIODES          = 1
+export PORT_BUFFER_CELL     = sg13g2_buf_2
+export PORT_BUFFER_SKIP     = clk_hr clk_lr clk_sys ring_clk scan_clk test_mode scan_en
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/deneb_bfa/pre_global_route.tcl

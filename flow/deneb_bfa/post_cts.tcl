@@ -1,0 +1,115 @@
+# ============================================================================
+# post_cts.tcl
+# Insertion delay of clk_core, SRAM clocks and repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# Mean arrival of clk_core at the block's own register clock pins, at the
+# slow corner and without derates, as the clock targets count it.
+proc mean_core_insertion {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match sg13g2_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq ""} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 986 "clock trunk: no clk_core register has an arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+# The tree alone arrives early, so delay cells go behind the root buffer
+# until the mean insertion lies within the tolerance of the target. They
+# sit ahead of every branch, so they add no skew. The cells are tried from
+# the slowest to the fastest, and one that overshoots is taken out again.
+proc remove_delay_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  set loads [$output_net getITerms]
+  foreach iterm $loads {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+unset_timing_derate
+estimate_parasitics -placement
+set insertion [mean_core_insertion]
+utl::info FLW 987 "clock trunk: mean clk_core insertion [format %.3f $insertion] ns before delay cells"
+set target    $::env(CLOCK_INSERTION_TARGET)
+set tolerance $::env(CLOCK_INSERTION_TOLERANCE)
+set dbu       [$block getDbUnitsPerMicron]
+set root_box  [[$block findInst clock_root_buffer] getBBox]
+set delay_cells {}
+foreach master $::env(CLOCK_DELAY_CELLS) {
+  while {$insertion < $target - $tolerance && [llength $delay_cells] < 40} {
+    set root_net [[[$block findInst clock_root_buffer] findITerm X] getNet]
+    set x [expr {[$root_box xMax] / double($dbu) + 2.0 * [llength $delay_cells]}]
+    set y [expr {[$root_box yMin] / double($dbu)}]
+    set cell [insert_buffer -buffer_cell $master -net [$root_net getName] -location [list $x $y] \
+      -buffer_name clock_delay_cell -net_name clock_delay]
+    set inst [$block findInst [get_full_name $cell]]
+    estimate_parasitics -placement
+    set previous $insertion
+    set insertion [mean_core_insertion]
+    if {$insertion > $target + $tolerance} {
+      remove_delay_cell $inst
+      estimate_parasitics -placement
+      set insertion $previous
+      break
+    }
+    lappend delay_cells $master
+  }
+}
+utl::info FLW 988 "clock trunk: delay cells [join $delay_cells {, }], mean clk_core insertion [format %.3f $insertion] ns"
+if {$insertion < $target - $tolerance || $insertion > $target + $tolerance} {
+  utl::error FLW 989 "clock trunk: mean insertion [format %.3f $insertion] ns not within $tolerance ns of $target ns"
+}
+
+# ----------------------------------------------------------------------------
+# Hold in shift mode
+# ----------------------------------------------------------------------------
+
+# The flow times mode hr, where scan_en holds every scan data pin off, so
+# the hold of the chains' first flops behind scan_in is repaired here with
+# the shift constraints. The clocks are deleted before each read, so that
+# neither mode keeps a clock or an exception of the other.
+unset_case_analysis [get_pins $::env(CLOCK_MUX_IDLE_PINS)]
+delete_generated_clock -all
+delete_clock -all
+set ::env(TIMING_MODE) shift
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+utl::info FLW 990 "hold: shift-mode worst hold [format %.3f [sta::worst_slack -min]] ns after repair"
+delete_generated_clock -all
+delete_clock -all
+unset ::env(TIMING_MODE)
+
+# ----------------------------------------------------------------------------
+# SRAM clocks and repair
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins go to leaves below the hub, since the trunk's delay
+# cells would stop the search for leaves from the mux.
+set ::sram_clock_pins [lmap item $::sram_clock_pins {list [lindex $item 0] $::clock_hub_net}]
+source $::env(FLOW_ROOT)/common/post_cts.tcl
