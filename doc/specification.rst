@@ -646,9 +646,21 @@ OSC_W     Partition, synth.   Partition, placed     Total placed
 10        17,089              19,485                about 104,400
 ========  ==================  ====================  ====================
 
-``OSC_W`` = 8 comes nearest, so it is used. The top holds 21,582 synthesized
-cells against the planned 14,000, mostly because the ring, its held copy,
-the core's staging copy and the working configuration are about 2,950
-registers, each with its own enable mux, since the kit has no enable flop.
-The counts are estimates, and no function was added or removed for them.
+``OSC_W`` = 8 comes nearest, so it is used. The routed layouts of that
+width hold 15,700 placed cells in each partition and 28,370 in the top, so
+91,170 in all (the sign-off runs of both levels at the commit named in the
+README). That is over the plan even at the narrowest width that the plan
+allows. The top holds 21,593 synthesized cells against the planned 14,000,
+mostly because the ring, its held copy, the core's staging copy and the
+working configuration are about 2,950 registers, each with its own enable
+mux, since the kit has no enable flop. The counts are estimates, and no
+function was added or removed for them.
+
+9 RTL freeze
+============
+
+The RTL was frozen after both levels had reached GDS and a full sign-off run
+in every mode. A later change needs a reason from a report, a review or a
+failing test, and every landing keeps the testbench's coverage at 90% of
+lines and branches or more.
 

@@ -67,3 +67,11 @@ deneb_bfa  T2      21,601     5,764       7,016,713 (with boxes)     14,000
 The partition's count is that of ``OSC_W`` = 8. The top's count includes
 its four SRAMs and the four partitions, which count as one cell each, and
 is 54% over the plan.
+
+3 Sign-off record
+=================
+
+``runs/signoff.csv`` holds the main figures of the last sign-off runs of
+both levels. It is written by the sign-off command with ``--record``, and the
+command's record check compares each later run with it.
+

@@ -1,4 +1,16 @@
 name,figure,value
+deneb_bfa,bench_latency_ns,274.34
+deneb_bfa,bench_msps_hr,460.829
+deneb_bfa,bench_msps_lr,250
+deneb_bfa,cell_area_um2,562150
+deneb_bfa,core_area_um2,1.08393e+07
+deneb_bfa,die_area_um2,1.09653e+07
+deneb_bfa,hold_slack_ns,0.051406
+deneb_bfa,period_ns,8.68
+deneb_bfa,power_mw,66.2684
+deneb_bfa,setup_slack_ns,0.971255
+deneb_bfa,synth_cells,21593
+deneb_bfa,wire_length_um,2.41429e+06
 tone_chan,bench_latency_ns,274.34
 tone_chan,bench_msps_hr,460.829
 tone_chan,bench_msps_lr,250

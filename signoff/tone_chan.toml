@@ -102,25 +102,25 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 # The mutant check cannot run on this partition (see signoff/pending), so
 # these faults in its data path and clock gate must each fail the bench.
 [[fault]]
-patch = "tests/faults/cic_carry.patch"
+patch = "tests/cases/faults/cic_carry.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/cic_weight.patch"
+patch = "tests/cases/faults/cic_weight.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/power_round.patch"
+patch = "tests/cases/faults/power_round.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/gate_drain.patch"
+patch = "tests/cases/faults/gate_drain.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/nco_cos_sign.patch"
+patch = "tests/cases/faults/nco_cos_sign.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/accum_bank.patch"
+patch = "tests/cases/faults/accum_bank.patch"
 fails = "bench"
