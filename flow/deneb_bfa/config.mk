@@ -35,6 +35,12 @@ export IO_CONSTRAINTS      = $(FLOW_ROOT)/deneb_bfa/pins.tcl
 export PDN_TCL             = $(FLOW_ROOT)/deneb_bfa/pdn.tcl
 export MACRO_HALO_PINS     = 6.0
 export MACRO_HALO_SIDES    = 2.0
+# Standard cells' n-well reaches 0.24 um past their outline. Beside the
+# eastern SRAMs, whose west edge (x = 3739.79 um) is off the 0.48 um site
+# grid, a 2 um keep-out left cells 2.03 um off and 1.79 um of p-well
+# between n-wells, where rule NW.b1 wants 1.8 (block run R2, 60 markers).
+# One more site clears it.
+export SRAM_HALO_SIDES     = 2.5
 export MACRO_PLACE_HALO    = 2.0 2.0
 
 # ----------------------------------------------------------------------------
@@ -103,8 +109,19 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # edges of the loop column's northern SRAMs. Metal3 at 0.25 cleared the
 # first, and Metal2 needed 0.30 for the others.
 export MAX_ROUTING_LAYER    = TopMetal1
+# Hold is repaired to 0.2 ns, as in the partition. Flat timing with the
+# sign-off parasitics read hold at the loop SRAMs' address pins 0.05 ns
+# worse than the flow (run R4, -0.002 ns at the fast corner), and the port
+# paths up to 0.09 ns worse, because the mean clock arrival that their
+# budgets count from takes in the partitions' registers there.
+export HOLD_SLACK_MARGIN    = 0.2
 export GRT_ADJUST_METAL2    = 0.30
 export GRT_ADJUST_METAL3    = 0.25
+# With SRAM keep-outs of 4 um at the sides, two nets from the north
+# band to the pin channel of the loop column's north-western SRAM crossed
+# it on TopMetal1 where the stock 0.15 left one track a gcell: 3 gcell
+# edges over by one track each.
+export GRT_ADJUST_TOPMETAL1 = 0.0
 
 # With the upper clock nets on Metal4 and Metal5 alone, their vertical
 # steps, which only Metal4 could take, overflowed a gcell right below the

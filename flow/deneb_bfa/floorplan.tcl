@@ -82,8 +82,9 @@ foreach inst $srams slot $slots {
 
 set halo_pins  [expr {round($::env(MACRO_HALO_PINS) * $dbu)}]
 set halo_sides [expr {round($::env(MACRO_HALO_SIDES) * $dbu)}]
+set sram_sides [expr {round($::env(SRAM_HALO_SIDES) * $dbu)}]
 foreach inst $srams {
-  place_keepout $block $inst $core $halo_pins $halo_sides
+  place_keepout $block $inst $core $halo_pins $sram_sides
 }
 foreach inst $partitions {
   place_keepout $block $inst $core $halo_sides $halo_sides

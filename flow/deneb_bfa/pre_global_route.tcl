@@ -40,6 +40,11 @@ utl::info FLW 943 "ports: buffers restored at [llength $restored] inputs: [join 
 
 source $::env(FLOW_ROOT)/common/pre_global_route.tcl
 
+# Over the SRAMs, which block Metal1 to Metal4, TopMetal1 is the only
+# vertical layer, and a 6.3 um gcell holds two of its tracks. It carries no
+# pin escapes, so it keeps its full capacity.
+set_global_routing_layer_adjustment TopMetal1 $::env(GRT_ADJUST_TOPMETAL1)
+
 # ----------------------------------------------------------------------------
 # Partition diodes
 # ----------------------------------------------------------------------------
