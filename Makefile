@@ -267,6 +267,10 @@ $(BUILD_ROOT)/$(1)/netlist/%.v: $(call results,$(1))/%.odb $(FLOW_ROOT)/common/w
 	@mkdir -p $$(@D)
 	ODB=$$< NETLIST=$$@ $(PNR_RUN) $(FLOW_ROOT)/common/write_netlist.tcl > $$(@D)/$$*.log 2>&1
 
+$(BUILD_ROOT)/$(1)/netlist/timing/%.v: $(call results,$(1))/%.odb $(FLOW_ROOT)/common/write_netlist.tcl
+	@mkdir -p $$(@D)
+	NETLIST_DIODES=1 ODB=$$< NETLIST=$$@ $(PNR_RUN) $(FLOW_ROOT)/common/write_netlist.tcl > $$(@D)/$$*.log 2>&1
+
 $(1)-gp-checks: $(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/check_place_gp_$(mode).rpt)
 $(BUILD_ROOT)/$(1)/reports/check_place_gp_%.rpt: $(call results,$(1))/3_3_place_gp.odb $(FLOW_ROOT)/common/check_stage.tcl \
   $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
@@ -452,8 +456,9 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # Every level from a clean build to GDS, the sign-off command on the
 # partition and then on the block, whose levels check reads the
 # partition's run in build/signoff, and the project's own checks on the
-# routed netlists. A failed build stops the target. The sign-off runs and
-# the checks all run, and the target fails at the end if any of them did.
+# routed netlists, flat timing among them with the runs' parasitics. A
+# failed build stops the target. The sign-off runs and the checks all run,
+# and the target fails at the end if any of them did.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
 FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
 
@@ -481,6 +486,7 @@ signoff-runs:
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
 	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
+	$(MAKE) --no-print-directory flat-timing
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -235,13 +235,70 @@ endef
 $(foreach level,tone_chan deneb_bfa,$(eval $(call clock_report,$(level))))
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The routed block with every partition's routed netlist in place of its
+# timing view, in each mode and corner. Parasitics come from the sign-off
+# runs of both levels (one SPEF for each corner), or with
+# FLAT_PARASITICS=flow from the layouts' own extraction.
+FLAT_DIR        = $(CHECK_ROOT)/flat
+FLAT_MODES      = hr lr shift
+FLAT_CORNERS    = slow typ fast
+FLAT_PARASITICS ?= signoff
+FLAT_NETLISTS   = $(BUILD_ROOT)/tone_chan/netlist/timing/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/timing/6_final.v
+
+signoff_corner_slow = slow_1p08V_125C
+signoff_corner_typ  = typ_1p20V_25C
+signoff_corner_fast = fast_1p32V_m40C
+
+# $(1): level, $(2): corner
+flat_spef = $(strip $(if $(filter flow,$(FLAT_PARASITICS)),$(BUILD_ROOT)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/6_final.spef,\
+  $(SIGNOFF_RUN_$(1))/parasitics/$(signoff_corner_$(2)).spef))
+
+flat_summaries = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+.PHONY: flat-timing
+flat-timing: $(flat_summaries) $(ROOT)/scripts/check_flat_timing.py
+	python3 $(ROOT)/scripts/check_flat_timing.py $(flat_summaries) --report $(FLAT_DIR)/report.txt \
+	  --label "flat timing, parasitics: $(FLAT_PARASITICS)"
+
+# $(1): corner
+define flat_corner
+$(FLAT_DIR)/sig/$(1).sig: check-inputs-changed
+	@mkdir -p $$(@D)
+	@sha256sum $(call flat_spef,deneb_bfa,$(1)) $(call flat_spef,tone_chan,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
+
+# $(1): mode, $(2): corner, $(3): folder, $(4): partition SPEF
+define flat_run
+	@mkdir -p $(3)
+	FLAT_LIBS="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=deneb_bfa \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(SDC_deneb_bfa) FLAT_SPEF=$(call flat_spef,deneb_bfa,$(2)) \
+	FLAT_PARTITION_SPEF="$(foreach partition,$(PARTITIONS),$(partition) $(4))" \
+	FLAT_SUMMARY=$(3)/$(1)_$(2).txt FLAT_PATHS=$(3)/$(1)_$(2).paths \
+	  $(CHECK_SESSION) $(ROOT)/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 || { tail -5 $(3)/$(1)_$(2).log; exit 1; }
+endef
+
+# $(1): mode, $(2): corner
+define flat_summary
+$(FLAT_DIR)/$(1)_$(2).txt: $(FLAT_NETLISTS) $(SDC_deneb_bfa) $(ROOT)/scripts/flat_timing.tcl $(FLAT_DIR)/sig/$(2).sig
+	$$(call flat_run,$(1),$(2),$(FLAT_DIR),$(call flat_spef,tone_chan,$(2)))
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_summary,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
 # Each check must fail its bad input with the named failure.
 CASE_DIR = $(CHECK_ROOT)/cases
 
-check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails
+check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist
@@ -301,3 +358,20 @@ clock-report-fails: $(call clock_dumps,tone_chan_case) $(ROOT)/scripts/check_clo
 
 $(foreach name,tone_chan deneb_bfa tone_chan_case,$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
   $(eval $(call clock_dump,$(name),$(mode),$(corner))))))
+
+# Every partition's wire capacitance times 3 at the slow corner in mode hr
+FLAT_CASE_DIR = $(CASE_DIR)/flat
+
+$(FLAT_CASE_DIR)/tone_chan.spef: $(FLAT_DIR)/sig/slow.sig $(ROOT)/tests/cases/spef_caps_x3.awk
+	@mkdir -p $(@D)
+	awk -f $(ROOT)/tests/cases/spef_caps_x3.awk $(call flat_spef,tone_chan,slow) > $@
+
+.PHONY: flat-timing-fails
+flat-timing-fails: $(FLAT_NETLISTS) $(FLAT_CASE_DIR)/tone_chan.spef $(ROOT)/scripts/flat_timing.tcl $(ROOT)/scripts/check_flat_timing.py
+	$(call flat_run,hr,slow,$(FLAT_CASE_DIR),$(FLAT_CASE_DIR)/tone_chan.spef)
+	@report=$(FLAT_CASE_DIR)/report.txt; \
+	  if python3 $(ROOT)/scripts/check_flat_timing.py $(FLAT_CASE_DIR)/hr_slow.txt --report $$report > /dev/null \
+	      || ! grep -q '^FAIL hr/slow: setup worst -' $$report; then \
+	    cat $$report; echo "flat-timing-fails: the loaded partition wires were not caught"; exit 1; fi; \
+	  grep -m1 '^FAIL hr/slow: setup worst' $$report; \
+	  echo "flat-timing-fails: the loaded partition wires were caught as expected"
