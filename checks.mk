@@ -77,17 +77,20 @@ $(CHECK_ROOT)/spef/deneb_bfa_$(BLOCK_STAGE)_estimate.spef: $(BLOCK_SIG) $(ROOT)/
 
 # One SDF for each corner, from the layout's own parasitics, with the count
 # of its entries for cells that the netlist leaves out. Both levels use the
-# same wire values at every corner.
+# same wire values at every corner. The block's synchronizer first stages
+# lose their setup and hold checks (scripts/sdf_async_stages.py).
 $(CHECK_ROOT)/sdf/tone_chan_%.sdf: $(PART_SIG) $(ROOT)/scripts/write_sdf.tcl
 	@mkdir -p $(@D)
 	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(PART_ODB) SPEF=$(PART_SPEF) SDF=$@ \
 	  $(CHECK_SESSION) $(ROOT)/scripts/write_sdf.tcl > $@.log 2>&1
 	python3 $(ROOT)/scripts/sdf_missing.py --sdf $@ --netlist $(PART_NETLIST) --top tone_chan > $@.missing
 
-$(CHECK_ROOT)/sdf/deneb_bfa_%.sdf: $(BLOCK_SIG) $(ROOT)/scripts/write_sdf.tcl
+$(CHECK_ROOT)/sdf/deneb_bfa_%.sdf: $(BLOCK_SIG) $(ROOT)/scripts/write_sdf.tcl $(ROOT)/scripts/sdf_async_stages.py
 	@mkdir -p $(@D)
-	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(BLOCK_ODB) SPEF=$(BLOCK_SPEF) PLATFORM_RC=$(PLATFORM_RC) SDF=$@ \
+	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(BLOCK_ODB) SPEF=$(BLOCK_SPEF) PLATFORM_RC=$(PLATFORM_RC) SDF=$@.raw \
 	  $(CHECK_SESSION) $(ROOT)/scripts/write_sdf.tcl > $@.log 2>&1
+	python3 $(ROOT)/scripts/sdf_async_stages.py $@.raw $@ --min 25 >> $@.log
+	@rm -f $@.raw
 	python3 $(ROOT)/scripts/sdf_missing.py --sdf $@ --netlist $(BLOCK_NETLIST) --top deneb_bfa > $@.missing
 
 # ----------------------------------------------------------------------------
@@ -298,7 +301,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Each check must fail its bad input with the named failure.
 CASE_DIR = $(CHECK_ROOT)/cases
 
-check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails
+check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails sdf-stages-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist
@@ -375,3 +378,14 @@ flat-timing-fails: $(FLAT_NETLISTS) $(FLAT_CASE_DIR)/tone_chan.spef $(ROOT)/scri
 	    cat $$report; echo "flat-timing-fails: the loaded partition wires were not caught"; exit 1; fi; \
 	  grep -m1 '^FAIL hr/slow: setup worst' $$report; \
 	  echo "flat-timing-fails: the loaded partition wires were caught as expected"
+
+# The partition has no synchronizer, so the block's count of first stages
+# must stop the SDF filter there.
+.PHONY: sdf-stages-fails
+sdf-stages-fails: $(CHECK_ROOT)/sdf/tone_chan_typ.sdf $(ROOT)/scripts/sdf_async_stages.py
+	@mkdir -p $(CASE_DIR)/sdf
+	@if python3 $(ROOT)/scripts/sdf_async_stages.py $< $(CASE_DIR)/sdf/tone_chan_typ.sdf --min 25 \
+	    > $(CASE_DIR)/sdf/filter.log 2>&1 || ! grep -q '0 synchronizer first stages found' $(CASE_DIR)/sdf/filter.log; then \
+	    cat $(CASE_DIR)/sdf/filter.log; echo "sdf-stages-fails: the missing first stages were not caught"; exit 1; fi
+	@cat $(CASE_DIR)/sdf/filter.log
+	@echo "sdf-stages-fails: the missing first stages were caught as expected"

@@ -43,9 +43,20 @@ T2     deneb_bfa  placement      +0.244    0.000   -0.413  0.0995    .      .
 R2     deneb_bfa  clock tree     +0.983    0.000   +0.046  .         .      .
 R2     deneb_bfa  global route   +0.943    0.000   +0.045  0         .      .
 R2     deneb_bfa  final          +0.951    0.000   +0.002  0         0      .
+R3     deneb_bfa  global route   +0.770    .       .       0         .      .
+R3     tone_chan  sign-off       .         .       -0.030  .         .      .
+R4     tone_chan  clock tree     +0.422    0.000   +0.171  .         .      .
+R4     tone_chan  global route   +0.569    0.000   +0.199  0         .      .
+R4     tone_chan  final          +0.601    0.000   +0.128  0         0      .
+R4     deneb_bfa  clock tree     +0.953    0.000   +0.165  .         .      .
+R4     deneb_bfa  global route   +0.952    0.000   +0.120  0         .      .
+R4     deneb_bfa  final          +0.949    0.000   +0.121  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
+The flow's stage reports were not written in run R3, so its rows give the
+global route's own setup check and the partition's hold from sign-off's
+slack check at the fast corner.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
