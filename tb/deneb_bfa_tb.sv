@@ -130,9 +130,19 @@ module deneb_bfa_tb;
     end
   end
 
-  logic        core_rst_n   = 1'b0;
-  logic        sys_rst_n    = 1'b0;
-  logic        ring_rst_n   = 1'b0;
+  logic        core_rst_n   = 1'b1;
+  logic        sys_rst_n    = 1'b1;
+  logic        ring_rst_n   = 1'b1;
+
+  // The resets fall just after time zero so that every asynchronous reset
+  // sees an edge. Held low from time zero, they would leave flops at their
+  // random start values until the first clock edge.
+  initial begin
+    #0.5;
+    core_rst_n = 1'b0;
+    sys_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+  end
   logic        adc_valid    = 1'b0;
   logic        adc_start    = 1'b0;
   logic [47:0] adc_data     = '0;
