@@ -185,7 +185,8 @@ is timed as a synchronous input with recovery and removal in every mode. In
 
 The minimum of 0.0 ns lies below the fast clock-to-output of the top's
 registers. Hold across the boundary with the real clock skew is not judged
-at either level and is left to flat timing of both levels.
+by either level's sign-off. The project's flat timing of both levels judges
+it (*Deneb-BFA Netlist Verification*, section 2.4).
 
 6 Exceptions
 ============
@@ -331,9 +332,10 @@ The following are not judged by these constraints or the runs above.
 
 * A switch of the clock source. Its phases rest on the switching
   simulation.
-* Hold across the partition boundary with real clock skew, which is left to
-  flat timing of both levels.
-* Shift-mode paths through the partitions' scan ports at the block level.
+* Hold across the partition boundary with real clock skew, and the
+  shift-mode paths through the partitions' scan ports at the block level.
   The block's sign-off reads the partition's ``hr`` views at every corner,
-  whose scan arcs are those of ``scan_en`` held low.
+  whose scan arcs are those of ``scan_en`` held low. Both are judged only
+  by the project's flat timing (*Deneb-BFA Netlist Verification*, section
+  2.4), in every mode and corner.
 * Slack. The early runs use ideal clocks and no parasitics.

@@ -10,13 +10,14 @@ Deneb-BFA Netlist Verification
 1 Design
 ========
 
-Deneb-BFA is checked at the gate level by the sign-off command and by three
+Deneb-BFA is checked at the gate level by the sign-off command and by four
 checks of the project's own, which read the layout netlists of the block
 ``deneb_bfa`` and of the partition ``tone_chan``. The scan chains are
 shifted in simulation, the clock mux is switched in simulation with the
-layout's delays, and the clock arrivals of ``clk_core`` are reported from
-flat timing of both levels. The latency of 27 cycles is measured by the
-block testbench and is not repeated here.
+layout's delays, the clock arrivals of ``clk_core`` are reported from flat
+timing of both levels, and setup and hold are timed flat across the
+hierarchy. The latency of 27 cycles is measured by the block testbench and
+is not repeated here.
 
 Every check is a make target of ``checks.mk`` that fails on a bad result,
 and each has a bad input in ``tests/cases/`` that it must fail. The tools
@@ -68,6 +69,14 @@ from the change of the select register to the first rising edge of
 ``clk_core`` with only the new source's enable high. After the switch, four
 periods of ``clk_core`` must equal the new source's period within 50 ps.
 
+The first stage of a synchronizer samples a signal of another clock, so its
+setup and hold checks fail by design, and a failed check makes the cell
+model's output unknown where silicon settles to 0 or 1. The block's SDF
+therefore carries no setup or hold check at the 25 first stages of its
+synchronizers, and no recovery or removal check at the first stages of its
+reset synchronizers (``scripts/sdf_async_stages.py``). Every other check
+stays, and the filter stops when it finds fewer than 25 first stages.
+
 2.3 Clock report
 ----------------
 
@@ -85,7 +94,26 @@ are 50 ADC capture registers, 44 result and FIFO read registers and 1,512
 ring registers. The mean arrival of a clock is taken over the block's own
 registers of that clock, without SRAM pins and partitions.
 
-2.4 Limits
+2.4 Flat timing
+---------------
+
+The routed block is timed with every partition instance's routed netlist in
+place of its timing view, and each partition's SPEF read at its instance
+path, in modes ``hr``, ``lr`` and ``shift`` at the slow, typical and fast
+corners. The parasitics of each corner are those of the levels' sign-off
+runs. The constraints are those of the block, read after the wires and
+with the clocks propagated, since the port budgets count from the mean
+clock arrival. The antenna diodes are kept in the netlists, whose pins the
+SPEF loads.
+
+Every path between registers, SRAMs and clock gates must meet setup and
+hold, every loaded driver must have parasitics, and each partition must
+hold a timed path. Paths from or to a port are reported apart and are not
+judged. Their budgets count from the mean clock arrival, which in flat
+timing takes in the partitions' registers, whereas the block's sign-off
+counts it over the block's own registers.
+
+2.5 Limits
 ----------
 
 The limits of the checks are given in the table. They come from
@@ -104,6 +132,7 @@ insertion delay                 4.3 to 5.1 ns from ``clk_hr`` and           slow
 skew across the block           at most 0.8 ns                              slow, fast
 skew in each partition          at most 0.5 ns                              slow, fast
 port-path registers             within 0.25 ns of their clock's mean        slow, fast
+setup and hold, flat            at least 0 ns between registers             slow, typical, fast
 ==============================  ==========================================  ===================
 
 3 Running
@@ -119,6 +148,7 @@ Target                    Work
 ``scan-shift``            scan shift of the partition and of the block with its partitions
 ``clock-switch``          clock switch of the block at every corner and offset
 ``clock-report``          clock report of the partition and of the flat block
+``flat-timing``           setup and hold of the flat block in every mode and corner
 ``check-netlist-cases``   the bad inputs of section 5, each of which must fail
 ========================  =====================================================================
 
@@ -134,7 +164,14 @@ Variable             Default             Use
 ``SCAN_CORNER``      ``typ``             SDF corner of the scan shift, or ``none``
 ``SWITCH_CORNERS``   ``slow typ fast``   SDF corners of the clock switch, or ``none``
 ``SWITCH_OFFSETS``   six offsets         ``clk_lr`` offsets in ps
+``FLAT_PARASITICS``  ``signoff``         SPEF of the sign-off runs, or ``flow`` for the
+                                         layouts' own extraction at every corner
 ===================  ==================  ===================================================
+
+``make signoff`` runs all of them after the sign-off runs of both levels.
+``flat-timing`` reads the sign-off runs' parasitics in ``build/signoff``
+(``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa`` name other
+folders) and ``flow`` needs no sign-off run.
 
 When the block is routed, the same targets run with
 ``BLOCK_STAGE=6_final BLOCK_SPEF=<block SPEF>``, and the clock report then
@@ -143,64 +180,88 @@ loses its estimate label.
 4 Results
 =========
 
-The runs below were made on the routed partition of run R1 and the placed
-block of run T2 (*Deneb-BFA Runs*). SDF and SPEF files of a corner use the
-wire values of the flow platform at every corner.
+The runs below were made on the routed layouts of run R4 (*Deneb-BFA Runs*),
+the netlist checks with the layouts' own SPEF, and flat timing with the
+SPEF of the sign-off parasitics of both levels.
 
 ==========  ==========================================  ==============================  ========
 Run         Target and input                            Result                          Verdict
 ==========  ==========================================  ==============================  ========
-N1          ``scan-shift-tone_chan``, R1, typical SDF   4 chains (375, 375, 375, 373)   PASS
-N2          ``scan-shift-deneb_bfa``, T2 and R1,        25 of 26 chains wrong           FAIL
-            typical SDF
-N3          ``scan-shift-deneb_bfa``, T2 and R1,        26 chains, every bit right      PASS
-            no delays
-N4          ``clock-switch``, T2, three corners         no ``clk_core`` edge at the     FAIL
-                                                        test NAND pair
-N5          ``clock-switch``, T2, no delays             switches of 54.6 to 69.0 ns,    PASS
-                                                        phases 4.340 ns
-N6          ``clock-report-tone_chan``, R1              skew 0.077 ns slow,             PASS
-                                                        0.038 ns fast
-N7          ``clock-report-deneb_bfa``, T2 estimate     no figure meaningful            FAIL
-N8          ``check-netlist-cases``                     4 bad inputs caught             PASS
+N9          ``scan-shift-tone_chan``, typical SDF       4 chains (375, 374, 375, 374)   PASS
+N10         ``scan-shift-deneb_bfa``, typical SDF       26 chains, every bit right      PASS
+N11         ``clock-switch``, three corners, before     4 of 18 runs: ``clk_core``      FAIL
+            the first-stage filter                      unknown after a first stage
+N12         ``clock-switch``, three corners             18 runs, shortest phase         PASS
+                                                        4.338 ns, switches of at most
+                                                        68.5 ns
+N13         ``clock-report-tone_chan``                  skew 0.064 ns slow,             PASS
+                                                        0.042 ns fast
+N14         ``clock-report-deneb_bfa``                  insertion 4.561 to 5.028 ns,    PASS
+                                                        skew 0.465 ns
+N15         ``flat-timing``, layouts of run R3          hold -0.046 ns inside the       FAIL
+                                                        partitions, fast corner
+N16         ``flat-timing``                             9 pairs, worst hold +0.053 ns   PASS
+N17         ``check-netlist-cases``                     6 bad inputs caught             PASS
 ==========  ==========================================  ==============================  ========
 
-The table gives the chains found in N3. Chains 0 to 15 are those of the
+The table gives the chains of N10. Chains 0 to 15 are those of the
 partitions, four for each of ``u_tone0`` to ``u_tone3``.
 
 ===========  ============  =======  ============  ===============
 Chains       Clock         Flops    Bits checked  Wrong bits
 ===========  ============  =======  ============  ===============
-0 to 15      ``scan_clk``  373-375  374-376       0
-16 to 21     ``scan_clk``  684-685  64-65         0
+0 to 15      ``scan_clk``  374-375  377-378       0
+16 to 21     ``scan_clk``  682-688  64-70         0
 22           ``clk_sys``   63       64            0
 23 to 25     ``ring_clk``  528-529  64-65         0
 ===========  ============  =======  ============  ===============
 
-The block has no clock tree yet. Its test NAND pair drives 4,109 register
-clock pins, 8 SRAM clock pins and the four partition clock ports directly,
-so its SDF delay
-is 38.7 ns rising and 65.6 ns falling at the slow corner and 12.6 and
-25.0 ns at the fast corner. Every 4.34 ns phase is swallowed, and N4 saw
-no edge at the probe although ``en_hr`` rose as it should. The same net
-makes N2 fail on every ``scan_clk`` and ``ring_clk`` chain, with pulse
-width violations at the ring's flops, while the ``clk_sys`` chain (63
-flops) shifts correctly. In N7 the timer extrapolates far outside the
-cells' tables, and the arrivals of about 8.6 x 10\ :sup:`8` ns at the
-slow corner are no estimate of the tree. These runs will be repeated on the
-block's clock tree and routed layout.
+The clock report of N14 is given in the table, at the slow and fast
+corners in modes ``hr`` and ``lr``.
 
-N5 runs the mux without delays, so it shows the handshake and the source
-periods only. Its ten switches at each offset took 3.4 to 4.3 ``clk_lr``
-cycles. In N6 the partition's insertion delay from its ``clk_core`` port is
-0.982 to 1.059 ns at the slow corner and 0.421 to 0.459 ns at the fast
-corner, over 1,506 register and SRAM clock pins, in both modes.
+======  ======  =======  ===============  =====  ==============  ===========
+Mode    Corner  Sinks    Insertion (ns)   Skew   Partition skew  Port offset
+======  ======  =======  ===============  =====  ==============  ===========
+hr      slow    10,141   4.561 to 5.027   0.465  0.064           0.051
+hr      fast    10,141   2.003 to 2.178   0.175  0.043           0.032
+lr      slow    10,141   4.563 to 5.028   0.465  0.064           0.051
+lr      fast    10,141   2.004 to 2.179   0.175  0.043           0.032
+======  ======  =======  ===============  =====  ==============  ===========
+
+N11 failed at offsets 0 and 7300 ps of the slow and typical corners, each
+time on a setup check at ``u_clkmux/u_sync_hr/stage[0]``, and N12 is the
+same set of runs with the block's SDF filtered as section 2.2 describes.
+N15 ran on the layouts of run R3, whose hold repair used a margin of
+0.1 ns. It found 16 endpoints short of hold at the fast corner, all at
+SRAM address pins, -0.046 ns inside each partition and -0.002 ns at a loop
+SRAM once those were mended, and it led to the margin of 0.2 ns of run R4.
+The table gives N16.
+
+======  ======  =========  ========  ==========  =========
+Mode    Corner  Setup      Hold      Port setup  Port hold
+======  ======  =========  ========  ==========  =========
+hr      slow    +0.609     +0.139    +2.078      +0.265
+hr      typ     +3.502     +0.129    +2.713      +0.210
+hr      fast    +3.790     +0.053    +3.072      +0.104
+lr      slow    +3.517     +0.238    +2.078      +0.275
+lr      typ     +3.742     +0.129    +2.713      +0.216
+lr      fast    +3.862     +0.053    +3.072      +0.107
+shift   slow    +3.293     +0.238    +0.622      +0.001
+shift   typ     +3.607     +0.129    +3.523      +0.061
+shift   fast    +3.790     +0.053    +5.133      +0.015
+======  ======  =========  ========  ==========  =========
+
+On the layouts of run R3 the port paths read up to -0.304 ns of hold in
+mode ``shift`` at the slow corner, where the block's sign-off passed them.
+The partitions' registers arrive about 0.09 ns before the block's own at
+the fast corner and pull the flat mean earlier. The 640 SRAM outputs
+``A_DOUT``, which nothing reads, have no parasitics and are counted apart.
 
 5 Bad inputs
 ============
 
 The table gives each bad input and the failure that its target must
-report. All four were caught in run N8.
+report. All six were caught in run N17.
 
 =============================================  ======================  ==========================================
 Bad input                                      Target                  Failure
@@ -211,26 +272,29 @@ with ``SCE`` tied low
 clocked on the rising edge of ``clk_hr``
 ``deneb_bfa_lr_enable_stuck.sed``: ``en_lr``   ``clock-switch-fails``  no ``clk_core`` from the new source
 held low
-``tone_chan_clock_leaf_load.awk``: 0.5 pF on   ``clock-report-fails``  skew 0.590 ns over 0.5 ns
+``tone_chan_clock_leaf_load.awk``: 0.5 pF on   ``clock-report-fails``  skew 0.595 ns over 0.5 ns
 one clock leaf of the partition
+``spef_caps_x3.awk``: every capacitance of     ``flat-timing-fails``   setup worst -2.537 ns at ``hr``, slow
+the partitions' SPEF times 3
+the partition's typical SDF, which holds no    ``sdf-stages-fails``    0 synchronizer first stages found
+synchronizer, through the first-stage filter
 =============================================  ======================  ==========================================
 
 6 Not yet checked
 =================
 
-The following are not yet checked, or are checked only in part.
+The following are not checked, or are checked only in part.
 
-* The clock switch with delays, the block's scan shift with delays and the
-  block's clock report, which all wait for the block's clock tree (N2, N4
-  and N7 fail for that reason).
-* The clock switch cases run without delays, for the same reason.
 * The switch-time limit of 8 ``clk_lr`` cycles has been seen to fail only
   on a switch that never ends, not on one that ends late.
 * The forced select leaves out the ring and the apply. Switches made by a
   configuration update are simulated only in the RTL, by the block
   testbench's case ``lr_switch``.
-* All corners use one set of wire values, and the SDF's largest values are
-  simulated, so hold in the scan chains is not checked with the fastest
-  wires.
-* The port-path window uses a mean over the block's own registers. The
-  sign-off command's own reading of the mean may differ.
+* A synchronizer's first stage takes the new value at once in the clock
+  switch and scan shift simulations, so a late settling is not simulated.
+* The simulations use one set of wire values at every corner, and the
+  SDF's largest values, so hold in the scan chains is not checked with the
+  fastest wires. Flat timing covers it at the fast corner.
+* Flat timing reports the port paths without judging them, since its mean
+  clock arrival is not the one of the port budgets.
+* The clock switch cases of section 5 run without delays.
