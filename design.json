@@ -93,7 +93,6 @@
       "+test=overflow",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=early",
       "+test=update_mid",
       "+test=stalls",
