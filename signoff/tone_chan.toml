@@ -96,11 +96,31 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"
 
 # ----------------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------------
+
+# The block testbench reads the partition's sums only where it expects them,
+# so this bench checks the partition's ports in every cycle.
+[[extra_bench]]
+top = "tone_chan_tb"
+files = ["tb/tone_chan_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6", "+seed=7 +saturate",
+            "+seed=8 +test_mode"]
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "tc_sine_rom"
+reason = "the bench simulator reads the flattened form of the constant table (an ascending-range vector read by an indexed part-select whose start is negative) wrongly, so the run with no mutant fails. The table holds only constants, and the address and sign logic around it in tc_nco is still mutated."
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 
-# The mutant check cannot run on this partition (see signoff/pending), so
-# these faults in its data path and clock gate must each fail the bench.
+# These faults in the data path and the clock gate must each fail the bench,
+# in addition to the mutant check.
 [[fault]]
 patch = "tests/cases/faults/cic_carry.patch"
 fails = "bench"
