@@ -545,6 +545,12 @@ partitions and join their TopMetal1 pins by TopVia2. TopMetal1 straps and
 Metal1 rails serve the block's own cells, and the loop column's SRAMs get
 Metal5 straps as in the partition.
 
+The loop column's SRAMs keep cells 6 um off their pin edges, as in the
+partition, and 2.5 um off their sides. The eastern SRAMs' west edge lies
+off the site grid, and a cell's n-well reaches 0.24 um past its outline, so
+rule NW.b1 (1.8 um of p-well between n-wells) needs 2.04 um there. The
+partitions keep 2 um at every side.
+
 7.3 Scan
 --------
 
