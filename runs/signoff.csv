@@ -10,7 +10,7 @@ deneb_bfa,exceptions,22
 deneb_bfa,hold_slack_ns,0.102082
 deneb_bfa,max_delays_ns,8
 deneb_bfa,period_ns,8.68
-deneb_bfa,power_mw,36.0051
+deneb_bfa,power_mw,66.5871
 deneb_bfa,setup_slack_ns,0.92287
 deneb_bfa,synth_cells,21567
 deneb_bfa,timed_endpoints,44282
