@@ -653,9 +653,11 @@ OSC_W     Partition, synth.   Partition, placed     Total placed
 ========  ==================  ====================  ====================
 
 ``OSC_W`` = 8 comes nearest, so it is used. The routed layouts of that
-width hold 15,700 placed cells in each partition and 28,370 in the top, so
-91,170 in all (the sign-off runs of both levels at the commit named in the
-README). That is over the plan even at the narrowest width that the plan
+width hold 16,506 placed cells in each partition and 31,718 in the top,
+the partitions and SRAMs among them, so 97,738 in all (sign-off of run R4,
+*Deneb-BFA Runs*). Hold repair to 0.2 ns, which flat timing called for,
+added about 800 of them to each partition and 3,300 to the top against
+runs R1 and R2. That is over the plan even at the narrowest width that the plan
 allows. The top holds 21,593 synthesized cells against the planned 14,000,
 mostly because the ring, its held copy, the core's staging copy and the
 working configuration are about 2,950 registers, each with its own enable

@@ -86,3 +86,10 @@ is 54% over the plan.
 both levels. It is written by the sign-off command with ``--record``, and the
 command's record check compares each later run with it.
 
+4 Clean rebuilds
+================
+
+Runs F1 and F2 ran ``make signoff`` from clean checkouts and rebuilt the
+layouts of run R4 exactly, and F3 repeated the block's sign-off on the
+build of F2. They have one record together, which gives the
+sign-off verdicts of both levels.
