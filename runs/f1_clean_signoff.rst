@@ -17,7 +17,7 @@ the partition and then on the block, and then the project's checks on the
 routed netlists: the four-state check, the floorplan and scan checks of
 both levels, scan shift, clock switch, clock report and flat timing.
 
-The table gives the two runs.
+The table gives the three runs.
 
 =====  ===========  ============================================  =================
 Run    Commit       Sign-off                                      Own checks
