@@ -98,3 +98,8 @@ min = 460.8
 [[goal]]
 figure = "bench_msps_lr"
 min = 250.0
+
+# outline of the 5:1 strip around four partitions at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10966000

@@ -28,3 +28,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.000
 uncertainty_ns = [0.05, 1.200]
+
+# outline of the partition at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1535400
