@@ -33,10 +33,10 @@ SDC_deneb_bfa ?= $(ROOT)/constraints/deneb_bfa.sdc
 
 # The top is built around the routed partition's views.
 PARTITION_VIEWS              = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef \
-                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib \
-                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_fast.lib
+                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_slow.lib \
+                               $(BUILD_ROOT)/tone_chan/abstract/tone_chan_fast.lib
 SYNTH_BLACKBOXES_deneb_bfa   = tone_chan
-SYNTH_LIBS_deneb_bfa         = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
+SYNTH_LIBS_deneb_bfa         = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_slow.lib
 SYNTH_DEPENDS_deneb_bfa      = $(PARTITION_VIEWS)
 LAYOUT_DEPENDS_deneb_bfa     = $(PARTITION_VIEWS) $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 PICTURE_LEFS_deneb_bfa       = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef
@@ -110,7 +110,8 @@ orfs_6_1_fill                = do-6_1_fill do-6_1_fill.sdc
 orfs_6_final                 = do-6_final.sdc do-6_report do-gds
 orfs_targets                 = $(or $(orfs_$(1)),do-$(1))
 
-COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOLS_ROOT)/tools.mk
+COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOLS_ROOT)/tools.mk \
+              $(FLOW_ROOT)/common/layer_rc.tcl $(FLOW_ROOT)/common/corner_spef.tcl
 inputs_1_synth               = $(BUILD_ROOT)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_DEPENDS_$(1))
 inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/scan_swap.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl
@@ -119,7 +120,7 @@ inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/check_place.tcl \
                                $(TOOL_SDC_MESSAGES)
-inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl \
+inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
                                $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl)
 inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \
                                $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl)
@@ -174,12 +175,26 @@ endef
 # library.
 # $(1): level, $(2): corner
 define view_rule
-$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl
+$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl \
+  $(FLOW_ROOT)/common/corner_spef.tcl
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $$(@D)/abstract.sdc
 	TIMING_MODE=$$* ABSTRACT_SDC=$$(@D)/abstract.sdc ABSTRACT_DIR=$$(@D) RESULTS=$(call results,$(1)) \
-	ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(call ORFS,$(1)) CORNERS=$(2) \
+	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(call ORFS,$(1)) CORNERS=$(2) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*_$(2) run > $$(@D)/abstract_$$*_$(2).log
+
+# The view that a parent level times in every mode. Its constraints leave
+# scan_en free, so that it holds the functional arcs and those of the scan
+# ports. Written in mode hr, whose clock period does not enter the arcs.
+$(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl \
+  $(FLOW_ROOT)/common/corner_spef.tcl
+	@mkdir -p $$(@D)/scan_free
+	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis .*scan_en' $(SDC_$(1)) > $$(@D)/scan_free/abstract.sdc
+	@if grep -q '^ *set_case_analysis .*scan_en' $$(@D)/scan_free/abstract.sdc; then \
+	  echo "views: scan_en is still constrained in $$(@D)/scan_free/abstract.sdc"; exit 1; fi
+	TIMING_MODE=hr ABSTRACT_SDC=$$(@D)/scan_free/abstract.sdc ABSTRACT_DIR=$$(@D)/scan_free RESULTS=$(call results,$(1)) \
+	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=0 $(call ORFS,$(1)) CORNERS=$(2) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_scan_free_$(2) run > $$(@D)/abstract_$(2).log
 endef
 
 $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef: $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
@@ -252,7 +267,8 @@ $(ROOT)/doc/images/$(1)_%.png:
 	PICTURE_LEFS="$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PICTURE_LEFS_$(1))" \
 	  openroad -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/common/picture.tcl > $(BUILD_ROOT)/$(1)/picture_$$*.log 2>&1
 
-$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib))
+$(1)-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib) \
+  $(BUILD_ROOT)/$(1)/abstract/$(1)_$(corner).lib)
 $(foreach corner,$(VIEW_CORNERS),$$(eval $$(call view_rule,$(1),$(corner))))
 
 $(1)-equiv: $(BUILD_ROOT)/$(1)/equiv/$(EQUIV_STAGE).verdict

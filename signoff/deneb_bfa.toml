@@ -23,16 +23,14 @@ gds = "build/deneb_bfa/final/deneb_bfa.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The partition's views are written per mode, and one view per corner is
-# taken here. The hr views stand for all modes. They leave out the
-# shift-mode arcs of the partition's scan ports, which hr times with
-# scan_en held low, so shift paths through scan_in and scan_out of
-# u_tone0 to u_tone3 are timed with the functional arcs only.
+# A macro takes one view per corner, so the partition's views for the
+# block were written with scan_en free. They hold the functional arcs and
+# those of the scan ports, and serve every mode.
 [[macro]]
 name = "tone_chan"
 lef = "build/tone_chan/abstract/tone_chan.lef"
 gds = "build/tone_chan/final/tone_chan.gds"
-lib = { slow = "build/tone_chan/abstract/tone_chan_hr_slow.lib", typical = "build/tone_chan/abstract/tone_chan_hr_typ.lib", fast = "build/tone_chan/abstract/tone_chan_hr_fast.lib" }
+lib = { slow = "build/tone_chan/abstract/tone_chan_slow.lib", typical = "build/tone_chan/abstract/tone_chan_typ.lib", fast = "build/tone_chan/abstract/tone_chan_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Decks

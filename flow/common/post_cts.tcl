@@ -110,6 +110,7 @@ utl::info FLW 933 "cts: [llength $report] SRAM clock pins hung on register leave
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/common/sram_hold.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

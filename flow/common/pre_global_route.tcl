@@ -18,6 +18,12 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
+# SRAM hold
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/common/sram_hold.tcl
+
+# ----------------------------------------------------------------------------
 # Port diodes
 # ----------------------------------------------------------------------------
 

@@ -24,7 +24,8 @@ if {$tree_built} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_ROOT)/common/corner_spef.tcl
 switch -glob -- $stage {
   5_1_* {
     read_guides $::env(RESULTS)/route.guide
@@ -32,8 +33,8 @@ switch -glob -- $stage {
     set parasitics "global routes"
   }
   6_* {
-    read_spef $::env(RESULTS)/6_final.spef
-    set parasitics "extracted"
+    read_corner_spefs $::env(RESULTS)/6_final.spef [file rootname $report]_spef
+    set parasitics "extracted, capacitance scaled by corner"
   }
   default {
     estimate_parasitics -placement

@@ -7,7 +7,7 @@ export PLATFORM        = ihp-sg13g2
 export NUM_CORES       = 6
 export OR_SEED         = 1
 
-SRAM_NAME   = RM_IHPSG13_2P_512x32_c2_bm_bist
+export SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEF    = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 SRAM_GDS    = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
@@ -26,6 +26,12 @@ export ADDITIONAL_GDS        += $(SRAM_GDS)
 export ADDITIONAL_SLOW_LIBS  += $(SRAM_SLOW)
 export ADDITIONAL_FAST_LIBS  += $(SRAM_FAST)
 export ADDITIONAL_TYP_LIBS   += $(SRAM_TYP)
+
+# Sign-off extracts once and scales capacitance by corner. The flow's
+# estimates and extracted timing take the same scales (layer_rc.tcl,
+# corner_spef.tcl).
+export LAYER_PARASITICS_FILE  = $(FLOW_ROOT)/common/layer_rc.tcl
+export RC_CAP_SCALE           = slow 1.12 typ 1.00 fast 0.88
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -65,8 +71,14 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/common/post_cts.tcl
 # with the tree's arrivals.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The SRAM inputs need 0.1 ns of hold margin at the fast corner.
-export HOLD_SLACK_MARGIN      = 0.1
+# Hold margin over the constraints' own uncertainty, for the change from
+# the repair's estimates to the routed layout (specification, section on
+# timing margins).
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Hold uncertainty at the SRAM clock pins during repair: the constraints'
+# 0.05 ns and 0.12 ns for the routes to come (sram_hold.tcl).
+export SRAM_HOLD_UNCERTAINTY  = 0.17
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ----------------------------------------------------------------------------

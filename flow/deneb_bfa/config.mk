@@ -12,12 +12,12 @@ include $(FLOW_ROOT)/common/settings.mk
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The views of mode hr stand for every mode. Their arcs differ only in the
-# clock period that they were written with.
+# One view per corner serves every mode. It was written with scan_en free,
+# so it holds the scan ports' arcs as well as the functional ones.
 PARTITION_DIR = $(BUILD_ROOT)/tone_chan/abstract
 export ADDITIONAL_LEFS      += $(PARTITION_DIR)/tone_chan.lef
-export ADDITIONAL_SLOW_LIBS += $(PARTITION_DIR)/tone_chan_hr_slow.lib
-export ADDITIONAL_FAST_LIBS += $(PARTITION_DIR)/tone_chan_hr_fast.lib
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_DIR)/tone_chan_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_DIR)/tone_chan_fast.lib
 export ADDITIONAL_GDS       += $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 
 # ----------------------------------------------------------------------------
@@ -109,12 +109,6 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # edges of the loop column's northern SRAMs. Metal3 at 0.25 cleared the
 # first, and Metal2 needed 0.30 for the others.
 export MAX_ROUTING_LAYER    = TopMetal1
-# Hold is repaired to 0.2 ns, as in the partition. Flat timing with the
-# sign-off parasitics read hold at the loop SRAMs' address pins 0.05 ns
-# worse than the flow (run R4, -0.002 ns at the fast corner), and the port
-# paths up to 0.09 ns worse, because the mean clock arrival that their
-# budgets count from takes in the partitions' registers there.
-export HOLD_SLACK_MARGIN    = 0.2
 export GRT_ADJUST_METAL2    = 0.30
 export GRT_ADJUST_METAL3    = 0.25
 # With SRAM keep-outs of 4 um at the sides, two nets from the north

@@ -84,12 +84,14 @@ if {$insertion < $target - $tolerance || $insertion > $target + $tolerance} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold in shift mode
+# Shift mode
 # ----------------------------------------------------------------------------
 
-# The flow times mode hr, where scan_en holds every scan data pin off, so
-# the hold of the chains' first flops behind scan_in is repaired here with
-# the shift constraints. The clocks are deleted before each read, so that
+# The flow times mode hr, where scan_en holds every scan data pin off and
+# the reset pins reach their registers only through the synchronizers. The
+# hold of the chains' first flops behind scan_in, and the bounded paths
+# from the reset pins past the synchronizers, are repaired here with the
+# shift constraints. The clocks are deleted before each read, so that
 # neither mode keeps a clock or an exception of the other.
 unset_case_analysis [get_pins $::env(CLOCK_MUX_IDLE_PINS)]
 delete_generated_clock -all
@@ -99,6 +101,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+utl::info FLW 994 "setup: shift-mode worst setup [format %.3f [sta::worst_slack -max]] ns after repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 utl::info FLW 990 "hold: shift-mode worst hold [format %.3f [sta::worst_slack -min]] ns after repair"
 delete_generated_clock -all

@@ -53,9 +53,4 @@ export PLACE_DENSITY = 0.60
 
 export MAX_ROUTING_LAYER = Metal5
 
-# The flow read hold at the SRAM address pins 0.08 ns better than sign-off
-# does at the fast corner (run R3: +0.049 against -0.030 ns), and flat
-# timing of the block reads it 0.016 ns worse again. Hold is repaired to
-# 0.2 ns here.
-export HOLD_SLACK_MARGIN = 0.2
 export PORT_DIODES       = 1
