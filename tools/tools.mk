@@ -50,6 +50,14 @@ EQUIV_RUN = EQUIV_TOP=$(1) EQUIV_NETLIST=$(2) EQUIV_DIR=$(3) EQUIV_SOURCES=$(4) 
             $(TOOLS_ROOT)/equiv.sh
 
 # ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# laypnr's hold repair also pads ends that meet the margin narrowly. The
+# ECO stage changes only what misses, so it asks for the missed ends alone.
+export ECO_HOLD_ARGS = -hold_missed_only
+
+# ----------------------------------------------------------------------------
 # Versions (part of every stage signature)
 # ----------------------------------------------------------------------------
 
