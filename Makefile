@@ -106,12 +106,13 @@ orfs_2_4_floorplan_pdn       = do-2_4_floorplan_pdn do-2_floorplan do-2_floorpla
 orfs_3_5_place_dp            = do-3_5_place_dp do-3_place do-3_place.sdc
 orfs_4_1_cts                 = do-4_1_cts do-4_cts
 orfs_5_3_fillcell            = do-5_3_fillcell do-5_route do-5_route.sdc
-orfs_6_1_fill                = do-6_1_fill do-6_1_fill.sdc
+orfs_6_1_fill                = RUN_SCRIPT=$(FLOW_ROOT)/common/eco.tcl RUN_LOG_NAME_STEM=6_1_fill \
+                               ECO_MODES="$(MODES)" run
 orfs_6_final                 = do-6_final.sdc do-6_report do-gds
 orfs_targets                 = $(or $(orfs_$(1)),do-$(1))
 
 COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOLS_ROOT)/tools.mk \
-              $(FLOW_ROOT)/common/layer_rc.tcl $(FLOW_ROOT)/common/corner_spef.tcl
+              $(FLOW_ROOT)/common/layer_rc.tcl
 inputs_1_synth               = $(BUILD_ROOT)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_DEPENDS_$(1))
 inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/scan_swap.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl
@@ -121,9 +122,12 @@ inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/check_place.tcl \
                                $(TOOL_SDC_MESSAGES)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
-                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl)
+                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
+                                 $(FLOW_ROOT)/$(1)/shift_repair.tcl)
 inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \
-                               $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl)
+                               $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl $(FLOW_ROOT)/$(1)/post_global_route.tcl)
+inputs_6_1_fill              = $(FLOW_ROOT)/common/eco.tcl $(FLOW_ROOT)/common/eco_util.tcl \
+                               $(FLOW_ROOT)/common/extract.tcl
 
 # FLOW_SDC keeps the project's constraints in reach of the hooks, because
 # the stock flow drops SDC_FILE after the floorplan.
@@ -163,7 +167,8 @@ VIEW_CORNERS  = slow typ fast
 # Timing of one saved stage in each mode
 # $(1): level, $(2): stage
 define stage_report
-$(BUILD_ROOT)/$(1)/reports/$(2)_%.rpt: $(call results,$(1))/$(2).odb $(FLOW_ROOT)/common/report_stage.tcl
+$(BUILD_ROOT)/$(1)/reports/$(2)_%.rpt: $(call results,$(1))/$(2).odb $(FLOW_ROOT)/common/report_stage.tcl \
+  $(if $(filter 6_final,$(2)),$(foreach corner,slow fast,$(call results,$(1))/6_final_spef/$(corner).spef))
 	@mkdir -p $$(@D)
 	TIMING_MODE=$$* REPORT_STAGE=$(2) RESULTS=$(call results,$(1)) REPORT=$$@ $(call ORFS,$(1)) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(2)_$$* run > /dev/null
@@ -175,8 +180,7 @@ endef
 # library.
 # $(1): level, $(2): corner
 define view_rule
-$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl \
-  $(FLOW_ROOT)/common/corner_spef.tcl
+$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $$(@D)/abstract.sdc
 	TIMING_MODE=$$* ABSTRACT_SDC=$$(@D)/abstract.sdc ABSTRACT_DIR=$$(@D) RESULTS=$(call results,$(1)) \
@@ -186,8 +190,7 @@ $(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final.odb $(
 # The view that a parent level times in every mode. Its constraints leave
 # scan_en free, so that it holds the functional arcs and those of the scan
 # ports. Written in mode hr, whose clock period does not enter the arcs.
-$(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/abstract.tcl \
-  $(FLOW_ROOT)/common/corner_spef.tcl
+$(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl
 	@mkdir -p $$(@D)/scan_free
 	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis .*scan_en' $(SDC_$(1)) > $$(@D)/scan_free/abstract.sdc
 	@if grep -q '^ *set_case_analysis .*scan_en' $$(@D)/scan_free/abstract.sdc; then \
@@ -198,6 +201,17 @@ $(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final.odb $(FL
 endef
 
 $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef: $(BUILD_ROOT)/tone_chan/abstract/tone_chan_hr_slow.lib
+
+# Parasitics of the final layout as sign-off extracts them, one SPEF for
+# each corner, for the views and the stage reports
+# $(1): level
+define final_spef_rule
+$(foreach corner,$(VIEW_CORNERS),$(call results,$(1))/6_final_spef/$(corner).spef) &: \
+  $(call results,$(1))/6_final.odb $(FLOW_ROOT)/common/final_spef.tcl \
+  $(FLOW_ROOT)/common/eco_util.tcl $(FLOW_ROOT)/common/extract.tcl
+	$(call ORFS,$(1)) CORNERS="$(VIEW_CORNERS)" RUN_SCRIPT=$(FLOW_ROOT)/common/final_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_final_spef run > /dev/null
+endef
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -270,6 +284,7 @@ $(ROOT)/doc/images/$(1)_%.png:
 $(1)-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib) \
   $(BUILD_ROOT)/$(1)/abstract/$(1)_$(corner).lib)
 $(foreach corner,$(VIEW_CORNERS),$$(eval $$(call view_rule,$(1),$(corner))))
+$$(eval $$(call final_spef_rule,$(1)))
 
 $(1)-equiv: $(BUILD_ROOT)/$(1)/equiv/$(EQUIV_STAGE).verdict
 $(BUILD_ROOT)/$(1)/equiv/%.verdict: $(BUILD_ROOT)/$(1)/netlist/%.v $(TOOLS_ROOT)/equiv.sh $(ROOT)/scripts/strip_ports.py
@@ -429,6 +444,27 @@ check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
 	  if [ $$status -eq 0 ] || ! grep -qE 'clock trunk: mean insertion .* not within' $$log 2>/dev/null; then \
 	    echo "check-cases: the missed insertion target was not caught"; exit 1; fi; \
 	  echo "check-cases: the missed insertion target was caught as expected"
+
+# The ECO stage must mend a hold miss at one SRAM address pin of the routed
+# partition, which the case's constraints make 0.21 ns short at the fast
+# corner. It runs on a copy of the partition's results, and the report must
+# show the pin met in every mode and corner after at least one change.
+# With ECO_REPAIR=0 the stage only times the layout, and the case fails.
+ECO_CASE_PIN = u_accum/u_sum3/u_mem/A_ADDR[1]
+
+.PHONY: check-case-eco
+check-case-eco: $(call results,tone_chan)/5_3_fillcell.odb
+	@rm -rf $(CASE_ROOT)/eco
+	@mkdir -p $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan
+	@cp -r $(call results,tone_chan) $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan/
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	  WORK_HOME=$(CASE_ROOT)/eco SDC_FILE=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc \
+	  FLOW_SDC=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc ECO_REPORT_PINS='$(ECO_CASE_PIN)' \
+	  $(orfs_6_1_fill) > $(CASE_ROOT)/eco/flow.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -5 $(CASE_ROOT)/eco/flow.log; echo "check-cases: the ECO stage failed"; exit 1; fi; \
+	  python3 $(ROOT)/scripts/check_eco.py --report $(CASE_ROOT)/eco/reports/ihp-sg13g2/tone_chan/base/eco.rpt \
+	    --pin '$(ECO_CASE_PIN)' --modes $(MODES) --corners slow fast || { echo "check-cases: the hold miss was not mended"; exit 1; }; \
+	  echo "check-cases: the hold miss was mended as expected"
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -25,7 +25,6 @@ if {$tree_built} {
 # ----------------------------------------------------------------------------
 
 source $::env(LAYER_PARASITICS_FILE)
-source $::env(FLOW_ROOT)/common/corner_spef.tcl
 switch -glob -- $stage {
   5_1_* {
     read_guides $::env(RESULTS)/route.guide
@@ -33,8 +32,10 @@ switch -glob -- $stage {
     set parasitics "global routes"
   }
   6_* {
-    read_corner_spefs $::env(RESULTS)/6_final.spef [file rootname $report]_spef
-    set parasitics "extracted, capacitance scaled by corner"
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS)/6_final_spef/$corner.spef
+    }
+    set parasitics "extracted as in sign-off"
   }
   default {
     estimate_parasitics -placement

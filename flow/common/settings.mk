@@ -28,10 +28,14 @@ export ADDITIONAL_FAST_LIBS  += $(SRAM_FAST)
 export ADDITIONAL_TYP_LIBS   += $(SRAM_TYP)
 
 # Sign-off extracts once and scales capacitance by corner. The flow's
-# estimates and extracted timing take the same scales (layer_rc.tcl,
-# corner_spef.tcl).
+# estimates (layer_rc.tcl) and its extractions (extract.tcl) take the same
+# scales.
 export LAYER_PARASITICS_FILE  = $(FLOW_ROOT)/common/layer_rc.tcl
 export RC_CAP_SCALE           = slow 1.12 typ 1.00 fast 0.88
+
+# Extraction as sign-off's: the kit's rules and the technology LEF's via
+# resistances, from a DEF (extract.tcl)
+export EXTRACT_RULES          = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -103,3 +107,18 @@ export GRT_MIN_SETUP_SLACK          = -0.1
 
 # Decap cells break rule M1.b of the kit, so rows are filled with plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# ECO after routing
+# ----------------------------------------------------------------------------
+
+
+# Hold slack that the stage repairs to. It times with sign-off's
+# parasitics, so the margin covers only the wires of its own cells, which
+# are estimated while it repairs. In check-case-eco the estimate read hold
+# at the mended pin 0.003 ns (fast) and 0.010 ns (slow) below the extracted
+# slack, and the margin is twice the larger.
+export ECO_HOLD_MARGIN = 0.02
+
+# With ECO_REPAIR = 0 the stage times the layout and passes it on unchanged.
+export ECO_REPAIR      = 1

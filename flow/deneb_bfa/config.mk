@@ -126,4 +126,5 @@ export CLOCK_MAX_LAYER      = TopMetal1
 export PORT_DIODES          = 1
 export PORT_BUFFER_CELL     = sg13g2_buf_2
 export PORT_BUFFER_SKIP     = clk_hr clk_lr clk_sys ring_clk scan_clk test_mode scan_en
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/deneb_bfa/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/deneb_bfa/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/deneb_bfa/post_global_route.tcl

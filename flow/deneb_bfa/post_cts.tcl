@@ -84,36 +84,23 @@ if {$insertion < $target - $tolerance || $insertion > $target + $tolerance} {
 }
 
 # ----------------------------------------------------------------------------
-# Shift mode
-# ----------------------------------------------------------------------------
-
-# The flow times mode hr, where scan_en holds every scan data pin off and
-# the reset pins reach their registers only through the synchronizers. The
-# hold of the chains' first flops behind scan_in, and the bounded paths
-# from the reset pins past the synchronizers, are repaired here with the
-# shift constraints. The clocks are deleted before each read, so that
-# neither mode keeps a clock or an exception of the other.
-unset_case_analysis [get_pins $::env(CLOCK_MUX_IDLE_PINS)]
-delete_generated_clock -all
-delete_clock -all
-set ::env(TIMING_MODE) shift
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-utl::info FLW 994 "setup: shift-mode worst setup [format %.3f [sta::worst_slack -max]] ns after repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-utl::info FLW 990 "hold: shift-mode worst hold [format %.3f [sta::worst_slack -min]] ns after repair"
-delete_generated_clock -all
-delete_clock -all
-unset ::env(TIMING_MODE)
-
-# ----------------------------------------------------------------------------
 # SRAM clocks and repair
 # ----------------------------------------------------------------------------
 
 # The SRAM clock pins go to leaves below the hub, since the trunk's delay
 # cells would stop the search for leaves from the mux.
 set ::sram_clock_pins [lmap item $::sram_clock_pins {list [lindex $item 0] $::clock_hub_net}]
+
+# The idle pins of the clock mux were held for the tree builder only.
+unset_case_analysis [get_pins $::env(CLOCK_MUX_IDLE_PINS)]
 source $::env(FLOW_ROOT)/common/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/deneb_bfa/shift_repair.tcl
+repair_shift_mode -placement
+detailed_placement
+check_placement -verbose
+report_metrics 4 "cts after shift-mode repair"
