@@ -472,8 +472,9 @@ check-case-eco: $(call results,tone_chan)/5_3_fillcell.odb
 
 # Views of both levels for chip integration. The SPEF of each corner is
 # the one that the level's sign-off run extracted and timed, so a level's
-# sign-off must have run first. The constraints are one file for all three
-# modes, selected by TIMING_MODE, and they source the sign-off helper
+# sign-off must have run first. The netlist keeps the antenna diodes, whose
+# pins the SPEF names. The constraints are one file for all three modes,
+# selected by TIMING_MODE, and they source the sign-off helper
 # /opt/signoff/sdc.tcl.
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 SIGNOFF_RUN_tone_chan ?= $(BUILD_ROOT)/signoff/tone_chan
@@ -482,10 +483,11 @@ SIGNOFF_RUN_deneb_bfa ?= $(BUILD_ROOT)/signoff/deneb_bfa
 # $(1): level
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(1)-final $(1)-views
+handoff-$(1): $(1)-final $(1)-views $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v
 	@rm -rf $(HANDOFF_ROOT)/$(1)
 	@mkdir -p $(HANDOFF_ROOT)/$(1)/lib $(HANDOFF_ROOT)/$(1)/spef
-	cp $(BUILD_ROOT)/$(1)/final/$(1).gds $(BUILD_ROOT)/$(1)/final/$(1).v $(HANDOFF_ROOT)/$(1)/
+	cp $(BUILD_ROOT)/$(1)/final/$(1).gds $(HANDOFF_ROOT)/$(1)/
+	cp $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v $(HANDOFF_ROOT)/$(1)/$(1).v
 	cp $(BUILD_ROOT)/$(1)/abstract/$(1).lef $(HANDOFF_ROOT)/$(1)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib)) \
 	  $(HANDOFF_ROOT)/$(1)/lib/
@@ -508,9 +510,9 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # Every level from a clean build to GDS, the sign-off command on the
 # partition and then on the block, whose levels check reads the
 # partition's run in build/signoff, and the project's own checks on the
-# routed netlists, flat timing among them with the runs' parasitics. A
-# failed build stops the target. The sign-off runs and the checks all run,
-# and the target fails at the end if any of them did.
+# routed netlists, flat timing among them with the runs' parasitics, and on
+# the hand-off views. A failed build stops the target. The sign-off runs and
+# the checks all run, and the target fails at the end if any of them did.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
 FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
 
@@ -539,8 +541,11 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
 	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory views-check
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
+include views.mk
 include ci.mk

@@ -301,7 +301,8 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Each check must fail its bad input with the named failure.
 CASE_DIR = $(CHECK_ROOT)/cases
 
-check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails sdf-stages-fails
+check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails sdf-stages-fails \
+                     views-check-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist

@@ -30,7 +30,7 @@ View                  Content                                         Level
 GDS                   layout, partitions merged                       block, partition
 LEF                   abstract with pins and obstructions             block, partition
 Liberty               timing views, one per mode and corner           block, partition
-Verilog               final netlist                                   block, partition
+Verilog               final netlist with the antenna diodes           block, partition
 SPEF                  extracted parasitics, one per corner            block, partition
 SDC                   constraints of modes ``hr``, ``lr``, ``shift``  block, partition
 ====================  ==============================================  =====================
@@ -38,6 +38,13 @@ SDC                   constraints of modes ``hr``, ``lr``, ``shift``  block, par
 Each timing view is written in a session with one corner loaded and from
 constraints without the slow library's driving cells, so that the fast view
 carries the fast clock-to-output figures.
+
+The netlist keeps the antenna diodes, whose pins the SPEF of the same level
+loads. ``make views-check`` reads the views as given here and times the
+block from them in every mode and corner (*Deneb-BFA Netlist Verification*,
+section 2.5). It reads the cell Liberty of the flow's platform, which the
+layout and sign-off read, and the figures can differ from those of the
+kit's own cell Liberty, whose tables are not the same.
 
 3 Clocks and resets
 ===================

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. verification.rst
-.. Netlist checks of scan, clock switch and clock tree
+.. Netlist checks of scan, clocks and the hand-off views
 .. ============================================================================
 
 ==============================
@@ -10,19 +10,20 @@ Deneb-BFA Netlist Verification
 1 Design
 ========
 
-Deneb-BFA is checked at the gate level by the sign-off command and by four
+Deneb-BFA is checked at the gate level by the sign-off command and by five
 checks of the project's own, which read the layout netlists of the block
 ``deneb_bfa`` and of the partition ``tone_chan``. The scan chains are
 shifted in simulation, the clock mux is switched in simulation with the
 layout's delays, the clock arrivals of ``clk_core`` are reported from flat
-timing of both levels, and setup and hold are timed flat across the
-hierarchy. The latency of 27 cycles is measured by the block testbench and
-is not repeated here.
+timing of both levels, setup and hold are timed flat across the hierarchy,
+and the hand-off views are loaded as the chip integration loads them. The
+latency of 27 cycles is measured by the block testbench and is not repeated
+here.
 
-Every check is a make target of ``checks.mk`` that fails on a bad result,
-and each has a bad input in ``tests/cases/`` that it must fail. The tools
-behind the targets are given in *Tools*, section 2. Every session and
-simulation runs on 3 threads with fixed seeds.
+Every check is a make target of ``checks.mk`` or ``views.mk`` that fails on
+a bad result, and each has a bad input in ``tests/cases/`` that it must
+fail. The tools behind the targets are given in *Tools*, section 2. Every
+session and simulation runs on 3 threads with fixed seeds.
 
 2 Checks
 ========
@@ -113,7 +114,47 @@ judged. Their budgets count from the mean clock arrival, which in flat
 timing takes in the partitions' registers, whereas the block's sign-off
 counts it over the block's own registers.
 
-2.5 Limits
+2.5 Hand-off views
+------------------
+
+The views that ``make handoff`` writes into ``build/handoff/`` are read as
+they stand. For each level the LEF abstract is compared with the pin labels
+of the GDS's top cell, with the pins of the final DEF, with the ports of the
+netlist and with each of the nine Liberty views, by name and direction and
+with every bus bit expanded. A label must lie on a shape of its pin on the
+same layer, and a DEF pin must have exactly the rectangles of its LEF pin.
+The LEF must hold a blockage on every routing layer from Metal1 to the
+level's ``MAX_ROUTING_LAYER``, and no drawn metal shape of the GDS may lie
+outside the blockages and pins of its layer. Every instance pin that a SPEF
+names must be a connected pin of the netlist, with the SPEF's master. At
+the block every pin connected on ``u_tone0`` to ``u_tone3`` must be a pin of
+the partition's LEF, with its width.
+
+The block is then timed from the views alone in each mode and corner: the
+technology, cell and SRAM LEF with the partition's LEF, the cell and SRAM
+Liberty of the corner with the partition's view of the mode and corner, the
+netlist linked with the partitions and SRAMs as macros, the SPEF of the
+corner, and the constraints read after the wires with the clocks
+propagated. The cell Liberty is the platform's, which the layout and the
+sign-off read. Every port without a delay and every unconstrained endpoint
+that ``check_setup`` reports must be timed by an exception alone, or be
+waived by ``CHECK_WAIVE`` of the block's flow configuration (``scan_clk`` in
+modes ``hr`` and ``lr``), and every loaded driver must have parasitics.
+
+The worst setup and hold slack of every mode and corner, taken over all
+checks, must lie within the tolerance of the figure of the block's sign-off
+run (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns``
+of ``report.json``, which must equal the worst of
+``timing/<mode>/<corner>/sta.tsv``). The run must have passed, and the final
+DEF must have the hash recorded in its inputs. The tolerance is the one that
+sign-off allows between a recorded and a measured slack, 2% of the
+``clk_hr`` period. The place-and-route tool's timer gives no slew to a pin
+that case analysis holds constant, where the sign-off timer keeps it, and
+the two pick different registers for the mean clock arrival of the port
+budgets in mode ``shift``. Each moves a worst hold by about 0.1 ns
+(section 4).
+
+2.6 Limits
 ----------
 
 The limits of the checks are given in the table. They come from
@@ -133,6 +174,7 @@ skew across the block           at most 0.8 ns                              slow
 skew in each partition          at most 0.5 ns                              slow, fast
 port-path registers             within 0.25 ns of their clock's mean        slow, fast
 setup and hold, flat            at least 0 ns between registers             slow, typical, fast
+slack from the hand-off views   within 0.174 ns of the block's sign-off     slow, typical, fast
 ==============================  ==========================================  ===================
 
 3 Running
@@ -149,6 +191,9 @@ Target                    Work
 ``clock-switch``          clock switch of the block at every corner and offset
 ``clock-report``          clock report of the partition and of the flat block
 ``flat-timing``           setup and hold of the flat block in every mode and corner
+``views-check``           pins and blockages of both levels' hand-off views, and the block's
+                          timing from them in every mode and corner
+``views-check-fails``     the bad inputs of the views check
 ``check-netlist-cases``   the bad inputs of section 5, each of which must fail
 ========================  =====================================================================
 
@@ -168,10 +213,12 @@ Variable             Default             Use
                                          layouts' own extraction at every corner
 ===================  ==================  ===================================================
 
-``make signoff`` runs all of them after the sign-off runs of both levels.
-``flat-timing`` reads the sign-off runs' parasitics in ``build/signoff``
-(``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa`` name other
-folders) and ``flow`` needs no sign-off run.
+``make signoff`` runs all of them after the sign-off runs of both levels,
+and ``make handoff`` before ``views-check``. ``flat-timing`` reads the
+sign-off runs' parasitics in ``build/signoff`` (``SIGNOFF_RUN_tone_chan``
+and ``SIGNOFF_RUN_deneb_bfa`` name other folders) and ``flow`` needs no
+sign-off run. ``views-check`` reads ``build/handoff`` and the block's
+sign-off run, and stops when either is missing.
 
 When the block is routed, the same targets run with
 ``BLOCK_STAGE=6_final BLOCK_SPEF=<block SPEF>``, and the clock report then
@@ -202,6 +249,14 @@ N15         ``flat-timing``, layouts of run R3          hold -0.046 ns inside th
                                                         partitions, fast corner
 N16         ``flat-timing``                             9 pairs, worst hold +0.053 ns   PASS
 N17         ``check-netlist-cases``                     6 bad inputs caught             PASS
+N18         ``views-check``, hand-off netlist without   97 partition and 624 block      FAIL
+            the antenna diodes                          diode pins of the SPEF missing
+N19         ``views-check``                             both levels' pins pass, 9       PASS
+                                                        pairs within 0.111 ns
+N20         ``views-check-fails``                       16 bad inputs caught            PASS
+N21         ``views-check``, block SPEF of the          SPEF names 10,621 instances     FAIL
+            sign-off run of the layouts of run R3       with other masters, setup
+                                                        -1.709 ns at ``hr``, slow
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -257,6 +312,45 @@ The partitions' registers arrive about 0.09 ns before the block's own at
 the fast corner and pull the flat mean earlier. The 640 SRAM outputs
 ``A_DOUT``, which nothing reads, have no parasitics and are counted apart.
 
+N18 to N21 read the hand-off of the layouts of run R4, N18 to N20 with the
+parasitics and figures of the sign-off runs F2 and F3 (*Deneb-BFA Runs*). In N18 the
+hand-off netlist was the flow's final netlist, which leaves out the antenna
+diodes that the SPEF loads, so ``make handoff`` now takes the netlist with
+the diodes. Its timing passed, since the timer passes over SPEF nodes that
+the netlist lacks. The table gives N19, in ns.
+
+======  ======  ======  ========  ======  ======  ========  ======
+Mode    Corner  Setup   Sign-off  Diff.   Hold    Sign-off  Diff.
+======  ======  ======  ========  ======  ======  ========  ======
+hr      slow    0.922   0.923     -0.001  0.232   0.175     +0.057
+hr      typ     2.786   2.786     -0.000  0.179   0.179     +0.000
+hr      fast    3.130   3.130     -0.000  0.102   0.102     +0.000
+lr      slow    2.179   2.179     -0.000  0.318   0.319     -0.000
+lr      typ     2.786   2.786     -0.000  0.179   0.179     +0.000
+lr      fast    3.130   3.130     -0.000  0.102   0.102     +0.000
+shift   slow    1.568   1.566     +0.002  0.208   0.319     -0.111
+shift   typ     3.624   3.624     -0.000  0.179   0.179     +0.000
+shift   fast    3.802   3.802     +0.000  0.102   0.102     +0.000
+======  ======  ======  ========  ======  ======  ========  ======
+
+The hold of mode ``hr`` at the slow corner is that of
+``u_clkmux/en_hr`` to ``u_clkmux/u_sync_src_hr/stage[0]``, whose capture
+clock passes ``u_clkmux/u_test_nand_func`` with its other input held by
+``test_mode``. The hold of mode ``shift`` at the slow corner is that of
+``adc_data[11]`` to ``u_adc_in/cap_data[11]``, 0.208 ns against 0.532 ns in
+sign-off for the same path, since the two timers take the port budget from
+different reference registers. The three reset inputs are timed by their
+``set_max_delay`` alone in every mode, as is the ring reset's synchronizer
+input in modes ``hr`` and ``lr``, where ``scan_clk`` is waived. In mode
+``shift`` the same holds for the inputs of the three reset synchronizers of
+the FIFO and the ring and for ``core_rst_n`` of the four partitions.
+
+N21 timed the hand-off with the parasitics of the block's sign-off run on
+the layouts of run R3, which had stayed in ``build/signoff``. Its report
+names the DEF of run R4 among its inputs, which was written while that run
+went on, so its inputs appear to be hashed when it ends. The comparison of
+the SPEF with the netlist and the slacks caught it.
+
 5 Bad inputs
 ============
 
@@ -280,6 +374,46 @@ the partition's typical SDF, which holds no    ``sdf-stages-fails``    0 synchro
 synchronizer, through the first-stage filter
 =============================================  ======================  ==========================================
 
+The views check has the bad inputs below, each a copy of the hand-off with
+one file changed. ``views-check-fails`` runs them all, the timing cases in
+mode ``hr`` at the slow corner, and all sixteen were caught in run N20.
+
+==================================================  ===================================================
+Bad input                                           Failure
+==================================================  ===================================================
+``liberty_drop_pin.awk``: ``tone_chan_lr_typ.lib``  1 pin of the LEF missing from the view:
+without ``seq_run``                                 ``seq_run``
+``liberty_drop_pin.awk``: the fast ``hr`` view      ``amp_data[5]`` in the bus type without a pin
+without the group of ``amp_data[5]``                group
+``lef_drop_obs.awk``: the partition's LEF without   no blockage on Metal3, and 555,350 drawn Metal3
+its Metal3 blockage                                 shapes outside the blockages and pins
+``gds_edit_label.py``: the label ``amp_valid``      1 GDS label not on a shape of its LEF pin
+5 um off its pin
+``gds_edit_label.py``: the label ``seq_run``        1 GDS label naming no LEF pin, 1 LEF pin without
+renamed ``seq_runs``                                a GDS label
+``def_move_pin.awk``: ``amp_valid`` 2 um along x    1 pin with other shapes in the LEF than in the DEF
+in the partition's DEF
+the partition's netlist with ``amp_valid``          ``amp_valid`` of the LEF and of the SPEF missing
+renamed ``amp_ready``                               from the netlist, ``amp_ready`` missing from the
+                                                    LEF
+the partition's netlist with ``amp_valid`` an       1 pin with another direction in the LEF than in
+input                                               the netlist
+the block's final netlist without the antenna       624 instance pins of the SPEF missing from the
+diodes                                              netlist
+the block's netlist with ``clkbuf_0_clk_hr`` an     1 instance with another master in the netlist
+``sg13g2_inv_8``
+``u_tone0``'s ``amp_valid`` connected as            pin ``amp_ready`` not in the partition's LEF
+``amp_ready``
+the block's typical SPEF left out                   hand-off file missing
+the block's SDC without the delays of ``ring_so``   ``ring_so`` unconstrained
+the block's SDC with ``clk_core``'s setup           setup 0.622 ns against 0.923 ns, off by -0.301 ns
+uncertainty in ``hr`` at 0.561 ns
+``spef_drop_net.awk``: the block's slow SPEF        1 loaded driver without parasitics
+without ``u_clkmux/en_hr``
+``def_move_pin.awk``: ``clk_hr`` moved in the       the sign-off run timed another DEF
+block's DEF
+==================================================  ===================================================
+
 6 Not yet checked
 =================
 
@@ -298,3 +432,19 @@ The following are not checked, or are checked only in part.
 * Flat timing reports the port paths without judging them, since its mean
   clock arrival is not the one of the port budgets.
 * The clock switch cases of section 5 run without delays.
+* The views check compares the worst slack of each mode and corner with
+  sign-off, not each path. A path can move further without showing, as the
+  port path of mode ``shift`` does (section 4).
+* The views check times the block only. The partition's views are timed
+  inside it, and the partition's own timing from its views is not checked.
+* Blockages are checked on the metal layers only, not on the cut layers,
+  and the LEF's antenna figures and the Liberty's arcs and tables are not
+  compared with anything. The SDC is read as the project's own file.
+* The views check reads the inputs that sign-off recorded for its run, which
+  are hashed when the run ends (section 4, N21).
+* These findings of the views check have not been seen to fail on a bad
+  input: a LEF macro of another name or class, a DEF die other than the LEF
+  size, a supply pin that is a signal in the DEF, other supplies in a
+  Liberty view, a bus bit outside its bus type, a partition pin connected
+  with another width, and a count of ``check_setup`` that differs from its
+  list.
