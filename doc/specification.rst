@@ -595,7 +595,8 @@ Item                      Rule
 skew at registers, SRAMs  at most 0.5 ns
 leaf fanout               at most 8
 corners                   slow for setup, slow and fast for hold
-hold margin of repair     0.1 ns
+wire capacitance          1.12 slow, 1.00 typical, 0.88 fast
+hold margin of repair     0.05 ns, 0.12 ns more at SRAM inputs
 signal layers             Metal2 to Metal5
 start of detailed route   no global-route overflow, setup above -0.1 ns
 antenna margin            30% below the kit's ratios after global route
@@ -603,14 +604,69 @@ input ports               one antenna diode each, next to the pin
 fill                      fill cells only, no decap cells
 ========================  ===========================================
 
-The partition's abstract carries no antenna values, so the diodes at its
-inputs protect its gates from the top's wires. Its views are one LEF and one
-timing view for each mode and corner. Each timing view is written in a
-session with only its corner loaded, from the partition's constraints
-without the driving cells of the slow library, so that neither the other
-corner nor the driver is counted into its arcs.
+After detailed routing, a stage of its own extracts the layout as
+sign-off does and times modes ``hr``, ``lr`` and ``shift`` at both corners
+in one session. It repairs what still misses with as few changes as it
+can, sizing cells first and adding buffers only where sizing cannot help,
+legalizes only the changed cells, routes the touched nets again and lists
+every changed cell in its report. On a layout with no miss it passes the
+database on unchanged. The block repairs mode ``shift`` after every repair
+in mode ``hr``, after the tree and on the global routes, because only that
+mode holds the chains' first flops behind ``scan_in`` and the reset pins'
+paths past their synchronizers.
 
-7.5 Layout pictures
+The partition's abstract carries no antenna values, so the diodes at its
+inputs protect its gates from the top's wires. Its views are one LEF, one
+timing view for each mode and corner, and one view for each corner that
+the block times in every mode. That view is written with ``scan_en`` free,
+so it holds the functional arcs and those of the scan ports and of
+``scan_en`` itself. Each timing view is written in a session with only its
+corner loaded, from the partition's constraints without the driving cells
+of the slow library, so that neither the other corner nor the driver is
+counted into its arcs.
+
+7.5 Timing margins
+------------------
+
+Sign-off extracts each layout once and scales the wire capacitance by
+corner (1.12 at the slow corner, 0.88 at the fast one). The flow's
+placement and global-route estimates and its extracted timing take the
+same scales. With one value for all corners, the flow read hold at the
+fast corner about 0.08 ns better than sign-off at the SRAM address pins
+(run R3).
+
+The constraints carry 0.05 ns of hold uncertainty, which sign-off counts.
+On top of it the repair aims for 0.05 ns of hold at every endpoint, for
+the change from the estimates to the routed layout. Register paths lost
+none of it in run R5. The SRAM inputs lost up to 0.11 ns between global
+and detailed routing, because the SRAM hold time of about 0.34 ns at the
+fast corner follows the slews at the pin and the clock pin's wire. Their
+clock pins therefore carry 0.17 ns of hold uncertainty during repair, which
+is the constraints' 0.05 ns and 0.12 ns for the routes. Flat timing of the
+block reads the partition's SRAM paths up to 0.016 ns worse than the
+partition alone (run R4). What sign-off still finds is repaired by the
+stage after detailed routing, which times every mode with sign-off's
+parasitics. It estimates only the wires of its own cells, which read hold
+up to 0.010 ns worse than after their extraction, so it repairs to
+0.02 ns and more. At the partition it adds the 0.016 ns that flat timing
+reads worse at the SRAM paths, and at the block the 0.041 ns by which flat
+timing read the top's own register paths worse than the block's sign-off,
+where the partitions' own clock networks load the top's tree (run R6).
+
+The table gives the margins.
+
+===============================  =========  ======================================
+Margin                           Value      Covers
+===============================  =========  ======================================
+hold uncertainty, constraints    0.05 ns    the specification's hold uncertainty
+hold margin of repair            0.05 ns    estimates against routed wires
+SRAM clock pins, repair          0.17 ns    SRAM inputs after detailed routing
+ECO stage, partition             0.04 ns    the stage's wires, flat SRAM paths
+ECO stage, block                 0.06 ns    the stage's wires, flat top paths
+setup uncertainty, hr            0.261 ns   3% of the period, the specification's
+===============================  =========  ======================================
+
+7.6 Layout pictures
 -------------------
 
 The placed partition of run P5 (*Deneb-BFA Runs*, section 1) is shown below.

@@ -128,3 +128,13 @@ export PORT_BUFFER_CELL     = sg13g2_buf_2
 export PORT_BUFFER_SKIP     = clk_hr clk_lr clk_sys ring_clk scan_clk test_mode scan_en
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/deneb_bfa/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/deneb_bfa/post_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# ECO after routing
+# ----------------------------------------------------------------------------
+
+# Flat timing read the top's own register paths up to 0.041 ns worse than
+# the block's sign-off (run R6, u_fll_pi/context_26[20] at the fast corner),
+# because the partitions load the top's clock tree with their real networks
+# there. The stage repairs the block to that and its own 0.02 ns.
+export ECO_HOLD_MARGIN = 0.06

@@ -53,4 +53,12 @@ export PLACE_DENSITY = 0.60
 
 export MAX_ROUTING_LAYER = Metal5
 
+# ----------------------------------------------------------------------------
+# ECO after routing
+# ----------------------------------------------------------------------------
+
+# Flat timing of the block reads the partition's SRAM paths up to 0.016 ns
+# worse than the partition alone (run R4), on top of the stage's 0.02 ns.
+export ECO_HOLD_MARGIN = 0.04
+
 export PORT_DIODES       = 1
