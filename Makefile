@@ -45,8 +45,12 @@ PICTURE_LEFS_deneb_bfa       = $(BUILD_ROOT)/tone_chan/abstract/tone_chan.lef
 PICTURE_RESOLUTION_tone_chan = 1.0
 PICTURE_RESOLUTION_deneb_bfa = 2.0
 
+# The README's picture of the routed block, about 1,200 pixels wide
+PICTURE_RESOLUTION_SMALL_tone_chan = 1.2
+PICTURE_RESOLUTION_SMALL_deneb_bfa = 6.2
 
-LEVEL_TARGETS = synth floorplan place gp cts grt route final report reports picture picture-routed \
+
+LEVEL_TARGETS = synth floorplan place gp cts grt route final report reports picture picture-routed picture-small \
                 check gp-checks views equiv
 .PHONY: all synth place check check-cases clean \
         $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),$(level)-$(target)))
@@ -273,11 +277,14 @@ $(foreach stage,$(REPORT_STAGES),$$(eval $$(call stage_report,$(1),$(stage))))
 
 $(1)-picture: $(ROOT)/doc/images/$(1)_placed.png
 $(1)-picture-routed: $(ROOT)/doc/images/$(1)_routed.png
+$(1)-picture-small: $(ROOT)/doc/images/$(1)_small.png
 $(ROOT)/doc/images/$(1)_placed.png: $(BUILD_ROOT)/$(1)/place/$(1).def $(FLOW_ROOT)/common/picture.tcl
 $(ROOT)/doc/images/$(1)_routed.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)_small.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)_small.png: PICTURE_RESOLUTION_$(1) = $(PICTURE_RESOLUTION_SMALL_$(1))
 $(ROOT)/doc/images/$(1)_%.png:
 	@mkdir -p $$(@D)
-	DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
+	DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PICTURE_LEFS_$(1))" \
 	  openroad -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/common/picture.tcl > $(BUILD_ROOT)/$(1)/picture_$$*.log 2>&1
 

@@ -271,6 +271,11 @@ if {$change_count || $fillers_removed || $fillers_placed} {
 }
 file copy -force $results/5_route.sdc $results/6_1_fill.sdc
 
+# A copy keeps its source's date, which would leave make's target older
+# than its inputs.
+file mtime $results/6_1_fill.odb [clock seconds]
+file mtime $results/6_1_fill.sdc [clock seconds]
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
