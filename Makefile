@@ -123,8 +123,8 @@ inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/sc
 inputs_2_2_floorplan_macro   = $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/common/macro_util.tcl
 inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
-                               $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/check_place.tcl \
-                               $(TOOL_SDC_MESSAGES)
+                               $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/spares.tcl \
+                               $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
                                $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
                                  $(FLOW_ROOT)/$(1)/shift_repair.tcl)
@@ -496,8 +496,8 @@ handoff-$(1): $(1)-final $(1)-views $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v
 	cp $(BUILD_ROOT)/$(1)/final/$(1).gds $(HANDOFF_ROOT)/$(1)/
 	cp $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v $(HANDOFF_ROOT)/$(1)/$(1).v
 	cp $(BUILD_ROOT)/$(1)/abstract/$(1).lef $(HANDOFF_ROOT)/$(1)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib)) \
-	  $(HANDOFF_ROOT)/$(1)/lib/
+	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib) \
+	  $(BUILD_ROOT)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/lib/
 	cp $(SDC_$(1)) $(HANDOFF_ROOT)/$(1)/$(1).sdc
 	@spefs=$$$$(ls $(SIGNOFF_RUN_$(1))/parasitics/*.spef 2>/dev/null || true); \
 	  if [ -z "$$$$spefs" ]; then echo "handoff: no parasitics of a sign-off run in $(SIGNOFF_RUN_$(1))"; exit 1; fi; \

@@ -23,9 +23,10 @@ VIEWS_LAYERS   = $(VIEWS_PLATFORM)/sg13g2.map
 VIEWS_LEFS     = $(FLOW_TECH_LEF) $(VIEWS_CELL_LEF) $(SRAM_LEF) $(HANDOFF_ROOT)/tone_chan/tone_chan.lef
 
 # The cell libraries are the platform's, which the layout and sign-off read.
-# The kit's copies of the same corners have other table values.
+# The kit's copies of the same corners have other table values. The
+# partition is timed by its view for every mode, as in the block's sign-off.
 views_cell_lib = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(signoff_corner_$(1)).lib
-views_libs     = $(call views_cell_lib,$(2)) $(SRAM_LIB_$(2)) $(HANDOFF_ROOT)/tone_chan/lib/tone_chan_$(1)_$(2).lib
+views_libs     = $(call views_cell_lib,$(2)) $(SRAM_LIB_$(2)) $(HANDOFF_ROOT)/tone_chan/lib/tone_chan_$(2).lib
 views_spef     = $(HANDOFF_ROOT)/deneb_bfa/spef/$(signoff_corner_$(1)).spef
 
 # The place-and-route tool's timer gives no slew to a pin that case

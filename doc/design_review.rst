@@ -16,8 +16,11 @@ the statement of work and the plan. They worked concrete cases through it
 clocks, power, resets, mode changes and the data path's own hazards) and
 reported only faults with a failing case. A second round read the plan for
 further cases. A third round read the specification after it had changed
-the architecture for the second round's cases. No flow or simulation was
-run by the reviewers.
+the architecture for the second round's cases. A fourth round read the
+changes made during layout closure: the corner scales and hold margins,
+the ECO stage after routing, the partition view for every mode, the
+block's shift-mode repair and the spare cells (findings 26 to 33). No flow
+or simulation was run by the reviewers.
 
 2 Findings
 ==========
@@ -213,6 +216,65 @@ testbench, and flow runs by their record in ``runs/``.
      - minor
      - Specified in the interface document.
      - ``run:lengths`` (commands on one ring edge); the start in an apply cycle has no directed test yet
+   * - 26
+     - The specification did not say which hold uncertainty the ECO stage
+       uses at the SRAM clock pins. With the repair's 0.17 ns it would add
+       buffers at SRAM inputs that pass sign-off.
+     - minor
+     - Stated: the stage reads the constraints alone (0.05 ns) and adds only
+       its own margin.
+     - run R8 (the partition's stage changed no cell)
+   * - 27
+     - The ECO stage sizes cells and adds buffers, so run after a metal-only
+       change it would change the base layers.
+     - minor
+     - A metal-only change runs the stage with ``ECO_REPAIR`` = 0, which only
+       times and reports (integration notes).
+     - ``check-case-eco ECO_REPAIR=0`` leaves the layout unchanged; no
+       metal-only change has been made
+   * - 28
+     - Every spare flop of the block was on ``clk_core``, so a change in the
+       ring or the result port had no spare flop of its own domain.
+     - major
+     - Each spare flop takes the clock of most registers in its grid cell,
+       and a domain of 50 registers or more that wins none takes the
+       nearest group's flop. The report lists the flops by clock net.
+     - run R9 (``spare_cells.rpt``)
+   * - 29
+     - A partition's spare flops sit behind its clock gate, so they cannot
+       serve logic that must change while the gate is closed, and a used
+       flop with its reset left tied would start unknown.
+     - minor
+     - Stated as a limit, with the rule that a used flop takes its domain's
+       reset and stays off the chains.
+     - none (documentation)
+   * - 30
+     - A spare flop in the north band is balanced as an ordinary sink, so it
+       cannot stand in for a port register within the 0.25 ns window.
+     - minor
+     - Stated as a limit in the specification and the integration notes.
+     - none (documentation)
+   * - 31
+     - One flop per group limits a change to a few register bits near each
+       grid point, which the specification overstated.
+     - minor
+     - The capacity per level is stated.
+     - none (documentation)
+   * - 32
+     - "Every other input is tied low" read literally ties the flop's clock
+       pin, which gives an unclocked register.
+     - minor
+     - Reworded to except ``CLK``.
+     - sign-off's constrained check on run R9
+   * - 33
+     - The integrator needs the block's view for every mode and the
+       per-corner SPEF, since a chip-level macro also takes one view per
+       corner.
+     - minor
+     - ``make handoff`` delivers the views written with ``scan_en`` free for
+       both levels, and the integration notes say which view serves which
+       mode.
+     - ``views-check``
 
 3 Suspected, not shown
 ======================
@@ -223,3 +285,17 @@ insertion with default clock wires; SRAM input hold at the slow corner is
 about 1 ns; a glitch-free mux cannot leave a stopped source, so both sources
 must run during a switch; ``res_tready`` has no budget in the statement of
 work, so its budget mirrors the result outputs.
+
+The fourth round raised these without a worked case. Hold across a
+partition's boundary at the fast corner rests on the views without driving
+cells, and flat timing times those register paths in every mode and corner.
+The ECO stage's estimates of its own wires may read hold better than the
+extraction, which it answers with further rounds on the extracted layout.
+SRAM input hold at the slow corner and the clock insertion with the slow
+corner's capacitance scale are timed by sign-off and the clock report. The
+number of groups follows the grid and the registers' places, and no check
+holds it to a count. The spare flops carry no dont_touch, so a later
+netlist clean-up could remove them, and their inputs have no diodes for the
+long nets of a change. Spare cells are not logic of the RTL, whose cells
+all serve the function. They are added in the layout for metal-only
+changes.

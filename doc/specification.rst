@@ -647,8 +647,11 @@ block reads the partition's SRAM paths up to 0.016 ns worse than the
 partition alone (run R4). What sign-off still finds is repaired by the
 stage after detailed routing, which times every mode with sign-off's
 parasitics. It estimates only the wires of its own cells, which read hold
-up to 0.010 ns worse than after their extraction, so it repairs to
-0.02 ns and more. At the partition it adds the 0.016 ns that flat timing
+from 0.010 ns worse to 0.022 ns better than after their extraction (the
+ECO case and run R8), so it repairs to 0.02 ns and more, and repeats its
+repair on the extracted layout where that still misses, up to three
+rounds. It reads the constraints alone, with their 0.05 ns of hold
+uncertainty at the SRAM clock pins too. At the partition it adds the 0.016 ns that flat timing
 reads worse at the SRAM paths, and at the block the 0.041 ns by which flat
 timing read the top's own register paths worse than the block's sign-off,
 where the partitions' own clock networks load the top's tree (run R6).
@@ -666,7 +669,95 @@ ECO stage, block                 0.06 ns    the stage's wires, flat top paths
 setup uncertainty, hr            0.261 ns   3% of the period, the specification's
 ===============================  =========  ======================================
 
-7.6 Layout pictures
+7.6 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a functional change after
+release can be made in the metal layers alone. A group is one row segment
+that holds one cell of each kind in the table below, with its own two tie
+cells. Every pin named ``A`` and the flop's ``RESET_B`` are tied high, and
+every other input but the flop's ``CLK`` is tied low, so that neither tie
+cell drives more than the kit's fanout limit of 8 and the flop is not held
+in reset. The outputs are left open.
+
+The table gives the cells of a group in their order along the row.
+
+==================  ===========  ==========
+Cell                Name         Area (um2)
+==================  ===========  ==========
+``sg13g2_tielo``    ``tielo``          7.26
+``sg13g2_tiehi``    ``tiehi``          7.26
+``sg13g2_nand2_1``  ``nand2``          7.26
+``sg13g2_nor2_1``   ``nor2``           7.26
+``sg13g2_inv_1``    ``inv``            5.44
+``sg13g2_buf_1``    ``buf``            7.26
+``sg13g2_mux2_1``   ``mux2``          18.14
+``sg13g2_dfrbp_1``  ``dfrbp``         52.62
+group, 29.76 um     8 cells          112.49
+==================  ===========  ==========
+
+The groups are added after global placement and after the scan chains are
+stitched, so the flops join no chain and stay plain flops. Each group is
+centred on a point of a square grid of 200 um pitch that starts half a
+pitch inside the lower-left corner of the core. A point takes a group only
+where the whole row segment is clear of macros and of every placement
+blockage, which keeps the groups out of the SRAM and partition keep-outs,
+the channels between partitions and the strips along the core's edge. In
+the block's north band, above the highest macro, a point takes a group only
+if its 200 um grid cell holds a register of the ADC interface
+(``u_adc_in``). The groups are fixed in place, and the gates, the tie cells
+and the tie nets are marked dont_touch.
+
+The flops are not marked dont_touch, because the tree builder stops at such
+a sink. Their clock pins are on the clock tree, each on the clock of most
+registers in its grid cell. Every clock domain of 50 registers or more that
+wins no group this way takes the flop of the group nearest to the centre of
+its registers, so that the block's ring and result port have spare flops
+of their own. In the partition every flop is behind the clock gate, and it
+holds its state while the gate is closed. A flop whose clock pin is tied is
+an unclocked register to the timer's setup check, which sign-off does not
+accept.
+
+A change that uses a spare flop connects its ``RESET_B`` to the reset of
+its domain and leaves it off the scan chains, so the change lowers the
+scan coverage of its cone. The flop is balanced as an ordinary sink of its
+tree, not within the window of a port register, so it cannot stand in for
+one of those. Each group holds one flop, which limits a change to a few
+register bits near each grid point.
+
+The pitch follows from the customary 1% of the placed cells. In the
+partition the logic region is the core less the four SRAM keep-outs,
+1,519,326 - 4 x 155,213 = 898,474 um2. One percent of its 15,691 placed
+cells (run R7) is 157 cells, or 20 groups, which is one group for every
+44,900 um2, a pitch of 212 um. It is rounded down to 200 um, and the same
+pitch serves the block.
+
+The table gives the groups of each level in run R9.
+
+==========  ======  =====  ==========  ===================================
+Level       Groups  Cells  Area (um2)  Places
+==========  ======  =====  ==========  ===================================
+partition   21      168    2,362       7 columns by 3 rows between the
+                                       northern and southern SRAMs
+block       43      344    4,837       23 in the loop column, 20 in the
+                                       north band
+==========  ======  =====  ==========  ===================================
+
+In the partition all 21 flops are on the gated ``clk_core``. In the block
+36 flops are on ``clk_core``, 6 on ``ring_clk`` and 1 on ``clk_sys``
+(run R9). The spares are 1.1% of the partition's 15,899 placed cells and
+1.2% of the top's (run R9).
+
+A spare cell is named ``spare_CC_RR_NAME``, where ``CC`` and ``RR`` are the
+column and row of its grid point counted from 0 at the lower-left corner of
+the core, and ``NAME`` is the name in the first table. The group's tie nets
+are ``spare_CC_RR_low`` and ``spare_CC_RR_high``. The grid point of group
+(CC, RR) lies at (CC + 0.5, RR + 0.5) x 200 um from the core's lower-left
+corner, and the flow's report ``spare_cells.rpt`` lists each group with its
+region and the lower-left corner of its row segment. A change that uses a
+spare cell clears its dont_touch and takes its inputs off the tie nets.
+
+7.7 Layout pictures
 -------------------
 
 The placed partition of run P5 (*Deneb-BFA Runs*, section 1) is shown below.

@@ -564,6 +564,7 @@ def check_level(arguments):
     expected = [handoff / f"{level}.gds", handoff / f"{level}.lef", handoff / f"{level}.v", handoff / f"{level}.sdc"]
     libraries = [handoff / "lib" / f"{level}_{mode}_{corner}.lib"
                  for corner in arguments.corners for mode in arguments.modes]
+    libraries += [handoff / "lib" / f"{level}_{corner}.lib" for corner in arguments.corners]
     parasitics = [handoff / "spef" / f"{name}.spef" for name in arguments.spef_corners]
     for path in expected + libraries + parasitics:
         if not path.is_file():

@@ -83,15 +83,21 @@ utl::info FLW 962 "eco: [dict get $before setup] setup and [dict get $before hol
 # Repair
 # ----------------------------------------------------------------------------
 
-set cells_before [eco_instances $block]
-set nets_before  [eco_nets $block]
-set wired_before [eco_wired_nets $block]
+# A round repairs on estimated wires for the changed nets, so it runs again
+# where the extracted layout still misses, up to ECO_ROUNDS times.
+set cells_start [eco_instances $block]
 set sized_for_hold {}
 set touched {}
 set routing_faults 0
 set antenna_faults 0
+set round 0
 
-if {$violations && $repair_on} {
+while {$violations && $repair_on && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  set cells_before [eco_instances $block]
+  set nets_before  [eco_nets $block]
+  set wired_before [eco_wired_nets $block]
+  set round_touched {}
   set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
@@ -128,7 +134,7 @@ if {$violations && $repair_on} {
   # worst setup slack where that is already lower.
   if {[dict size [eco_violations min $margin]]} {
     set setup_floor [expr {min(0.0, [eco_worst_setup])}]
-    set sized_for_hold [eco_size_for_hold $margin $setup_floor 200]
+    lappend sized_for_hold {*}[eco_size_for_hold $margin $setup_floor 200]
   }
   if {[dict size [eco_violations min $margin]]} {
     repair_timing -hold -hold_margin $margin -setup_margin 0.0 {*}$hold_args -verbose
@@ -172,7 +178,9 @@ if {$violations && $repair_on} {
   check_placement -verbose
 
   # Timing as repair left it, with the changed nets estimated
-  set repaired [eco_state $scenes $watched $margin]
+  if {$round == 1} {
+    set repaired [eco_state $scenes $watched $margin]
+  }
 
   # --------------------------------------------------------------------------
   # Routing of the changed nets
@@ -185,7 +193,7 @@ if {$violations && $repair_on} {
   dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins
         || [dict exists $wired_before $name] && [[$block findNet $name] getWire] eq "NULL"} {
-      dict set touched $name 1
+      dict set round_touched $name 1
     }
   }
   dict for {name now} $cells_after {
@@ -195,23 +203,24 @@ if {$violations && $repair_on} {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
-        dict set touched [$net getName] 1
+        dict set round_touched [$net getName] 1
       }
     }
   }
-  foreach name [dict keys $touched] {
+  foreach name [dict keys $round_touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    dict set touched $name 1
   }
-  utl::info FLW 963 "eco: [dict size $touched] nets to route again"
+  utl::info FLW 963 "eco: round $round, [dict size $round_touched] nets to route again"
   global_route -end_incremental
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
   detailed_route {*}$route_args
   set antenna_faults [check_antennas]
-  for {set round 1} {$antenna_faults && $round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  for {set pass 1} {$antenna_faults && $pass <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr pass} {
     repair_antennas
     detailed_route {*}$route_args
     set antenna_faults [check_antennas]
@@ -219,7 +228,11 @@ if {$violations && $repair_on} {
   set routing_faults [eco_drc_count $::env(REPORTS_DIR)/eco_drc.rpt]
   global_connect
 
-  eco_parasitics $work after $scenes
+  eco_parasitics $work after_$round $scenes
+  set extracted [eco_state $scenes $watched $margin]
+  set violations [expr {[dict get $extracted setup] + [dict get $extracted hold]
+                        + [tcl::mathop::+ {*}[dict get $extracted electrical]]}]
+  utl::info FLW 969 "eco: round $round leaves [dict get $extracted setup] setup and [dict get $extracted hold] hold endpoints"
 }
 
 # ----------------------------------------------------------------------------
@@ -227,7 +240,7 @@ if {$violations && $repair_on} {
 # ----------------------------------------------------------------------------
 
 # Fillers are counted, the other cells listed.
-set changes [eco_cell_changes $cells_before [eco_instances $block]]
+set changes [eco_cell_changes $cells_start [eco_instances $block]]
 set fillers_removed 0
 set fillers_placed 0
 dict for {kind entries} $changes {
@@ -288,6 +301,7 @@ set out [open $report w]
 puts $out "design              $::env(DESIGN_NAME)"
 puts $out "result              $result"
 puts $out "hold margin         [format %.3f $margin] ns"
+puts $out "repair rounds       $round"
 puts $out "run time            [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 puts $out ""
 puts $out "# Worst slack in ns, setup and recovery, hold and removal"

@@ -56,6 +56,17 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/common/post_global_place.tcl
 
+# Spare cells
+export SPARE_PITCH            = 200
+export SPARE_CELLS            = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 \
+                                sg13g2_mux2_1 sg13g2_dfrbp_1
+export SPARE_TIE_LOW          = sg13g2_tielo
+export SPARE_TIE_HIGH         = sg13g2_tiehi
+export SPARE_HIGH_PINS        = A RESET_B
+
+# Every clock domain of this many registers or more gets a spare flop.
+export SPARE_MIN_DOMAIN       = 50
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -122,3 +133,8 @@ export ECO_HOLD_MARGIN = 0.02
 
 # With ECO_REPAIR = 0 the stage times the layout and passes it on unchanged.
 export ECO_REPAIR      = 1
+
+# A round repairs with the changed nets estimated. Where the extracted
+# layout still misses, another round follows (block run R8: a cell sized for
+# hold read +0.06 ns estimated and +0.038 ns extracted).
+export ECO_ROUNDS      = 3

@@ -73,6 +73,11 @@ export CHECK_WAIVE = scan_clk
 
 export PLACE_DENSITY = 0.60
 
+# Spares in the north band stay near the ADC registers. Their flops go on
+# clk_core, which the trunk carries to the hub with the other sinks.
+export SPARE_CLOCK_PIN       = $(CLOCK_MUX_OUTPUT)/Y
+export SPARE_INPUT_REGISTERS = u_adc_in/*
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -107,10 +112,13 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # With the partition's 0.50 and 0.30, global routing left one gcell edge
 # over at the mouth of u_tone1's north window and two right below the pin
 # edges of the loop column's northern SRAMs. Metal3 at 0.25 cleared the
-# first, and Metal2 needed 0.30 for the others.
+# first, and Metal2 needed 0.30 for the others. With the spare groups in
+# the band, one horizontal gcell edge just above u_tone2's north edge was
+# again one track over (run R9, 16 of 15 tracks at x = 4,700 um), and
+# Metal3 at 0.20 gives it room.
 export MAX_ROUTING_LAYER    = TopMetal1
 export GRT_ADJUST_METAL2    = 0.30
-export GRT_ADJUST_METAL3    = 0.25
+export GRT_ADJUST_METAL3    = 0.20
 # With SRAM keep-outs of 4 um at the sides, two nets from the north
 # band to the pin channel of the loop column's north-western SRAM crossed
 # it on TopMetal1 where the stock 0.15 left one track a gcell: 3 gcell

@@ -47,6 +47,10 @@ export SCAN_EXCLUDE =
 
 export PLACE_DENSITY = 0.60
 
+# A spare flop with its clock pin tied is an unclocked register to
+# check_setup, so the spares hang on the gated clock like every register.
+export SPARE_CLOCK_PIN = u_clock_ctl/u_cg/u_cell/GCLK
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
