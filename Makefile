@@ -548,6 +548,7 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
 	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory check-case-eco
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory views-check
 

@@ -51,12 +51,24 @@ R4     tone_chan  final          +0.601    0.000   +0.128  0         0      .
 R4     deneb_bfa  clock tree     +0.953    0.000   +0.165  .         .      .
 R4     deneb_bfa  global route   +0.952    0.000   +0.120  0         .      .
 R4     deneb_bfa  final          +0.949    0.000   +0.121  0         0      .
+R5     tone_chan  final          +1.044    0.000   +0.045  0         0      .
+R5     deneb_bfa  final          +1.014    0.000   +0.014  0         0      .
+R9     tone_chan  clock tree     +0.776    0.000   +0.060  .         .      .
+R9     tone_chan  global route   +0.274    0.000   +0.058  0         .      .
+R9     tone_chan  final          +0.829    0.000   +0.053  0         0      832,823
+R9     deneb_bfa  clock tree     -0.244    -1.467  +0.066  .         .      .
+R9     deneb_bfa  global route   +0.695    0.000   +0.081  0         .      .
+R9     deneb_bfa  final          +0.984    0.000   +0.055  0         0      7,318,481
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
 The flow's stage reports were not written in run R3, so its rows give the
 global route's own setup check and the partition's hold from sign-off's
 slack check at the fast corner.
+From R5 on, the block's hold is the worst of its three modes. R5's final
+rows scale the router's own extraction by corner. From R6 on the final rows
+use parasitics extracted as sign-off extracts them and come after the ECO
+stage. Runs R6 to R8 are given in the records of R5 and R9.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
