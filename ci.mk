@@ -16,7 +16,7 @@ ci-model:
 # names the partition's views and GDS, so they are built first.
 ci-function: $(PARTITION_VIEWS) $(BUILD_ROOT)/tone_chan/abstract/tone_chan_typ.lib $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 	signoff run signoff/deneb_bfa.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/deneb_bfa-function
-	signoff run signoff/tone_chan.toml --only lock,design,bench,coverage --out $(CI_OUT)/tone_chan-function
+	signoff run signoff/tone_chan.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tone_chan-function
 
 # Constraints and taps of the placed partition, and of the block's
 # synthesized netlist

@@ -26,46 +26,25 @@
     "sync": false
   },
   "bench": {
-    "top": "deneb_bfa_tb",
+    "top": "tone_chan_tb",
     "files": [
-      "rtl/bfa_adc_in.sv",
-      "rtl/bfa_axis_out.sv",
-      "rtl/bfa_clkmux.sv",
-      "rtl/bfa_clock_nand2.sv",
-      "rtl/bfa_result_fifo.sv",
-      "rtl/bfa_ring.sv",
-      "rtl/bfa_rst_sync.sv",
-      "rtl/bfa_seq.sv",
-      "rtl/bfa_sync.sv",
-      "rtl/bfa_sync_noreset.sv",
-      "rtl/deneb_bfa.sv",
-      "rtl/fll_div.sv",
-      "rtl/fll_norm.sv",
-      "rtl/fll_pair.sv",
-      "rtl/fll_pi.sv",
-      "rtl/fll_pwl.sv",
-      "rtl/fll_state.sv",
-      "tb/deneb_bfa_tb.sv"
+      "tb/tone_chan_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tone0",
     "seconds": 2,
     "plusargs": [
-      "+test=workload",
-      "+test=lr_switch",
-      "+test=averages",
-      "+test=lengths",
-      "+test=tone_off",
-      "+test=overflow",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=early",
-      "+test=update_mid",
-      "+test=stalls",
-      "+test=test_mode"
+      "+workload",
+      "+seed=1",
+      "+seed=2",
+      "+seed=3",
+      "+seed=4",
+      "+seed=5",
+      "+seed=6",
+      "+seed=7 +saturate",
+      "+seed=8 +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

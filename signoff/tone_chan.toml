@@ -96,16 +96,25 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"
 
 # ----------------------------------------------------------------------------
-# Partition testbench
+# Block testbench
 # ----------------------------------------------------------------------------
 
-# The block testbench reads the partition's sums only where it expects them,
-# so this bench checks the partition's ports in every cycle.
+# The partition's own testbench checks its ports in every cycle and is the
+# one that counts at a release. The block testbench drives the partition
+# from the top's sequencer and counts for coverage and mutants outside a
+# release. Power takes the workload run of the partition's testbench, which
+# replays the block's workload case, because the power check runs only the
+# design's own testbench.
 [[extra_bench]]
-top = "tone_chan_tb"
-files = ["tb/tone_chan_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5", "+seed=6", "+seed=7 +saturate",
-            "+seed=8 +test_mode"]
+top = "deneb_bfa_tb"
+files = ["rtl/bfa_adc_in.sv", "rtl/bfa_axis_out.sv", "rtl/bfa_clkmux.sv", "rtl/bfa_clock_nand2.sv",
+         "rtl/bfa_result_fifo.sv", "rtl/bfa_ring.sv", "rtl/bfa_rst_sync.sv", "rtl/bfa_seq.sv",
+         "rtl/bfa_sync.sv", "rtl/bfa_sync_noreset.sv", "rtl/deneb_bfa.sv", "rtl/fll_div.sv",
+         "rtl/fll_norm.sv", "rtl/fll_pair.sv", "rtl/fll_pi.sv", "rtl/fll_pwl.sv", "rtl/fll_state.sv",
+         "tb/deneb_bfa_tb.sv"]
+plusargs = ["+test=workload", "+test=lr_switch", "+test=averages", "+test=lengths", "+test=tone_off",
+            "+test=overflow", "+test=resets", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=early", "+test=update_mid", "+test=stalls", "+test=test_mode"]
 
 # ----------------------------------------------------------------------------
 # Mutants

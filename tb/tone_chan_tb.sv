@@ -15,6 +15,7 @@ module tone_chan_tb;
   localparam real DRIVE_NS     = 1.0;
   localparam real WATCHDOG_NS  = 3.0e6;
   localparam int  ERRORS_SHOWN = 40;
+  localparam real MARGIN_NS    = 0.5;
 
   localparam longint POWER_MAX = 64'h0000_0000_00FF_FFFF;
   localparam longint SUM_MAX   = 64'h0000_0000_FFFF_FFFF;
@@ -77,6 +78,7 @@ module tone_chan_tb;
   // --------------------------------------------------------------------------
 
   bit finished = 1'b0;
+  bit workload = 1'b0;
 
   int cycles_checked   = 0;
   int results_seen     = 0;
@@ -99,8 +101,10 @@ module tone_chan_tb;
   task automatic finish_run();
     if (finished) return;
     if (values_checked == 0) fail("no amp_data value was checked against the model");
-    if (gated_beats == 0 && test_mode !== 1'b1) fail("no position was sent with the tone off");
-    if (resets_in_flight == 0) fail("no core reset met a position in flight");
+    if (!workload) begin
+      if (gated_beats == 0 && test_mode !== 1'b1) fail("no position was sent with the tone off");
+      if (resets_in_flight == 0) fail("no core reset met a position in flight");
+    end
     if ($test$plusargs("saturate") && saturated == 0) fail("no sum reached 2^32 - 1");
     finished = 1'b1;
     $display("tone_chan_tb: %0d cycles checked, %0d results, %0d values checked, %0d unknown",
@@ -326,6 +330,24 @@ module tone_chan_tb;
     if (armed && !finished) check_ports();
   end
 
+  // The outputs move only at the rising edge. Sampled again MARGIN_NS before
+  // the next one, they must still hold what the falling edge saw, which a
+  // partition clocked on the falling edge does not.
+  always @(negedge clk_core) begin
+    logic        valid_seen;
+    logic [31:0] data_seen;
+
+    if (armed && !finished) begin
+      valid_seen = amp_valid;
+      data_seen  = amp_data;
+      #(period_ns / 2.0 - MARGIN_NS);
+      if (amp_valid !== valid_seen || amp_data !== data_seen) begin
+        fail($sformatf("amp_valid %b, amp_data %08h moved to %b, %08h between the edges",
+                       valid_seen, data_seen, amp_valid, amp_data));
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
@@ -373,9 +395,14 @@ module tone_chan_tb;
 
   task automatic beat(input int position, input bit first, input bit last);
     logic [47:0] data;
-    longint      power;
 
     for (int k = 0; k < 4; k++) data[12*k +: 12] = make_sample(position, k);
+    send_beat(position, first, last, data);
+  endtask
+
+  task automatic send_beat(input int position, input bit first, input bit last,
+                           input logic [47:0] data);
+    longint power;
 
     next_cycle();
     seq_run   = 1'b1;
@@ -519,6 +546,20 @@ module tone_chan_tb;
     end
   endtask
 
+  // A trace that starts inside the drain window finds the gate still open
+  // and the counter loaded again. Short traces follow one another after 1 to
+  // DRAIN + 2 idle cycles, so that a start meets every count of the drain
+  // and the cycle after it, with the results of the trace before in flight.
+  task automatic run_drain_sweep();
+    bit stopped;
+
+    change_config(1'b1, 1'b0);
+    for (int gap = 1; gap <= DRAIN + 2; gap++) begin
+      run_trace(32, 1'b1, 1'b1, -1, 0, stopped);
+      idle(gap);
+    end
+  endtask
+
   // Three averages of 256 traces on a full-scale constant input at frequency
   // 0. The later two start with the tone off, so that they add to the sums
   // left by the one before and pass 2^32 - 1, which no single average can.
@@ -537,34 +578,58 @@ module tone_chan_tb;
     fixed_style = -1;
   endtask
 
-  initial begin : stimulus
+  // --------------------------------------------------------------------------
+  // Workload
+  // --------------------------------------------------------------------------
+
+  // The block's workload case as this partition sees it: eight averages of
+  // one trace of 512 positions, back to back, with tone 0 on. The beats are
+  // the ADC words of that case, {start, valid, data}, followed by an end
+  // mark, and the frequency word is the one that its configuration gives
+  // tone 0.
+  localparam int          WORKLOAD_TRACES = 8;
+  localparam int          WORKLOAD_LENGTH = 512;
+  localparam int          WORKLOAD_BEATS  = WORKLOAD_TRACES * WORKLOAD_LENGTH;
+  localparam logic [23:0] WORKLOAD_FREQ   = 24'h0800A5;
+  localparam logic [49:0] WORKLOAD_MARK   = 50'h30bfa0bfa0bfa;
+  localparam string       WORKLOAD_FILE   = "tests/cases/workload.adc.hex";
+
+  logic [49:0] workload_beats [WORKLOAD_BEATS + 1];
+
+  task automatic run_workload();
+    logic [49:0] word;
+
+    for (int entry = 0; entry <= WORKLOAD_BEATS; entry++) workload_beats[entry] = '0;
+    $readmemh(WORKLOAD_FILE, workload_beats);
+    if (workload_beats[WORKLOAD_BEATS] !== WORKLOAD_MARK) begin
+      fail($sformatf("%s holds no end mark after beat %0d", WORKLOAD_FILE, WORKLOAD_BEATS));
+    end
+
+    change_config(1'b1, 1'b0);
+    cfg_tone_freq = WORKLOAD_FREQ;
+    for (int trace = 0; trace < WORKLOAD_TRACES; trace++) begin
+      for (int position = 0; position < WORKLOAD_LENGTH; position++) begin
+        word = workload_beats[trace * WORKLOAD_LENGTH + position];
+        if (word[48] !== 1'b1 || word[49] !== (position == 0)) begin
+          fail($sformatf("%s: beat %0d of trace %0d reads %013h", WORKLOAD_FILE, position, trace,
+                         word));
+        end
+        send_beat(position, 1'b1, 1'b1, word[47:0]);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  // Twelve averages with random lengths, counts, tone changes and resets
+  task automatic run_random();
     int long_average;
     int reset_average;
     int off_average;
     int length;
     int count;
-
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = seed * 32'h9E3779B1 + 32'h7F4A7C15;
-    if (random_state == 0) random_state = 1;
-
-    // Power-on reset. It must fall after time zero, because a reset that is
-    // low from the start has no edge and leaves the registers behind the
-    // closed gate at their start values. It falls before the first rising
-    // edge, so that no gated edge meets the unknown valids with the reset
-    // high. test_mode then holds the gate open, and every register of the
-    // partition is clocked in reset.
-    reset_cycles = int'($ceil(RESET_NS / period_ns)) + 1;
-    forget_sums();
-    #(DRIVE_NS);
-    core_rst_n = 1'b0;
-    test_mode  = 1'b1;
-    armed      = 1'b1;
-    repeat (reset_cycles - 4) next_cycle();
-    test_mode = $test$plusargs("test_mode");
-    repeat (4) next_cycle();
-    core_rst_n = 1'b1;
-    idle(4);
 
     long_average  = random_range(0, AVERAGES - 1);
     off_average   = random_range(1, AVERAGES - 2);
@@ -594,7 +659,39 @@ module tone_chan_tb;
       run_average(length, count, average == reset_average);
     end
 
+    run_drain_sweep();
     if ($test$plusargs("saturate")) run_saturation();
+  endtask
+
+  initial begin : stimulus
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = seed * 32'h9E3779B1 + 32'h7F4A7C15;
+    if (random_state == 0) random_state = 1;
+
+    // Power-on reset. It must fall after time zero, because a reset that is
+    // low from the start has no edge and leaves the registers behind the
+    // closed gate at their start values. It falls before the first rising
+    // edge, so that no gated edge meets the unknown valids with the reset
+    // high. test_mode then holds the gate open, and every register of the
+    // partition is clocked in reset.
+    reset_cycles = int'($ceil(RESET_NS / period_ns)) + 1;
+    forget_sums();
+    #(DRIVE_NS);
+    core_rst_n = 1'b0;
+    test_mode  = 1'b1;
+    armed      = 1'b1;
+    repeat (reset_cycles - 4) next_cycle();
+    test_mode = $test$plusargs("test_mode");
+    repeat (4) next_cycle();
+    core_rst_n = 1'b1;
+    idle(4);
+
+    workload = $test$plusargs("workload");
+    if (workload) begin
+      run_workload();
+    end else begin
+      run_random();
+    end
 
     idle(LATENCY + DRAIN + 4);
     finish_run();
