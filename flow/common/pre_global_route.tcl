@@ -1,10 +1,43 @@
 # ============================================================================
 # pre_global_route.tcl
-# Layer capacity and port diodes before global routing
+# Port buffers, layer capacity and port diodes before global routing
 # ============================================================================
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Setup repair may take a port buffer out where the path is tight, as it
+# did at three ADC inputs of the block, and in run R9 the partition's
+# scan_in[2] and scan_in[3] met their chains' first flops with neither a
+# port buffer nor a hold cell between. Every data input that meets anything
+# but a buffer or delay cell gets a buffer, kept from later repair by
+# dont_touch.
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+      || [$net getSigType] eq "CLOCK" || [$bterm getName] in $::env(PORT_BUFFER_SKIP)} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf_|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  lappend restored [$bterm getName]
+}
+utl::info FLW 943 "ports: buffers restored at [llength $restored] inputs: [join $restored {, }]"
 
 # ----------------------------------------------------------------------------
 # Layer capacity

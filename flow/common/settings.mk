@@ -67,6 +67,9 @@ export SPARE_HIGH_PINS        = A RESET_B
 # Every clock domain of this many registers or more gets a spare flop.
 export SPARE_MIN_DOMAIN       = 50
 
+# Band groups stand at least this far above the highest macro, in um.
+export SPARE_BAND_CLEARANCE   = 60
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

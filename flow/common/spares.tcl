@@ -157,6 +157,13 @@ for {set row_index 0} {[$core yMin] + $row_index * $pitch + $half < [$core yMax]
     set region logic
     if {$y > $band_floor} {
       set region band
+
+      # The band's lowest rows carry the buses into the partitions' north
+      # windows. A group there left a gcell edge a track over (runs R9 and
+      # R11, 30 um above the partitions).
+      if {$y - $band_floor < round($::env(SPARE_BAND_CLEARANCE) * $dbu)} {
+        continue
+      }
       set near 0
       foreach register $input_registers {
         lassign $register register_x register_y

@@ -41,6 +41,9 @@ export MACRO_HALO_SIDES    = 2.0
 # between n-wells, where rule NW.b1 wants 1.8 (block run R2, 60 markers).
 # One more site clears it.
 export SRAM_HALO_SIDES     = 2.5
+# Channels between a partition and a loop SRAM up to this width get a soft
+# placement blockage (floorplan.tcl).
+export CHANNEL_MAX_WIDTH   = 40
 export MACRO_PLACE_HALO    = 2.0 2.0
 
 # ----------------------------------------------------------------------------
@@ -115,9 +118,14 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # first, and Metal2 needed 0.30 for the others. With the spare groups in
 # the band, one horizontal gcell edge just above u_tone2's north edge was
 # again one track over (run R9, 16 of 15 tracks at x = 4,700 um), and
-# Metal3 at 0.20 gives it room.
+# Metal3 at 0.20 gives it room. In runs R10 to R12 the 20 um channel between
+# u_tone1 and the loop column was one or two tracks over on up to 13
+# vertical gcell edges from y = 850 to 1,071 um, where the ring's and the
+# core's nets climb to the band past the loop SRAMs. The channels beside
+# those SRAMs take no cells now (floorplan.tcl), and with Metal2 at 0.20
+# the global route of run R12 had no overflow.
 export MAX_ROUTING_LAYER    = TopMetal1
-export GRT_ADJUST_METAL2    = 0.30
+export GRT_ADJUST_METAL2    = 0.20
 export GRT_ADJUST_METAL3    = 0.20
 # With SRAM keep-outs of 4 um at the sides, two nets from the north
 # band to the pin channel of the loop column's north-western SRAM crossed

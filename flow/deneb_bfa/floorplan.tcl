@@ -89,3 +89,36 @@ foreach inst $srams {
 foreach inst $partitions {
   place_keepout $block $inst $core $halo_sides $halo_sides
 }
+
+# ----------------------------------------------------------------------------
+# Channels beside the loop SRAMs
+# ----------------------------------------------------------------------------
+
+# The 20 um channels between the partitions and the loop column's SRAMs
+# are the only way past an SRAM on the lower layers for the nets that climb
+# to the band. The placer filled them with logic, and in run R10 global
+# routing then overflowed there by up to two tracks on 13 vertical gcell
+# edges. Soft blockages keep global placement out of them.
+set channels 0
+foreach sram $srams {
+  set sram_box [$sram getBBox]
+  foreach partition $partitions {
+    set partition_box [$partition getBBox]
+    if {[$partition_box xMax] <= [$sram_box xMin]} {
+      set x_low  [$partition_box xMax]
+      set x_high [$sram_box xMin]
+    } elseif {[$partition_box xMin] >= [$sram_box xMax]} {
+      set x_low  [$sram_box xMax]
+      set x_high [$partition_box xMin]
+    } else {
+      continue
+    }
+    if {$x_high - $x_low > round($::env(CHANNEL_MAX_WIDTH) * $dbu)} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block $x_low [$sram_box yMin] $x_high [$sram_box yMax]]
+    $blockage setSoft
+    incr channels
+  }
+}
+utl::info FLW 907 "floorplan: soft blockages in $channels channels beside the loop SRAMs"

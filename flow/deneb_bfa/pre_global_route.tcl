@@ -7,37 +7,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-# Setup repair may take a port buffer out where the path is tight, as it
-# did at three ADC inputs, and leave the port on a register's data pin.
-# Every data input that meets anything but a buffer or delay cell gets a
-# buffer back, kept from later repair by dont_touch.
-set restored {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
-      || [$net getSigType] eq "CLOCK" || [$bterm getName] in $::env(PORT_BUFFER_SKIP)} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^sg13g2_(buf_|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
-    -buffer_name port_buffer -net_name port_buffer]
-  set_dont_touch $buffer
-  lappend restored [$bterm getName]
-}
-utl::info FLW 943 "ports: buffers restored at [llength $restored] inputs: [join $restored {, }]"
-
 source $::env(FLOW_ROOT)/common/pre_global_route.tcl
 
 # Over the SRAMs, which block Metal1 to Metal4, TopMetal1 is the only

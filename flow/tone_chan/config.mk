@@ -66,3 +66,5 @@ export MAX_ROUTING_LAYER = Metal5
 export ECO_HOLD_MARGIN = 0.04
 
 export PORT_DIODES       = 1
+export PORT_BUFFER_CELL  = sg13g2_buf_2
+export PORT_BUFFER_SKIP  = clk_core
