@@ -2,31 +2,28 @@ name,figure,value
 deneb_bfa,bench_latency_ns,274.34
 deneb_bfa,bench_msps_hr,460.829
 deneb_bfa,bench_msps_lr,250
-deneb_bfa,cell_area_um2,588101
+deneb_bfa,cell_area_um2,577233
 deneb_bfa,core_area_um2,1.08393e+07
 deneb_bfa,die_area_um2,1.09653e+07
 deneb_bfa,excepted_endpoints,10192
 deneb_bfa,exceptions,22
-deneb_bfa,hold_slack_ns,0.102082
+deneb_bfa,hold_slack_ns,0.070407
 deneb_bfa,max_delays_ns,8
 deneb_bfa,period_ns,8.68
-deneb_bfa,power_mw,66.5871
-deneb_bfa,setup_slack_ns,0.92287
-deneb_bfa,synth_cells,21567
+deneb_bfa,power_mw,137.93
+deneb_bfa,setup_slack_ns,0.810633
+deneb_bfa,synth_cells,21534
 deneb_bfa,timed_endpoints,44282
-deneb_bfa,wire_length_um,2.42022e+06
-tone_chan,bench_latency_ns,274.34
-tone_chan,bench_msps_hr,460.829
-tone_chan,bench_msps_lr,250
-tone_chan,cell_area_um2,233920
+deneb_bfa,wire_length_um,2.50192e+06
+tone_chan,cell_area_um2,230469
 tone_chan,core_area_um2,1.51933e+06
 tone_chan,die_area_um2,1.53536e+06
 tone_chan,excepted_endpoints,0
 tone_chan,exceptions,2
-tone_chan,hold_slack_ns,0.108513
+tone_chan,hold_slack_ns,0.047814
 tone_chan,period_ns,8.68
-tone_chan,power_mw,7.6455
-tone_chan,setup_slack_ns,0.640803
+tone_chan,power_mw,25.2855
+tone_chan,setup_slack_ns,0.825924
 tone_chan,synth_cells,12852
 tone_chan,timed_endpoints,10560
-tone_chan,wire_length_um,648228
+tone_chan,wire_length_um,647766
