@@ -552,6 +552,14 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory views-check
 
+# The release runs of both levels on the present build: every check, with
+# the release bars and nothing open. The block's levels check reads the
+# partition's release run.
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan
+	signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa
+
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
