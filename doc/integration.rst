@@ -11,11 +11,47 @@ Deneb-BFA Integration Notes
 =======
 
 Deneb-BFA is delivered as a hard block ``deneb_bfa`` for IHP SG13G2, a strip
-of about 7.40 mm by 1.48 mm placed between the ADC interface on its north
-side and the sensing controller on its south side. It contains four hardened
-copies of the partition ``tone_chan``. Its function, ports and registers are
-given in *Deneb-BFA Specification* and *Deneb-BFA Interface*, and its
-constraints in *Deneb-BFA Constraints*.
+of 7.40 mm by 1.48 mm placed between the ADC interface on its north side and
+the sensing controller on its south side. It contains four hardened copies
+of the partition ``tone_chan`` and 20 SRAMs, four in each partition and four
+in the top's loop column. Its function, ports and registers are given in
+*Deneb-BFA Specification* and *Deneb-BFA Interface*, and its constraints in
+*Deneb-BFA Timing Constraints*.
+
+Unless a figure names another run, the figures of these notes come from
+the layouts of run R9 (*Deneb-BFA Runs*) and from the sign-off runs
+``r9-blk-slack`` and ``r9-tc-slack`` on those layouts. The final layouts
+are those of run R12, which keep R9's outline, pins, blockages, grid and
+scan chains and differ in the top's placement, the spare groups of the
+band and the channels beside the loop SRAMs. The sign-off figures of R12,
+slack, drop and power among them, are in the README.
+
+The table gives the outline. Coordinates are in um from the lower-left
+corner of the die.
+
+=========================  ============================================  ======
+Item                       Value                                         Orient
+=========================  ============================================  ======
+die                        7,400.16 x 1,481.76                           .
+core                       (4.80, 7.56) to (7,395.36, 1,474.20)          .
+sites                      0.48 x 3.78, 388 rows in the core             .
+``u_tone0``                lower left (20.16, 22.68)                     N
+``u_tone1``                lower left (1,496.00, 22.68)                  N
+``u_tone2``                lower left (4,447.68, 22.68)                  N
+``u_tone3``                lower left (5,923.52, 22.68)                  N
+each partition             1,455.84 x 1,054.62                           .
+loop column SRAMs          lower left (2,974.24, 853.75), (3,739.79,     N
+                           853.75)
+                           lower left (2,974.24, 26.46), (3,739.79,      FS
+                           26.46)
+north band                 above y = 1,077.30, over all five columns     .
+=========================  ============================================  ======
+
+The columns are 1,455.84 um wide at a pitch of 1,475.84 um, with 20 um
+channels between them. From west to east they hold ``u_tone0``,
+``u_tone1``, the loop column, ``u_tone2`` and ``u_tone3``. The clock mux
+sits in the north band above the east end of ``u_tone0``, next to the clock
+pins.
 
 2 Views
 =======
@@ -24,20 +60,32 @@ The hand-off views below are built by ``make handoff`` into
 ``build/handoff/``. None of them is kept in the repository, since every one
 is rebuilt from the sources.
 
-====================  ==============================================  =====================
-View                  Content                                         Level
-====================  ==============================================  =====================
-GDS                   layout, partitions merged                       block, partition
-LEF                   abstract with pins and obstructions             block, partition
-Liberty               timing views, one per mode and corner           block, partition
-Verilog               final netlist with the antenna diodes           block, partition
-SPEF                  extracted parasitics, one per corner            block, partition
-SDC                   constraints of modes ``hr``, ``lr``, ``shift``  block, partition
-====================  ==============================================  =====================
+====================  ==================================================  =====================
+View                  Content                                             Level
+====================  ==================================================  =====================
+GDS                   layout, partitions, SRAMs and kit cells merged      block, partition
+LEF                   abstract with pins and obstructions                 block, partition
+Liberty               timing views, one per mode and corner, and one      block, partition
+                      per corner with ``scan_en`` free
+Verilog               final netlist with the antenna diodes               block, partition
+SPEF                  extracted parasitics of the sign-off run, one per   block, partition
+                      corner
+SDC                   constraints of modes ``hr``, ``lr``, ``shift``      block, partition
+====================  ==================================================  =====================
 
 Each timing view is written in a session with one corner loaded and from
 constraints without the slow library's driving cells, so that the fast view
-carries the fast clock-to-output figures.
+carries the fast clock-to-output figures. The SPEF files are named by the
+sign-off corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and they are copied from the sign-off runs named by
+``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa``. Those runs must
+have timed the same layouts, since the views check stops on a run of
+another DEF. The SDC selects its mode from ``TIMING_MODE`` and calls the
+sign-off command's procedure ``at_mean_arrival``, so the chip's timing
+session must provide it.
+
+The GDS top cell is ``deneb_bfa``. It holds the cell ``tone_chan`` four
+times and the kit's SRAM and standard cells under the kit's own names.
 
 The netlist keeps the antenna diodes, whose pins the SPEF of the same level
 loads. ``make views-check`` reads the views as given here and times the
@@ -46,24 +94,283 @@ section 2.5). It reads the cell Liberty of the flow's platform, which the
 layout and sign-off read, and the figures can differ from those of the
 kit's own cell Liberty, whose tables are not the same.
 
-3 Clocks and resets
+3 Pins
+======
+
+The samples and both sample clocks enter on the north edge, above the east
+end of ``u_tone0``. Every other signal pin is on the south edge below the
+loop column. The east and west edges carry no signal pins. Each signal pin
+is a rectangle of 0.20 um by 0.72 um on Metal2 or Metal4 that touches the
+die edge, and the pins lie on a 0.84 um track grid, where a Metal2 and a
+Metal4 pin often share one track.
+
+The table gives the 152 signal pins by edge and layer, counted from the
+final DEF of run R9. Positions are the pin centres along the edge.
+
+=====================================  =====  ======  ====  ====================
+Ports                                  Edge   Layer   Pins  x (um)
+=====================================  =====  ======  ====  ====================
+``adc_data[47:0]``                     north  Metal2  32    1,362.06 to 1,455.30
+``adc_data[47:0]``                     north  Metal4  16    1,360.38 to 1,451.94
+``clk_lr``, ``adc_valid``              north  Metal2  2     1,469.58, 1,470.42
+``clk_hr``, ``adc_start``              north  Metal4  2     1,469.58, 1,470.42
+``scan_in[7:0]``, ``scan_out[7:0]``    south  both    16    2,977.38 to 2,983.26
+``ring_*``                             south  Metal2  7     3,265.50 to 3,587.22
+``scan_clk``, ``scan_en``              south  Metal2  2     3,583.86, 3,657.78
+``scan_out[25:16]``                    south  both    10    3,663.66 to 3,702.30
+``core_rst_n``, ``test_mode``          south  Metal2  2     3,702.30, 3,704.82
+``res_*``, ``sys_rst_n``               south  Metal2  33    3,981.18 to 4,199.58
+``res_tdata[14,20,21]``                south  Metal4  3     4,170.18 to 4,198.74
+``clk_sys``                            south  Metal2  1     4,040.82
+``scan_in[25:16]``                     south  both    10    4,407.90 to 4,411.26
+``scan_in[15:8]``, ``scan_out[15:8]``  south  both    16    4,416.30 to 4,422.18
+=====================================  =====  ======  ====  ====================
+
+In all, 34 pins are on Metal2 and 18 on Metal4 at the north edge, and 75 on
+Metal2 and 25 on Metal4 at the south edge. Of the scan pins, 22 are on
+Metal4 and 30 on Metal2. The DEF and the LEF give the position of every bit.
+The LEF carries the antenna figures of every signal pin, and each input has
+an antenna diode next to its pin. Inputs other than the clocks,
+``test_mode`` and ``scan_en`` enter through a ``sg13g2_buf_2``.
+
+4 Blockages
+===========
+
+The block's LEF abstract holds one obstruction on every metal layer, each
+the whole outline. No chip wire may cross the block on any layer, and the
+pins are reached only from outside the outline at the north and south
+edges. The channels between the columns and the north band are inside the
+obstructions and carry the top's own wires.
+
+The table gives the obstructions and the nearest drawn metal to each edge of
+the outline, measured on the GDS of run R9.
+
+==========  ==============  ======  ======  ======  ======
+Layer       Obstruction     West    East    South   North
+==========  ==============  ======  ======  ======  ======
+Metal1      whole outline   4.80    4.80    7.34    7.34
+Metal2      whole outline   7.38    9.84    pins    pins
+Metal3      whole outline   7.34    9.80    0.38    0.38
+Metal4      whole outline   7.38    9.84    pins    pins
+Metal5      whole outline   7.34    9.80    0.38    7.25
+TopMetal1   whole outline   7.20    9.66    1.10    6.93
+TopMetal2   whole outline   4.80    4.80    8.00    12.20
+==========  ==============  ======  ======  ======  ======
+
+Distances are in um. Signal routing in the block uses Metal2 to TopMetal1,
+and TopMetal2 holds only the supply straps of section 5. The partitions'
+own abstracts block Metal1 to TopMetal1 over their outlines, and the top's
+TopMetal2 straps cross them. The cut layers have no obstruction in the
+abstract.
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+The block's supply pins ``VDD`` and ``VSS`` are on TopMetal2. They are
+horizontal straps, 4 um wide, that run across the whole strip and over the
+partitions, and they are the straps of the chip's own TopMetal2 grid where
+it crosses the block. The chip's TopMetal2 cannot cross the block in any
+other way, because the abstract blocks TopMetal2 over the whole outline.
+The chip's straps must therefore lie on the same tracks and meet the
+block's straps at their west and east ends.
+
+The table gives the pin shapes in the DEF and the LEF of run R9, in um from
+the block's lower-left corner.
+
+=====  ======  ===========================  ===============================
+Net    Straps  Centre y                     x
+=====  ======  ===========================  ===============================
+VDD    24      57.56 + 60 k, k = 0 to 23    4.80 to 7,395.36
+VDD    1       10.00                        4.80 to 3,005.70 and 4,402.10
+                                            to 7,395.36
+VSS    25      27.56 + 60 k, k = 0 to 24    4.80 to 7,395.36
+VSS    1       18.00                        4.80 to 3,005.70 and 4,402.10
+                                            to 7,395.36
+=====  ======  ===========================  ===============================
+
+Each net thus has a strap every 60 um, with ``VDD`` 30 um above ``VSS``.
+The two lowest straps are split above the south pin window. With the block
+placed at (X, Y), the chip's ``VSS`` straps lie at Y + 27.56 + 60 k and
+its ``VDD`` straps at Y + 57.56 + 60 k.
+
+5.2 Block grid
+--------------
+
+The TopMetal2 straps feed the block's own grid and the partitions'
+supply pins through TopVia2. The table gives the grid.
+
+=================  =========  ==========  ============  ===============================
+Layer              Width      Pitch       Direction     Serves
+=================  =========  ==========  ============  ===============================
+TopMetal2          4.00 um    60.00 um    horizontal    supply pins, chip's straps
+TopMetal1          2.20 um    75.60 um    vertical      the top's cells
+TopMetal1 (part.)  2.20 um    75.60 um    vertical      partition supply pins
+Metal5             2.00 um    20.00 um    horizontal    SRAM supply pins on Metal4
+Metal1             0.44 um    row         horizontal    cell rails
+=================  =========  ==========  ============  ===============================
+
+Each pitch is that of one net, with the straps of ``VDD`` and ``VSS``
+alternating between. In the DEF of run R9 the TopMetal2 straps are joined
+to the TopMetal1 straps below them by 2,400 TopVia2 arrays on ``VDD`` and
+2,649 on ``VSS``, the partitions' pins included.
+
+5.3 Drop and power
+------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+1.5% inside each partition and 1.5% in the top's own grid, and the two
+drops add. Sign-off measures each level from ideal supplies on its own
+supply pins, so the drop of the chip's grid up to the block's pins is in
+neither figure, and the 3% is taken up by the two levels of the block.
+
+The table gives the last sign-off figures, which were measured on the
+layouts of run R4. The grid has not changed since, but the drop of the
+layouts of run R9 was not measured.
+
+================================  ========  ============  =============
+Figure                            Limit     Result        Run
+================================  ========  ============  =============
+static drop, partition            1.5%      0.029%        F2
+static drop, top's grid           1.5%      0.072%        F3
+static drop, sum of the levels    3%        0.101%        F2, F3
+power, block with partitions      .         66.6 mW       F3
+power, one partition              .         7.65 mW       F2
+================================  ========  ============  =============
+
+The power is that of the workload testbench in mode ``hr`` at the typical
+corner (1.20 V, 25 C). The partitions' share is taken from the partition's
+own sign-off run, and the drop is static only.
+
+6 Clocks and resets
 ===================
 
-``clk_hr`` and ``clk_lr`` enter the north edge near the west end, and
-``clk_sys``, ``ring_clk`` and ``scan_clk`` the south edge. The chip must keep
-both sample clocks running whenever the clock source can change, because a
-glitch-free mux cannot leave a stopped source. The port budgets count from
-the mean clock arrival at the block's registers, so the neighbors must match
-the block's insertion delay of 4.3 to 5.1 ns from the ``clk_hr`` or
-``clk_lr`` pin.
+6.1 Clock pins
+--------------
 
-The three resets are independent. Each must be held low for at least 320 ns
-with every clock running, and each domain accepts its port from the third
-rising edge of its clock after its reset rises. After a core reset the block
-accepts no trace until the ring has sent its configuration again, which it
-does by itself once both the core and the ring are out of reset.
+The table gives the clock pins, with the pin load of the typical view of
+mode ``hr``.
 
-4 Mode change
+============  ======  ======  =========  ===========  ==========================
+Pin           Edge    Layer   x (um)     Load (fF)    Period
+============  ======  ======  =========  ===========  ==========================
+``clk_hr``    north   Metal4  1,469.58   48.3         8.680 ns
+``clk_lr``    north   Metal2  1,469.58   11.3         16.000 ns
+``clk_sys``   south   Metal2  4,040.82   58.5         8.000 ns, 40.000 in shift
+``ring_clk``  south   Metal2  3,457.86   25.0         40.000 ns
+``scan_clk``  south   Metal2  3,583.86   6.3          40.000 ns, shift only
+============  ======  ======  =========  ===========  ==========================
+
+The chip must keep both sample clocks running whenever the clock source can
+change, because a glitch-free mux cannot leave a stopped source. That
+includes a core reset in mode ``lr``, which returns the source to
+``clk_hr``.
+
+6.2 Insertion delay
+-------------------
+
+The port budgets count from the mean clock arrival at the block's own
+registers. The neighbors' registers that launch or capture the block's
+ports must therefore be clocked that long after the clock reaches the
+block's pin. In modes ``hr`` and ``lr``
+``clk_core`` comes from ``clk_hr`` or ``clk_lr`` through the mux at the
+north-west, and in mode ``shift`` from ``scan_clk`` on the south edge.
+
+The table gives the arrivals as sign-off run ``r9-blk-slack`` times them,
+in ns from the pin. Each is the mean over the block's own registers of the
+clock, with the earliest and latest register in parentheses. SRAM clock
+pins and the partitions' registers are not among them.
+
+======  ======  =======================  ==============  ==============
+Mode    Corner  ``clk_core``             ``clk_sys``     ``ring_clk``
+======  ======  =======================  ==============  ==============
+hr      slow    4.846 (4.772 to 4.960)   0.419           0.827
+hr      typ     3.066 (3.018 to 3.141)   0.268           0.536
+hr      fast    2.082 (2.048 to 2.133)   0.182           0.373
+lr      slow    4.850 (4.776 to 4.965)   0.419           0.827
+lr      typ     3.064 (3.016 to 3.139)   0.268           0.536
+lr      fast    2.078 (2.044 to 2.129)   0.182           0.373
+shift   slow    7.424 (7.349 to 7.538)   0.419           0.827
+shift   typ     4.487 (4.439 to 4.562)   0.268           0.536
+shift   fast    2.896 (2.862 to 2.948)   0.182           0.373
+======  ======  =======================  ==============  ==============
+
+The means are over 4,145 ``clk_core`` registers, 64 ``clk_sys`` registers
+and 1,592 ``ring_clk`` registers. The ``clk_sys`` and ``ring_clk`` trees
+are the same in every mode. The specification's window for ``clk_core`` is
+4.3 to 5.1 ns from ``clk_hr`` or ``clk_lr`` at the slow corner in modes
+``hr`` and ``lr``, and no limit applies in ``shift``. The six flops of the
+mux's enables and their synchronizers, on ``clk_hr`` and ``clk_lr``
+themselves, arrive 0.16 to 0.18 ns after the pin at the slow corner.
+
+Sign-off run ``blk-r9-layout`` ran the clocks check on the same block
+layout and found the same means. Its 62 port registers of ``clk_core`` lie
+within 0.099 ns of the mean at the slow corner, against the
+specification's 0.25 ns, the block's own ``clk_core`` registers span
+0.189 ns, and no clock pin has a slew above 106 ps at the typical corner.
+
+6.3 Resets
+----------
+
+The three resets are independent and active low. Each is asserted
+asynchronously and released through a synchronizer in its own domain. The
+chip brings the block up in this order:
+
+1. Start ``clk_hr``, ``clk_lr``, ``clk_sys`` and ``ring_clk``, with
+   ``test_mode`` and ``scan_en`` low.
+2. Hold ``core_rst_n``, ``sys_rst_n`` and ``ring_rst_n`` low for at least
+   320 ns (8 periods of ``ring_clk``) with every clock running.
+3. Release the resets in any order.
+4. Send nothing to a port before the third rising edge of its clock after
+   its reset rises.
+5. Write the configuration through the ring (section 8) and start the
+   stream with a trace start.
+
+The table gives the figures behind these steps, from *Deneb-BFA
+Specification*, sections 2.4 and 5.4, and *Deneb-BFA Interface*, section 6.
+
+====================================  ============================================
+Item                                  Requirement
+====================================  ============================================
+reset low time                        at least 320 ns, every clock running
+first edge a domain acts on           third rising edge of its clock after release
+ring commands after ``ring_rst_n``    the first two edges are ignored
+core after ``core_rst_n``             no trace until the ring's configuration
+                                      is applied
+====================================  ============================================
+
+The 320 ns cover a clock mux switch (8 periods of ``clk_lr``, 128 ns),
+every synchronizer and the reset handshakes of the result FIFO in the
+slowest mode. After a core reset the block accepts no trace until the ring
+has sent its configuration again, which it does by itself once both the
+core and the ring are out of reset. A beat offered on the result port stays
+through a core reset until it is accepted, and only ``sys_rst_n`` withdraws
+it.
+
+6.4 Clock switch
+----------------
+
+A change of ``mode_lr`` moves the clock source when the update is
+applied. That happens only between traces, once the pipeline has drained,
+at the earliest 32 ``clk_core`` cycles after the last position of the last
+accepted trace left the capture register. While an update is pending, a
+trace that sees no valid beat for 64 cycles is cut, so that a stopped
+stream cannot hold it back.
+
+The table gives the switch figures of the clock switch simulation, which
+ran on the layouts of run R4 (run N12, *Deneb-BFA Netlist Verification*).
+
+==============================  ==============================  =======================
+Figure                          Limit                           Result
+==============================  ==============================  =======================
+switch time, both directions    8 ``clk_lr`` cycles (128 ns)    at most 68.5 ns
+shortest ``clk_core`` phase     4.3 ns                          4.338 ns
+``clk_core`` period after       source period within 50 ps      18 runs pass
+==============================  ==============================  =======================
+
+7 Mode change
 =============
 
 The ADC must launch its samples on the clock that the block runs on. A change
@@ -76,27 +383,283 @@ between modes ``hr`` and ``lr`` is made in this order:
 4. Move the ADC's launch clock to the new source.
 5. Restart the stream with a trace start.
 
-5 Register ring
+While the running source differs from the configured mode the ADC inputs
+are ignored, so beats launched on the other clock are neither processed nor
+counted.
+
+8 Register ring
 ===============
 
 The ring is written by shifting 789 bits into ``ring_si``, bit 0 first,
 followed by one ``ring_update``. The held configuration can be read back with
 ``ring_capture`` and 789 shifts. After a ring reset alone, the ring reads its
 defaults while the core keeps the configuration in use, so the host must
-write the whole configuration before the next update.
+write the whole configuration before the next update. A host polls
+``update_busy`` before the next update, and a capture reads status that is
+at most 12 ``ring_clk`` cycles old.
 
-6 Power
+9 Timing
+========
+
+9.1 Views by mode
+-----------------
+
+Each level has nine views for its modes and corners and three views for
+its corners alone. The chip times the block with the view of the mode in
+use. Inside the block the partitions are timed by their per-corner view,
+which was written with ``scan_en`` free and holds the functional arcs and
+those of the scan ports. It serves every mode, because the partition's
+only clock is ``clk_core`` and no clock period enters its arcs. The
+block's sign-off and its flow read the same partition views.
+
+The table gives the view of each mode. ``CORNER`` is ``slow``
+(1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C).
+
+=========  =============  ===========  ============  ==============================  ========================
+Mode       ``test_mode``  ``scan_en``  ``clk_core``  Block view                      Partitions inside
+=========  =============  ===========  ============  ==============================  ========================
+``hr``     0              0            ``clk_hr``    ``deneb_bfa_hr_CORNER.lib``     ``tone_chan_CORNER.lib``
+``lr``     0              0            ``clk_lr``    ``deneb_bfa_lr_CORNER.lib``     ``tone_chan_CORNER.lib``
+``shift``  1              1            ``scan_clk``  ``deneb_bfa_shift_CORNER.lib``  ``tone_chan_CORNER.lib``
+=========  =============  ===========  ============  ==============================  ========================
+
+The partition's per-mode views ``tone_chan_MODE_CORNER.lib`` hold
+``scan_en`` as the mode does and serve the partition timed alone. The
+block's per-corner view ``deneb_bfa_CORNER.lib`` was written in mode
+``hr`` with ``scan_en`` free. Its core arcs are those of ``clk_hr``, with
+no arcs of ``clk_lr`` or ``scan_clk`` to the core's registers, so it serves
+mode ``hr`` alone and must not stand in for the views of ``lr`` and
+``shift``.
+
+9.2 Budgets and slack
+---------------------
+
+The port budgets are those of *Deneb-BFA Interface*, section 1.1, and
+*Deneb-BFA Timing Constraints*, section 4, counted from the mean arrivals
+of section 6.2. Inputs are driven by ``sg13g2_buf_4`` and outputs carry
+10 fF in sign-off. The views were written without the driving cells, so
+the chip's own transitions apply.
+
+The table gives the worst setup and hold slack of every mode and corner in
+ns, from sign-off runs ``r9-blk-slack`` and ``r9-tc-slack``. The block is
+timed with the partitions' views.
+
+======  ======  ===========  ==========  ===============  ==============
+Mode    Corner  Block setup  Block hold  Partition setup  Partition hold
+======  ======  ===========  ==========  ===============  ==============
+hr      slow    +0.984       +0.254      +0.838           +0.188
+hr      typ     +2.486       +0.142      +2.371           +0.103
+hr      fast    +2.960       +0.077      +3.241           +0.046
+lr      slow    +1.660       +0.254      +7.939           +0.188
+lr      typ     +2.486       +0.142      +9.472           +0.103
+lr      fast    +2.960       +0.077      +10.210          +0.046
+shift   slow    +2.375       +0.254      +25.390          +0.188
+shift   typ     +3.762       +0.142      +25.966          +0.103
+shift   fast    +3.876       +0.077      +26.290          +0.046
+======  ======  ===========  ==========  ===============  ==============
+
+Flat timing of the layouts of run R9, with the partitions' routed
+netlists and the parasitics of the same two runs, passed every register
+path in all nine pairs, with setup at least +0.939 ns (``hr``, slow) and
+hold at least +0.064 ns (fast). Its port paths are reported and not
+judged (section 13).
+
+10 Test
 =======
-
-The block's supply pins are on TopMetal2, which carries the chip's power
-across the strip. The static IR-drop limit of 3% per rail is shared between
-the levels: 1.5% inside each partition and 1.5% in the top's own grid.
-
-7 Test
-======
 
 In ``test_mode`` the clock mux passes ``scan_clk``, every reset synchronizer
 passes its reset pin straight through and the partitions' clock gates are
-open. Scan chains hold at most 700 flops each and shift at 25 MHz. Chains
-``scan_in[4t+3:4t]`` belong to partition ``u_tone``\ *t*, and the top's own
-chains follow, each within one clock domain.
+open. The chains shift with ``test_mode`` and ``scan_en`` high, the resets
+held inactive and the ADC pins held. Each chain shifts on its own clock, so
+``scan_clk``, ``clk_sys`` and ``ring_clk`` are all shift clocks, each at
+40 ns (25 MHz). The scan ports' budgets are a quarter of that period at
+the input and at the output, on the clock of the chain's end register.
+
+The table gives the chains of run R9, from the scan reports of both
+levels. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and
+partition ``u_tone``\ *t* holds chains 4 *t* to 4 *t* + 3, its own chains
+0 to 3.
+
+=======================  ==============  ============  =====================================
+Chains                   Level           Shift clock   Flops
+=======================  ==============  ============  =====================================
+0, 4, 8, 12              partition       ``scan_clk``  375 each
+1, 5, 9, 13              partition       ``scan_clk``  374 each
+2, 6, 10, 14             partition       ``scan_clk``  374 each
+3, 7, 11, 15             partition       ``scan_clk``  375 each
+16 to 21                 top, clk_core   ``scan_clk``  684, 691, 680, 684, 685, 685
+22                       top, clk_sys    ``clk_sys``   63
+23 to 25                 top, ring_clk   ``ring_clk``  529, 528, 529
+=======================  ==============  ============  =====================================
+
+The longest chain holds 691 flops against the limit of 700. The flops on
+``clk_hr`` and ``clk_lr`` (the clock mux's enables and their
+synchronizers) and the spare flops are on no chain. Only shift is a
+mode of the constraints, so a capture cycle with ``test_mode`` high and
+``scan_en`` low is not timed.
+
+11 Fill and density
+===================
+
+Neither level is filled with metal fill. The block and the partitions are
+delivered unfilled for the chip's own fill, and their GDS holds no shape
+on any fill layer. The kit's density rules are not checked at either
+level. The chip's fill must cover the block, over the partitions as well
+as the top, on every layer that the density rules count, and density is
+then checked at chip level.
+
+Rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` and
+``sg13g2_fill_2``), and there are no decap cells, because they break rule
+M1.b of the kit.
+
+12 Spare cells and changes
+==========================
+
+12.1 Spare cells
+----------------
+
+Both levels carry groups of spare cells for a change in the metal layers
+alone (*Deneb-BFA Specification*, section 7.6). A group is one row
+segment, 29.76 um long, with one tie-low, one tie-high, a ``nand2``, a
+``nor2``, an ``inv``, a ``buf``, a ``mux2`` and a ``dfrbp`` flop. Every
+input but the flop's clock is on the group's tie nets, the clock is on the
+tree and the outputs are open. A cell is named ``spare_CC_RR_NAME`` and its tie nets
+``spare_CC_RR_low`` and ``spare_CC_RR_high``, where the group's grid point
+lies at (CC + 0.5, RR + 0.5) x 200 um from the core's lower-left corner.
+
+The table gives the groups of run R12 from the levels' ``spare_cells.rpt``,
+with the lower-left corner of each row in um from the level's own origin.
+
+==========  ====  =========  ================================  ==========================
+Level       RR    y (um)     Columns CC                        Flop clocks
+==========  ====  =========  ================================  ==========================
+partition   1     302.40     0 to 6                            gated ``clk_core``
+partition   2     502.74     0 to 6                            gated ``clk_core``
+partition   3     703.08     0 to 6                            gated ``clk_core``
+block       0     105.84     18                                ``clk_core``
+block       1     306.18     15 to 21                          ``clk_sys`` at 16
+block       2     506.52     15 to 21                          ``clk_core``
+block       3     706.86     15 to 21                          ``ring_clk`` at 16 and 17
+block       4     907.20     18                                ``clk_core``
+block       6     1,304.10   6, 7                              ``clk_core``
+==========  ====  =========  ================================  ==========================
+
+Flops not named otherwise are on ``clk_core``. The row of column CC
+starts at x = 200 CC + 87.5 um in the partition and 200 CC + 89.9 um in
+the block, rounded to the 0.48 um site grid. The partition has 21 groups
+(168 cells, 2,362 um2) between its northern and southern SRAMs, and the top has 43
+groups (344 cells, 4,837 um2), 23 in the loop column and 20 in the north
+band. Each partition instance holds its own 21 groups, named
+``u_tone``\ *t*\ ``/spare_CC_RR_NAME``.
+
+12.2 The flow's change stage
+----------------------------
+
+After detailed routing, the flow's stage ``flow/common/eco.tcl`` times
+modes ``hr``, ``lr`` and ``shift`` at both corners with sign-off's
+parasitics and repairs what misses. It sizes cells first and adds buffers
+where sizing cannot help, legalizes the changed cells, takes out and puts
+back fill cells around them, routes the touched nets again and lists every
+change in ``eco.rpt``. It repairs hold to 0.04 ns in the partition and
+0.06 ns in the block, in up to three rounds. The stage adds and moves
+cells, so it is a step of the layout flow and not a metal-only change.
+
+In run R9 it left the partition unchanged, since nothing missed. In the
+block it added two cells (``hold12124``, a ``sg13g2_dlygate4sd1_1``, and
+``hold12125``, a ``sg13g2_buf_1``) for two hold endpoints of mode
+``shift`` at the fast corner, which rose from +0.020 to +0.072 ns, and
+routed four nets again with no routing fault.
+
+12.3 Metal-only change
+----------------------
+
+A functional change after release is made first in the RTL, and then in
+the released layout with spare cells alone. The base layers (every layer
+below Metal1, contacts included) must not change, and no cell may be
+added, moved, resized or removed, fill cells included. Only Metal1 to
+TopMetal1 and the vias between them (Via1 to TopVia1) change, and in a
+partition only Metal1 to Metal5 and Via1 to Via4, since its signal routing
+ends at Metal5. TopVia2, TopMetal2 and the supply straps do not change. No
+metal-only change has been made on these layouts, and no script of the
+project runs these steps. They are:
+
+1. Choose the groups nearest the logic to change from ``spare_cells.rpt``,
+   with a flop only on the clock that its group gives it.
+2. Read the level's routed database (``6_final.odb``) into OpenROAD with
+   the libraries of the flow.
+3. Clear dont_touch on each spare cell to be used and on its group's tie
+   nets (``unset_dont_touch``), since an edit of a dont_touch instance or
+   net is refused.
+4. Disconnect the used inputs from the tie nets and connect them to their
+   new nets (``dbITerm disconnect`` and ``connect``), connect the output to
+   its loads after taking those off their old driver, and keep every unused
+   input on its tie net. A spare flop gets the reset of its domain on
+   ``RESET_B``.
+5. Set dont_touch again on the tie nets and the unused spares.
+6. Take off the wires of every net whose pins changed and route them again
+   on the routed database, ``global_route -start_incremental`` and
+   ``-end_incremental`` around the edit and then ``detailed_route``, with
+   the level's layers (Metal2 to Metal5 in the partition, Metal2 to
+   TopMetal1 in the block with its clock nets on Metal4 to TopMetal1).
+7. Check antennas with ``check_antennas`` and mend a violation by routing
+   the net again on other layers. ``repair_antennas`` adds diodes, which is
+   a change of the base layers.
+8. Write the DEF, the netlist and the merged GDS as the final stage does,
+   extract the parasitics as sign-off does (``flow/common/final_spef.tcl``)
+   and rebuild the timing views and the LEF.
+9. Compare every base layer of the new GDS with the released GDS, which
+   must be identical.
+10. Run the level's full sign-off again. A change in the partition changes
+    all four instances, so the block's sign-off follows, since the block
+    merges the partition's GDS and reads its views. The equivalence checks
+    of sign-off then compare the changed netlist with the changed RTL.
+    Then run the netlist checks, flat timing, ``make handoff`` and
+    ``make views-check``.
+
+A spare flop joins no chain, so a change that uses one lowers the scan
+coverage of its cone. It is balanced as an ordinary sink of its tree, not
+within the window of a port register, so it cannot stand in for one. Each
+group holds one flop, which limits a change to a few register bits near
+each grid point.
+
+13 Known limits
+===============
+
+The following are not checked, or are checked only in part.
+
+* Density is checked at neither level. The block's DRC leaves out the
+  kit's extra rules, which take hours on the block, and the partition's
+  sign-off runs them. On the layouts of run R9 the block's DRC passed in
+  run ``blk-r9-layout`` on those terms.
+* The static drop and the power were last measured on the layouts of run
+  R4 (runs F2 and F3), and not on those of run R9. The drop is static,
+  from ideal supplies on the pins, and the partitions' power is that of
+  their Liberty and activity, so both are estimates.
+* In the partition's sign-off run ``tc-r9-layout``, which did not run to
+  its end, the electrical check fails on ``scan_in[2]`` and ``scan_in[3]``,
+  which meet logic with no buffer or pad between. Its other checks up to
+  LVS passed, and its DRC gave no verdict.
+* The clock report of *Deneb-BFA Netlist Verification*, which takes in the
+  partitions' registers, the scan shift and clock switch simulations and
+  the views check last ran on the layouts of run R4 (runs N9 to N21). On
+  the layouts of run R9 only sign-off and flat timing ran.
+* Flat timing reports the port paths without judging them, since its mean
+  clock arrival takes in the partitions' registers. On the layouts of run
+  R9 the scan inputs read hold down to -0.056 ns in mode ``shift`` against
+  that mean (``scan_in[20]`` to ``u_adc_in/smp_data[138]``, fast corner),
+  where sign-off passes them.
+* Hold across the partition boundary with the real clock skew is judged
+  only by flat timing.
+* A capture cycle of the scan test is not timed (section 10).
+* The clock switch simulation does not model a late settling of a
+  synchronizer's first stage, and its switch-time limit has been seen to
+  fail only on a switch that never ends. A switch made by a configuration
+  update is simulated only in the RTL.
+* The views check compares the worst slack of each mode and corner with
+  sign-off, not each path, and it times the block only. It checks
+  blockages on the metal layers, not on the cut layers, and compares
+  neither the LEF's antenna figures nor the Liberty's arcs and tables with
+  anything.
+* In the sign-off runs F2 and F3, five mutants of the partition survive,
+  all keeping the clock gate's drain counter running longer, which no port
+  shows, and one mutant of the block survives that changes no output.

@@ -732,21 +732,23 @@ cells (run R7) is 157 cells, or 20 groups, which is one group for every
 44,900 um2, a pitch of 212 um. It is rounded down to 200 um, and the same
 pitch serves the block.
 
-The table gives the groups of each level in run R9.
+The table gives the groups of each level in run R12.
 
 ==========  ======  =====  ==========  ===================================
 Level       Groups  Cells  Area (um2)  Places
 ==========  ======  =====  ==========  ===================================
 partition   21      168    2,362       7 columns by 3 rows between the
                                        northern and southern SRAMs
-block       43      344    4,837       23 in the loop column, 20 in the
+block       25      200    2,812       23 in the loop column, 2 in the
                                        north band
 ==========  ======  =====  ==========  ===================================
 
 In the partition all 21 flops are on the gated ``clk_core``. In the block
-36 flops are on ``clk_core``, 6 on ``ring_clk`` and 1 on ``clk_sys``
-(run R9). The spares are 1.1% of the partition's 15,899 placed cells and
-1.2% of the top's (run R9).
+22 flops are on ``clk_core``, 2 on ``ring_clk`` and 1 on ``clk_sys``. The
+spares are 1.1% of the partition's 15,898 placed cells and 0.7% of the
+top's 29,987 (run R12). The band's groups stand at least 60 um above the
+partitions, since its lowest rows carry the buses into the partitions'
+north windows, and a group there left a global-route edge a track over.
 
 A spare cell is named ``spare_CC_RR_NAME``, where ``CC`` and ``RR`` are the
 column and row of its grid point counted from 0 at the lower-left corner of
@@ -760,20 +762,20 @@ spare cell clears its dont_touch and takes its inputs off the tie nets.
 7.7 Layout pictures
 -------------------
 
-The placed partition of run P5 (*Deneb-BFA Runs*, section 1) is shown below.
+The placed partition of run R12 (*Deneb-BFA Runs*, section 1) is shown below.
 
 .. image:: images/tone_chan_placed.png
 
-The routed partition of run R1 is shown below, with its fill cells in grey.
+The routed partition of run R12 is shown below, with its fill cells in grey.
 
 .. image:: images/tone_chan_routed.png
 
-The placed block of run T2 is shown below. The top's cells fill the loop
+The placed block of run R12 is shown below. The top's cells fill the loop
 column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
 
-The routed block of run R2 is shown below. The clock mux sits at the top
+The routed block of run R12 is shown below. The clock mux sits at the top
 left beside the clock pins, and the top's logic fills the loop column and
 the band along the partitions' north edges.
 
@@ -800,15 +802,16 @@ OSC_W     Partition, synth.   Partition, placed     Total placed
 ========  ==================  ====================  ====================
 
 ``OSC_W`` = 8 comes nearest, so it is used. The routed layouts of that
-width hold 16,506 placed cells in each partition and 31,718 in the top,
-the partitions and SRAMs among them, so 97,738 in all (sign-off of run R4,
-*Deneb-BFA Runs*). Hold repair to 0.2 ns, which flat timing called for,
-added about 800 of them to each partition and 3,300 to the top against
-runs R1 and R2. That is over the plan even at the narrowest width that the plan
-allows. The top holds 21,593 synthesized cells against the planned 14,000,
-mostly because the ring, its held copy, the core's staging copy and the
-working configuration are about 2,950 registers, each with its own enable
-mux, since the kit has no enable flop. The counts are estimates, and no
+width hold 15,898 placed cells in each partition and 29,987 in the top,
+93,579 in all (run R12, *Deneb-BFA Runs*), spare cells and antenna diodes
+included. Hold repair to 0.2 ns, which run R4 used, had added about 800
+cells to each partition and 3,300 to the top, and is gone since run R5.
+The spare cells add 168 to each partition and 200 to the top. That is over
+the plan even at the narrowest width that the plan allows. The top holds
+21,534 synthesized cells against the planned 14,000, mostly because the
+ring, its held copy, the core's staging copy and the working configuration
+are about 2,950 registers, each with its own enable mux, since the kit has
+no enable flop. The counts are estimates, and no
 function was added or removed for them.
 
 9 RTL freeze

@@ -257,6 +257,15 @@ N20         ``views-check-fails``                       16 bad inputs caught    
 N21         ``views-check``, block SPEF of the          SPEF names 10,621 instances     FAIL
             sign-off run of the layouts of run R3       with other masters, setup
                                                         -1.709 ns at ``hr``, slow
+N22         ``scan-shift-deneb_bfa``, layouts of R12    26 chains, longest 687 flops    PASS
+N23         ``clock-switch``, layouts of R12            18 runs, shortest phase         PASS
+                                                        4.334 ns, switches of at most
+                                                        68.3 ns
+N24         ``clock-report-deneb_bfa``, layouts of R12  insertion 4.653 to 4.894 ns,    PASS
+                                                        skew 0.216 ns
+N25         ``flat-timing``, layouts of R12             9 pairs, register hold          PASS
+                                                        +0.043 ns, setup +0.520 ns
+N26         ``views-check``, clean run of ``f8f1536``   pins and 9 pairs of timing      PASS
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the

@@ -59,6 +59,12 @@ R9     tone_chan  final          +0.829    0.000   +0.053  0         0      832,
 R9     deneb_bfa  clock tree     -0.244    -1.467  +0.066  .         .      .
 R9     deneb_bfa  global route   +0.695    0.000   +0.081  0         .      .
 R9     deneb_bfa  final          +0.984    0.000   +0.055  0         0      7,318,481
+R12    tone_chan  clock tree     +0.776    0.000   +0.060  .         .      .
+R12    tone_chan  global route   +0.275    0.000   +0.057  0         .      .
+R12    tone_chan  final          +0.815    0.000   +0.055  0         0      833,069
+R12    deneb_bfa  clock tree     -1.119    -25.94  +0.055  .         .      .
+R12    deneb_bfa  global route   +0.409    0.000   +0.042  0         .      .
+R12    deneb_bfa  final          +0.810    0.000   +0.041  0         0      7,321,266
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -68,7 +74,10 @@ slack check at the fast corner.
 From R5 on, the block's hold is the worst of its three modes. R5's final
 rows scale the router's own extraction by corner. From R6 on the final rows
 use parasitics extracted as sign-off extracts them and come after the ECO
-stage. Runs R6 to R8 are given in the records of R5 and R9.
+stage. Runs R6 to R8 are given in the records of R5 and R9, and R10 to R12
+in the record of R12. The block's setup after the tree is read with the
+slow corner's capacitance scale on placement estimates, which global
+routing and extraction do not bear out.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
