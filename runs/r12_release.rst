@@ -75,7 +75,7 @@ release runs for flat timing.
 =======================  ==================================================  =======
 Check                    Result                                              Verdict
 =======================  ==================================================  =======
-four-state               32 results, no unknown control output             PASS
+four-state               32 results, no unknown control output               PASS
 floorplan and scan       both levels                                         PASS
 scan shift               26 chains, longest 687 flops                        PASS
 clock switch             18 runs, shortest phase 4.334 ns, longest switch    PASS
