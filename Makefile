@@ -551,6 +551,8 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory check-case-eco
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory antenna-strict-fails
+	$(MAKE) --no-print-directory antenna-strict
 
 # The release runs of both levels on the present build: every check, with
 # the release bars and nothing open. The block's levels check reads the

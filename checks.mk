@@ -302,7 +302,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 CASE_DIR = $(CHECK_ROOT)/cases
 
 check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails sdf-stages-fails \
-                     views-check-fails
+                     views-check-fails antenna-strict-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist
@@ -390,3 +390,40 @@ sdf-stages-fails: $(CHECK_ROOT)/sdf/tone_chan_typ.sdf $(ROOT)/scripts/sdf_async_
 	    cat $(CASE_DIR)/sdf/filter.log; echo "sdf-stages-fails: the missing first stages were not caught"; exit 1; fi
 	@cat $(CASE_DIR)/sdf/filter.log
 	@echo "sdf-stages-fails: the missing first stages were caught as expected"
+
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck counts a diode that joins a gate only through a
+# higher metal as protection on every layer. A variant of it, written at
+# run time into the build folder, counts a diode only once the layers drawn
+# so far join it. It reads the final GDS of each level, the block with the
+# partitions merged, and passes on no marker.
+ANTENNA_DIR     = $(CHECK_ROOT)/antenna
+ANTENNA_THREADS = 6
+ANTENNA_PYTHON  = $(or $(PYTHON_EXE),python3)
+
+.PHONY: antenna-strict antenna-strict-fails
+antenna-strict: $(foreach level,$(LEVELS),antenna-strict-$(level))
+
+define antenna_level
+.PHONY: antenna-strict-$(1)
+antenna-strict-$(1):
+	$(ANTENNA_PYTHON) $(ROOT)/scripts/antenna_strict.py $(BUILD_ROOT)/$(1)/final/$(1).gds $(1) \
+	  $(ANTENNA_DIR)/$(1) --threads $(ANTENNA_THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call antenna_level,$(level))))
+
+# An inverter with a large Metal2 plate on its input fails without a diode
+# and with a diode joined only through Metal3, and passes with the diode on
+# the plate. The plate alone, with no gate, must stop the check.
+antenna-strict-fails:
+	$(ANTENNA_PYTHON) $(ROOT)/scripts/antenna_cases.py $(CASE_DIR)/antenna
+	@for case in bare:1 late:1 early:0 empty:2; do \
+	  name=$${case%:*}; expect=$${case#*:}; status=0; \
+	  $(ANTENNA_PYTHON) $(ROOT)/scripts/antenna_strict.py $(CASE_DIR)/antenna/antenna_$$name.gds antenna_$$name \
+	    $(CASE_DIR)/antenna/$$name --threads 1 || status=$$?; \
+	  if [ $$status -ne $$expect ]; then \
+	    echo "antenna-strict-fails: case $$name ended with status $$status, not $$expect"; exit 1; fi; \
+	done; echo "antenna-strict-fails: bare and late caught, early passed, empty stopped, as expected"

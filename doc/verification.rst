@@ -154,7 +154,21 @@ the two pick different registers for the mean clock arrival of the port
 budgets in mode ``shift``. Each moves a worst hold by about 0.1 ns
 (section 4).
 
-2.6 Limits
+2.6 Strict antenna check
+------------------------
+
+The kit's antenna deck gives a net the ratio limits with a diode as soon as
+any layer joins a diode to it. A gate that a partition's pin drives on
+Metal2 while its diode joins only through Metal4 is then held to the
+Metal2 limit with a diode, though the charge that the Metal2 etch collects
+has no path to the diode yet. The check writes a variant of the kit's deck
+into the build folder, in which a diode counts at a layer only once the
+layers up to that one join it, and every ratio is otherwise held to the
+limit without a diode. Each edit must match the kit's deck exactly once.
+The variant is run on the final GDS of each level, the block's with the
+partitions merged, and the check passes on no marker.
+
+2.7 Limits
 ----------
 
 The limits of the checks are given in the table. They come from
@@ -195,6 +209,8 @@ Target                    Work
                           timing from them in every mode and corner
 ``views-check-fails``     the bad inputs of the views check
 ``check-netlist-cases``   the bad inputs of section 5, each of which must fail
+``antenna-strict``        the strict antenna check of both levels' final GDS
+``antenna-strict-fails``  the bad inputs of the strict antenna check
 ========================  =====================================================================
 
 The inputs are chosen by the make variables below. The layout files are
@@ -266,6 +282,10 @@ N24         ``clock-report-deneb_bfa``, layouts of R12  insertion 4.653 to 4.894
 N25         ``flat-timing``, layouts of R12             9 pairs, register hold          PASS
                                                         +0.043 ns, setup +0.520 ns
 N26         ``views-check``, clean run of ``f8f1536``   pins and 9 pairs of timing      PASS
+N27         ``antenna-strict-fails``                    bare and late caught, early     PASS
+                                                        passed, empty stopped
+N28         ``antenna-strict``, layouts of R12          no marker at either level       PASS
+                                                        (partition 4 min, block 21 min)
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -422,6 +442,21 @@ without ``u_clkmux/en_hr``
 ``def_move_pin.awk``: ``clk_hr`` moved in the       the sign-off run timed another DEF
 block's DEF
 ==================================================  ===================================================
+
+The strict antenna check has the bad inputs below, small layouts that
+``antenna_cases.py`` writes. Each is an inverter whose input carries a
+20 by 20 um Metal2 plate, about 450 times its gate area. All four behaved
+as listed in run N27.
+
+=================================================  ===============================================
+Bad input                                          Result
+=================================================  ===============================================
+``bare``: no diode                                 12 markers, ``Ant.b`` from Metal2 up
+``late``: a diode joined only through Metal3,      12 markers, ``Ant.b`` from Metal2 up
+which the kit's deck counts as protection
+``early``: the diode on the plate, on Metal2       no marker (the one case that must pass)
+``empty``: the plate alone, without cells          the check stops, since no gate was checked
+=================================================  ===============================================
 
 6 Not yet checked
 =================
