@@ -18,13 +18,13 @@ in the top's loop column. Its function, ports and registers are given in
 *Deneb-BFA Specification* and *Deneb-BFA Interface*, and its constraints in
 *Deneb-BFA Timing Constraints*.
 
-Unless a figure names another run, the figures of these notes come from
-the layouts of run R9 (*Deneb-BFA Runs*) and from the sign-off runs
-``r9-blk-slack`` and ``r9-tc-slack`` on those layouts. The final layouts
-are those of run R12, which keep R9's outline, pins, blockages, grid and
-scan chains and differ in the top's placement, the spare groups of the
-band and the channels beside the loop SRAMs. The sign-off figures of R12,
-slack, drop and power among them, are in the README.
+The final layouts are those of run R12 (*Deneb-BFA Runs*). Unless a
+figure names another run, the figures of these notes come from the views
+and reports of the R12 layouts as ``make handoff`` rebuilds them, and from
+the slack and clocks checks of sign-off on those layouts. Their worst
+slacks equal those of the release runs of R12. Run R12 keeps the outline,
+grid and partition chains of run R9, and differs from it in the top's
+placement, pin positions, scan chains, clock tree and spare groups.
 
 The table gives the outline. Coordinates are in um from the lower-left
 corner of the die.
@@ -57,21 +57,32 @@ pins.
 =======
 
 The hand-off views below are built by ``make handoff`` into
-``build/handoff/``. None of them is kept in the repository, since every one
-is rebuilt from the sources.
+``build/handoff/LEVEL/``, where ``LEVEL`` is ``deneb_bfa`` or
+``tone_chan``. None of them is kept in the repository, since every one is
+rebuilt from the sources. The SPEF files come from the levels' sign-off
+runs, which must exist before ``make handoff`` can finish (README, section
+2).
 
-====================  ==================================================  =====================
-View                  Content                                             Level
-====================  ==================================================  =====================
-GDS                   layout, partitions, SRAMs and kit cells merged      block, partition
-LEF                   abstract with pins and obstructions                 block, partition
-Liberty               timing views, one per mode and corner, and one      block, partition
-                      per corner with ``scan_en`` free
-Verilog               final netlist with the antenna diodes               block, partition
-SPEF                  extracted parasitics of the sign-off run, one per   block, partition
-                      corner
-SDC                   constraints of modes ``hr``, ``lr``, ``shift``      block, partition
-====================  ==================================================  =====================
+The table lists the files of each level.
+
+========  ==================================  ==================================================
+View      File                                Content
+========  ==================================  ==================================================
+GDS       ``LEVEL.gds``                       layout, partitions, SRAMs and kit cells merged
+LEF       ``LEVEL.lef``                       abstract with pins and obstructions
+Liberty   ``lib/LEVEL_MODE_CORNER.lib``       timing views, one per mode and corner
+Liberty   ``lib/LEVEL_CORNER.lib``            timing views, one per corner, ``scan_en`` free
+Verilog   ``LEVEL.v``                         final netlist with the antenna diodes
+SPEF      ``spef/CORNER.spef``                extracted parasitics of the sign-off run, one per
+                                              sign-off corner
+SDC       ``LEVEL.sdc``                       constraints of modes ``hr``, ``lr``, ``shift``
+========  ==================================  ==================================================
+
+The final DEF of each level is not part of the hand-off. It stays in
+``build/LEVEL/final/LEVEL.def``, and the LEF gives the same pin shapes.
+The RTL, testbenches, constraints, flow scripts, sign-off configurations,
+documents and run records are delivered in the repository itself, in the
+folders listed in the README, section 3.
 
 Each timing view is written in a session with one corner loaded and from
 constraints without the slow library's driving cells, so that the fast view
@@ -79,10 +90,12 @@ carries the fast clock-to-output figures. The SPEF files are named by the
 sign-off corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and they are copied from the sign-off runs named by
 ``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa``. Those runs must
-have timed the same layouts, since the views check stops on a run of
-another DEF. The SDC selects its mode from ``TIMING_MODE`` and calls the
-sign-off command's procedure ``at_mean_arrival``, so the chip's timing
-session must provide it.
+have timed the same layouts. ``make handoff`` copies the SPEF files as it
+finds them, and only the views check stops on a block run of another DEF.
+The SDC selects its mode from ``TIMING_MODE`` and calls the sign-off
+command's procedure ``at_mean_arrival`` from the command's own
+``sdc.tcl``, which it sources. That file is not part of the hand-off, so
+the chip's timing session must provide the procedure.
 
 The GDS top cell is ``deneb_bfa``. It holds the cell ``tone_chan`` four
 times and the kit's SRAM and standard cells under the kit's own names.
@@ -104,31 +117,36 @@ is a rectangle of 0.20 um by 0.72 um on Metal2 or Metal4 that touches the
 die edge, and the pins lie on a 0.84 um track grid, where a Metal2 and a
 Metal4 pin often share one track.
 
+The flow places the north pins between x = 25.16 and 1,471.00 um and the
+south pins between x = 2,976.84 and 4,422.68 um. Their positions within
+these windows follow the top's placement, and they changed between runs R9
+and R12.
 The table gives the 152 signal pins by edge and layer, counted from the
-final DEF of run R9. Positions are the pin centres along the edge.
+block's LEF of run R12. Positions are the pin centres along the edge.
 
-=====================================  =====  ======  ====  ====================
-Ports                                  Edge   Layer   Pins  x (um)
-=====================================  =====  ======  ====  ====================
-``adc_data[47:0]``                     north  Metal2  32    1,362.06 to 1,455.30
-``adc_data[47:0]``                     north  Metal4  16    1,360.38 to 1,451.94
-``clk_lr``, ``adc_valid``              north  Metal2  2     1,469.58, 1,470.42
-``clk_hr``, ``adc_start``              north  Metal4  2     1,469.58, 1,470.42
-``scan_in[7:0]``, ``scan_out[7:0]``    south  both    16    2,977.38 to 2,983.26
-``ring_*``                             south  Metal2  7     3,265.50 to 3,587.22
-``scan_clk``, ``scan_en``              south  Metal2  2     3,583.86, 3,657.78
-``scan_out[25:16]``                    south  both    10    3,663.66 to 3,702.30
-``core_rst_n``, ``test_mode``          south  Metal2  2     3,702.30, 3,704.82
-``res_*``, ``sys_rst_n``               south  Metal2  33    3,981.18 to 4,199.58
-``res_tdata[14,20,21]``                south  Metal4  3     4,170.18 to 4,198.74
-``clk_sys``                            south  Metal2  1     4,040.82
-``scan_in[25:16]``                     south  both    10    4,407.90 to 4,411.26
-``scan_in[15:8]``, ``scan_out[15:8]``  south  both    16    4,416.30 to 4,422.18
-=====================================  =====  ======  ====  ====================
+=======================================  =====  ======  ====  ====================
+Ports                                    Edge   Layer   Pins  x (um)
+=======================================  =====  ======  ====  ====================
+``adc_data[47:0]``                       north  Metal2  28    1,361.22 to 1,450.26
+``adc_data[47:0]``                       north  Metal4  20    1,372.14 to 1,449.42
+``clk_lr``, ``adc_valid``                north  Metal2  2     1,469.58, 1,470.42
+``clk_hr``, ``adc_start``                north  Metal4  2     1,469.58, 1,470.42
+``scan_in[7:0]``, ``scan_out[7:0]``      south  both    16    2,977.38 to 2,983.26
+``res_*``, ``sys_rst_n``                 south  Metal2  29    3,151.26 to 3,224.34
+``res_tdata[11,12,17,23,24,28,30]``      south  Metal4  7     3,152.10 to 3,190.74
+``clk_sys``                              south  Metal2  1     3,201.66
+``core_rst_n``, ``test_mode``            south  Metal2  2     3,360.42, 3,547.74
+``ring_*``                               south  Metal2  7     3,510.78 to 3,914.82
+``scan_clk``, ``scan_en``                south  Metal2  2     3,515.82, 3,677.94
+``scan_out[25:16]``                      south  Metal2  10    3,682.14 to 3,730.02
+``scan_in[25:16]``                       south  both    10    4,407.90 to 4,411.26
+``scan_in[15:8]``, ``scan_out[15:8]``    south  both    16    4,416.30 to 4,422.18
+=======================================  =====  ======  ====  ====================
 
-In all, 34 pins are on Metal2 and 18 on Metal4 at the north edge, and 75 on
-Metal2 and 25 on Metal4 at the south edge. Of the scan pins, 22 are on
-Metal4 and 30 on Metal2. The DEF and the LEF give the position of every bit.
+In all, 30 pins are on Metal2 and 22 on Metal4 at the north edge, and 72 on
+Metal2 and 28 on Metal4 at the south edge. Of the scan pins, 21 are on
+Metal4 and 31 on Metal2. The LEF, and the final DEF in the build, give the
+position of every bit.
 The LEF carries the antenna figures of every signal pin, and each input has
 an antenna diode next to its pin. Inputs other than the clocks,
 ``test_mode`` and ``scan_en`` enter through a ``sg13g2_buf_2``.
@@ -143,7 +161,7 @@ edges. The channels between the columns and the north band are inside the
 obstructions and carry the top's own wires.
 
 The table gives the obstructions and the nearest drawn metal to each edge of
-the outline, measured on the GDS of run R9.
+the outline, measured on the GDS of run R12.
 
 ==========  ==============  ======  ======  ======  ======
 Layer       Obstruction     West    East    South   North
@@ -152,7 +170,7 @@ Metal1      whole outline   4.80    4.80    7.34    7.34
 Metal2      whole outline   7.38    9.84    pins    pins
 Metal3      whole outline   7.34    9.80    0.38    0.38
 Metal4      whole outline   7.38    9.84    pins    pins
-Metal5      whole outline   7.34    9.80    0.38    7.25
+Metal5      whole outline   7.34    9.80    0.38    0.38
 TopMetal1   whole outline   7.20    9.66    1.10    6.93
 TopMetal2   whole outline   4.80    4.80    8.00    12.20
 ==========  ==============  ======  ======  ======  ======
@@ -177,8 +195,8 @@ other way, because the abstract blocks TopMetal2 over the whole outline.
 The chip's straps must therefore lie on the same tracks and meet the
 block's straps at their west and east ends.
 
-The table gives the pin shapes in the DEF and the LEF of run R9, in um from
-the block's lower-left corner.
+The table gives the pin shapes in the LEF of run R12, in um from the
+block's lower-left corner.
 
 =====  ======  ===========================  ===============================
 Net    Straps  Centre y                     x
@@ -213,7 +231,7 @@ Metal1             0.44 um    row         horizontal    cell rails
 =================  =========  ==========  ============  ===============================
 
 Each pitch is that of one net, with the straps of ``VDD`` and ``VSS``
-alternating between. In the DEF of run R9 the TopMetal2 straps are joined
+alternating between. In the DEF of run R12 the TopMetal2 straps are joined
 to the TopMetal1 straps below them by 2,400 TopVia2 arrays on ``VDD`` and
 2,649 on ``VSS``, the partitions' pins included.
 
@@ -226,18 +244,18 @@ drops add. Sign-off measures each level from ideal supplies on its own
 supply pins, so the drop of the chip's grid up to the block's pins is in
 neither figure, and the 3% is taken up by the two levels of the block.
 
-The table gives the last sign-off figures, which were measured on the
-layouts of run R4. The grid has not changed since, but the drop of the
-layouts of run R9 was not measured.
+The table gives the figures of the release runs of both levels on the
+layouts of run R12, as the README and *Deneb-BFA Runs* (record of R10 to
+R12) give them.
 
 ================================  ========  ============  =============
 Figure                            Limit     Result        Run
 ================================  ========  ============  =============
-static drop, partition            1.5%      0.029%        F2
-static drop, top's grid           1.5%      0.072%        F3
-static drop, sum of the levels    3%        0.101%        F2, F3
-power, block with partitions      .         66.6 mW       F3
-power, one partition              .         7.65 mW       F2
+static drop, partition            1.5%      0.072%        R12
+static drop, top's grid           1.5%      0.160%        R12
+static drop, sum of the levels    3%        0.232%        R12
+power, block with partitions      .         137.9 mW      R12
+power, one partition              .         25.29 mW      R12
 ================================  ========  ============  =============
 
 The power is that of the workload testbench in mode ``hr`` at the typical
@@ -250,17 +268,17 @@ own sign-off run, and the drop is static only.
 6.1 Clock pins
 --------------
 
-The table gives the clock pins, with the pin load of the typical view of
-mode ``hr``.
+The table gives the clock pins of run R12, with the pin load of the
+typical view of mode ``hr`` (``deneb_bfa_hr_typ.lib``).
 
 ============  ======  ======  =========  ===========  ==========================
 Pin           Edge    Layer   x (um)     Load (fF)    Period
 ============  ======  ======  =========  ===========  ==========================
-``clk_hr``    north   Metal4  1,469.58   48.3         8.680 ns
-``clk_lr``    north   Metal2  1,469.58   11.3         16.000 ns
-``clk_sys``   south   Metal2  4,040.82   58.5         8.000 ns, 40.000 in shift
-``ring_clk``  south   Metal2  3,457.86   25.0         40.000 ns
-``scan_clk``  south   Metal2  3,583.86   6.3          40.000 ns, shift only
+``clk_hr``    north   Metal4  1,469.58   24.4         8.680 ns
+``clk_lr``    north   Metal2  1,469.58   20.0         16.000 ns
+``clk_sys``   south   Metal2  3,201.66   67.6         8.000 ns, 40.000 in shift
+``ring_clk``  south   Metal2  3,860.22   66.9         40.000 ns
+``scan_clk``  south   Metal2  3,515.82   5.0          40.000 ns, shift only
 ============  ======  ======  =========  ===========  ==========================
 
 The chip must keep both sample clocks running whenever the clock source can
@@ -278,38 +296,39 @@ block's pin. In modes ``hr`` and ``lr``
 ``clk_core`` comes from ``clk_hr`` or ``clk_lr`` through the mux at the
 north-west, and in mode ``shift`` from ``scan_clk`` on the south edge.
 
-The table gives the arrivals as sign-off run ``r9-blk-slack`` times them,
-in ns from the pin. Each is the mean over the block's own registers of the
-clock, with the earliest and latest register in parentheses. SRAM clock
-pins and the partitions' registers are not among them.
+The table gives the arrivals as the clocks check of sign-off times them on
+the layouts of run R12, in ns from the pin. Each is the mean over the
+block's own registers of the clock. SRAM clock pins and the partitions'
+registers are not among them.
 
-======  ======  =======================  ==============  ==============
-Mode    Corner  ``clk_core``             ``clk_sys``     ``ring_clk``
-======  ======  =======================  ==============  ==============
-hr      slow    4.846 (4.772 to 4.960)   0.419           0.827
-hr      typ     3.066 (3.018 to 3.141)   0.268           0.536
-hr      fast    2.082 (2.048 to 2.133)   0.182           0.373
-lr      slow    4.850 (4.776 to 4.965)   0.419           0.827
-lr      typ     3.064 (3.016 to 3.139)   0.268           0.536
-lr      fast    2.078 (2.044 to 2.129)   0.182           0.373
-shift   slow    7.424 (7.349 to 7.538)   0.419           0.827
-shift   typ     4.487 (4.439 to 4.562)   0.268           0.536
-shift   fast    2.896 (2.862 to 2.948)   0.182           0.373
-======  ======  =======================  ==============  ==============
+======  ======  ============  ===========  ============
+Mode    Corner  ``clk_core``  ``clk_sys``  ``ring_clk``
+======  ======  ============  ===========  ============
+hr      slow    4.811         0.487        1.263
+hr      typ     3.014         0.304        0.792
+hr      fast    2.021         0.201        0.525
+lr      slow    4.836         0.487        1.263
+lr      typ     3.029         0.304        0.792
+lr      fast    2.030         0.201        0.525
+shift   slow    6.176         0.487        1.263
+shift   typ     3.799         0.304        0.792
+shift   fast    2.481         0.201        0.525
+======  ======  ============  ===========  ============
 
-The means are over 4,145 ``clk_core`` registers, 64 ``clk_sys`` registers
-and 1,592 ``ring_clk`` registers. The ``clk_sys`` and ``ring_clk`` trees
-are the same in every mode. The specification's window for ``clk_core`` is
-4.3 to 5.1 ns from ``clk_hr`` or ``clk_lr`` at the slow corner in modes
-``hr`` and ``lr``, and no limit applies in ``shift``. The six flops of the
-mux's enables and their synchronizers, on ``clk_hr`` and ``clk_lr``
-themselves, arrive 0.16 to 0.18 ns after the pin at the slow corner.
+The ``clk_sys`` and ``ring_clk`` trees are the same in every mode. The
+specification's window for ``clk_core`` is 4.3 to 5.1 ns from ``clk_hr``
+or ``clk_lr`` at the slow corner in modes ``hr`` and ``lr``, and no limit
+applies in ``shift``. The clock report, which takes in the partitions'
+registers, puts every ``clk_core`` register of run R12 between 4.653 and
+4.868 ns in mode ``hr`` and between 4.678 and 4.894 ns in mode ``lr`` at
+the slow corner (README, section 1). The six flops of the mux's enables
+and their synchronizers, on ``clk_hr`` and ``clk_lr`` themselves, arrive
+at a mean of 0.175 ns and 0.166 ns after their pins at the slow corner.
 
-Sign-off run ``blk-r9-layout`` ran the clocks check on the same block
-layout and found the same means. Its 62 port registers of ``clk_core`` lie
-within 0.099 ns of the mean at the slow corner, against the
-specification's 0.25 ns, the block's own ``clk_core`` registers span
-0.189 ns, and no clock pin has a slew above 106 ps at the typical corner.
+In the same check the 62 port registers of ``clk_core`` lie within
+0.111 ns of the mean at the slow corner, against the specification's
+0.25 ns, the clock skew among the block's own registers is at most
+0.245 ns, and no clock pin has a slew above 67 ps at the typical corner.
 
 6.3 Resets
 ----------
@@ -359,14 +378,14 @@ accepted trace left the capture register. While an update is pending, a
 trace that sees no valid beat for 64 cycles is cut, so that a stopped
 stream cannot hold it back.
 
-The table gives the switch figures of the clock switch simulation, which
-ran on the layouts of run R4 (run N12, *Deneb-BFA Netlist Verification*).
+The table gives the switch figures of the clock switch simulation on the
+layouts of run R12 (*Deneb-BFA Runs*, record of R10 to R12).
 
 ==============================  ==============================  =======================
 Figure                          Limit                           Result
 ==============================  ==============================  =======================
-switch time, both directions    8 ``clk_lr`` cycles (128 ns)    at most 68.5 ns
-shortest ``clk_core`` phase     4.3 ns                          4.338 ns
+switch time, both directions    8 ``clk_lr`` cycles (128 ns)    at most 68.3 ns
+shortest ``clk_core`` phase     4.3 ns                          4.334 ns
 ``clk_core`` period after       source period within 50 ps      18 runs pass
 ==============================  ==============================  =======================
 
@@ -441,28 +460,28 @@ of section 6.2. Inputs are driven by ``sg13g2_buf_4`` and outputs carry
 the chip's own transitions apply.
 
 The table gives the worst setup and hold slack of every mode and corner in
-ns, from sign-off runs ``r9-blk-slack`` and ``r9-tc-slack``. The block is
-timed with the partitions' views.
+ns, from the slack check of sign-off on the layouts of run R12 at both
+levels. The block is timed with the partitions' views.
 
 ======  ======  ===========  ==========  ===============  ==============
 Mode    Corner  Block setup  Block hold  Partition setup  Partition hold
 ======  ======  ===========  ==========  ===============  ==============
-hr      slow    +0.984       +0.254      +0.838           +0.188
-hr      typ     +2.486       +0.142      +2.371           +0.103
-hr      fast    +2.960       +0.077      +3.241           +0.046
-lr      slow    +1.660       +0.254      +7.939           +0.188
-lr      typ     +2.486       +0.142      +9.472           +0.103
-lr      fast    +2.960       +0.077      +10.210          +0.046
-shift   slow    +2.375       +0.254      +25.390          +0.188
-shift   typ     +3.762       +0.142      +25.966          +0.103
-shift   fast    +3.876       +0.077      +26.290          +0.046
+hr      slow    +0.811       +0.250      +0.826           +0.188
+hr      typ     +2.613       +0.140      +2.359           +0.103
+hr      fast    +3.030       +0.070      +3.236           +0.048
+lr      slow    +1.887       +0.250      +7.927           +0.188
+lr      typ     +2.613       +0.140      +9.460           +0.103
+lr      fast    +3.030       +0.070      +10.190          +0.048
+shift   slow    +2.867       +0.250      +25.325          +0.188
+shift   typ     +3.748       +0.140      +25.930          +0.103
+shift   fast    +3.869       +0.070      +26.270          +0.048
 ======  ======  ===========  ==========  ===============  ==============
 
-Flat timing of the layouts of run R9, with the partitions' routed
-netlists and the parasitics of the same two runs, passed every register
-path in all nine pairs, with setup at least +0.939 ns (``hr``, slow) and
-hold at least +0.064 ns (fast). Its port paths are reported and not
-judged (section 13).
+Flat timing of the layouts of run R12, with the partitions' routed
+netlists and the parasitics of the release runs, passed every register
+path in all nine pairs, with setup at least +0.520 ns and hold at least
++0.043 ns (README, section 1). Its port paths are reported and not judged
+(section 13).
 
 10 Test
 =======
@@ -475,8 +494,8 @@ held inactive and the ADC pins held. Each chain shifts on its own clock, so
 40 ns (25 MHz). The scan ports' budgets are a quarter of that period at
 the input and at the output, on the clock of the chain's end register.
 
-The table gives the chains of run R9, from the scan reports of both
-levels. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and
+The table gives the chains of run R12, from the scan reports of both
+levels (``scan_chains.rpt`` in ``build/LEVEL/orfs/reports/ihp-sg13g2/LEVEL/base/``). Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and
 partition ``u_tone``\ *t* holds chains 4 *t* to 4 *t* + 3, its own chains
 0 to 3.
 
@@ -487,12 +506,12 @@ Chains                   Level           Shift clock   Flops
 1, 5, 9, 13              partition       ``scan_clk``  374 each
 2, 6, 10, 14             partition       ``scan_clk``  374 each
 3, 7, 11, 15             partition       ``scan_clk``  375 each
-16 to 21                 top, clk_core   ``scan_clk``  684, 691, 680, 684, 685, 685
+16 to 21                 top, clk_core   ``scan_clk``  683, 687, 685, 684, 685, 685
 22                       top, clk_sys    ``clk_sys``   63
 23 to 25                 top, ring_clk   ``ring_clk``  529, 528, 529
 =======================  ==============  ============  =====================================
 
-The longest chain holds 691 flops against the limit of 700. The flops on
+The longest chain holds 687 flops against the limit of 700. The flops on
 ``clk_hr`` and ``clk_lr`` (the clock mux's enables and their
 synchronizers) and the spare flops are on no chain. Only shift is a
 mode of the constraints, so a capture cycle with ``test_mode`` high and
@@ -527,7 +546,8 @@ tree and the outputs are open. A cell is named ``spare_CC_RR_NAME`` and its tie 
 ``spare_CC_RR_low`` and ``spare_CC_RR_high``, where the group's grid point
 lies at (CC + 0.5, RR + 0.5) x 200 um from the core's lower-left corner.
 
-The table gives the groups of run R12 from the levels' ``spare_cells.rpt``,
+The table gives the groups of run R12 from the levels' ``spare_cells.rpt``
+(in ``build/LEVEL/orfs/reports/ihp-sg13g2/LEVEL/base/``),
 with the lower-left corner of each row in um from the level's own origin.
 
 ==========  ====  =========  ================================  ==========================
@@ -547,8 +567,8 @@ block       6     1,304.10   6, 7                              ``clk_core``
 Flops not named otherwise are on ``clk_core``. The row of column CC
 starts at x = 200 CC + 87.5 um in the partition and 200 CC + 89.9 um in
 the block, rounded to the 0.48 um site grid. The partition has 21 groups
-(168 cells, 2,362 um2) between its northern and southern SRAMs, and the top has 43
-groups (344 cells, 4,837 um2), 23 in the loop column and 20 in the north
+(168 cells, 2,362 um2) between its northern and southern SRAMs, and the top has 25
+groups (200 cells, 2,812 um2), 23 in the loop column and 2 in the north
 band. Each partition instance holds its own 21 groups, named
 ``u_tone``\ *t*\ ``/spare_CC_RR_NAME``.
 
@@ -560,15 +580,16 @@ modes ``hr``, ``lr`` and ``shift`` at both corners with sign-off's
 parasitics and repairs what misses. It sizes cells first and adds buffers
 where sizing cannot help, legalizes the changed cells, takes out and puts
 back fill cells around them, routes the touched nets again and lists every
-change in ``eco.rpt``. It repairs hold to 0.04 ns in the partition and
+change in ``eco.rpt`` (beside the scan report). It repairs hold to 0.04 ns in the partition and
 0.06 ns in the block, in up to three rounds. The stage adds and moves
 cells, so it is a step of the layout flow and not a metal-only change.
 
-In run R9 it left the partition unchanged, since nothing missed. In the
-block it added two cells (``hold12124``, a ``sg13g2_dlygate4sd1_1``, and
-``hold12125``, a ``sg13g2_buf_1``) for two hold endpoints of mode
-``shift`` at the fast corner, which rose from +0.020 to +0.072 ns, and
-routed four nets again with no routing fault.
+In run R12 it left the partition unchanged, since nothing missed. In the
+block it added three cells (``hold12921``, a ``sg13g2_dlygate4sd1_1``,
+``hold12922``, a ``sg13g2_buf_2``, and ``hold12923``, a ``sg13g2_buf_1``)
+for three hold endpoints of mode ``shift`` at the fast corner, whose worst
+hold rose from +0.025 to +0.061 ns, and routed six nets again with no
+routing fault.
 
 12.3 Metal-only change
 ----------------------
@@ -585,8 +606,12 @@ project runs these steps. They are:
 
 1. Choose the groups nearest the logic to change from ``spare_cells.rpt``,
    with a flop only on the clock that its group gives it.
-2. Read the level's routed database (``6_final.odb``) into OpenROAD with
-   the libraries of the flow.
+2. Read the level's routed database
+   (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/6_final.odb``) with
+   the libraries of the flow into the place-and-route tool named in
+   ``tools/README.rst``, which takes OpenROAD's commands. That tool writes a
+   newer database revision than OpenROAD reads, so OpenROAD itself must
+   start from the final DEF (``build/LEVEL/final/LEVEL.def``).
 3. Clear dont_touch on each spare cell to be used and on its group's tie
    nets (``unset_dont_touch``), since an edit of a dont_touch instance or
    net is refused.
@@ -629,25 +654,16 @@ The following are not checked, or are checked only in part.
 
 * Density is checked at neither level. The block's DRC leaves out the
   kit's extra rules, which take hours on the block, and the partition's
-  sign-off runs them. On the layouts of run R9 the block's DRC passed in
-  run ``blk-r9-layout`` on those terms.
-* The static drop and the power were last measured on the layouts of run
-  R4 (runs F2 and F3), and not on those of run R9. The drop is static,
-  from ideal supplies on the pins, and the partitions' power is that of
-  their Liberty and activity, so both are estimates.
-* In the partition's sign-off run ``tc-r9-layout``, which did not run to
-  its end, the electrical check fails on ``scan_in[2]`` and ``scan_in[3]``,
-  which meet logic with no buffer or pad between. Its other checks up to
-  LVS passed, and its DRC gave no verdict.
-* The clock report of *Deneb-BFA Netlist Verification*, which takes in the
-  partitions' registers, the scan shift and clock switch simulations and
-  the views check last ran on the layouts of run R4 (runs N9 to N21). On
-  the layouts of run R9 only sign-off and flat timing ran.
+  sign-off runs them. On the layouts of run R12 the block's DRC passed in
+  its release run on those terms.
+* The drop is static, from ideal supplies on the pins, and the partitions'
+  power is that of their Liberty and activity, so both are estimates.
 * Flat timing reports the port paths without judging them, since its mean
   clock arrival takes in the partitions' registers. On the layouts of run
   R9 the scan inputs read hold down to -0.056 ns in mode ``shift`` against
   that mean (``scan_in[20]`` to ``u_adc_in/smp_data[138]``, fast corner),
-  where sign-off passes them.
+  where sign-off passes them. The port paths of run R12 are not given
+  here.
 * Hold across the partition boundary with the real clock skew is judged
   only by flat timing.
 * A capture cycle of the scan test is not timed (section 10).
@@ -659,7 +675,8 @@ The following are not checked, or are checked only in part.
   sign-off, not each path, and it times the block only. It checks
   blockages on the metal layers, not on the cut layers, and compares
   neither the LEF's antenna figures nor the Liberty's arcs and tables with
-  anything.
-* In the sign-off runs F2 and F3, five mutants of the partition survive,
+  anything. It runs only against a block sign-off run that ended SIGNOFF
+  PASS.
+* In the release runs of run R12, five mutants of the partition survive,
   all keeping the clock gate's drain counter running longer, which no port
   shows, and one mutant of the block survives that changes no output.
