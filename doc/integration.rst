@@ -22,7 +22,10 @@ The final layouts are those of run R12 (*Deneb-BFA Runs*). Unless a
 figure names another run, the figures of these notes come from the views
 and reports of the R12 layouts as ``make handoff`` rebuilds them, and from
 the slack and clocks checks of sign-off on those layouts. Their worst
-slacks equal those of the release runs of R12. Run R12 keeps the outline,
+slacks equal those of the release runs of R12. Release 1.0 (commit
+``84c791f``, run F4) rebuilt these layouts from a clean checkout with the
+same final DEF at both levels, and its sign-off runs and own checks gave
+the same figures. Run R12 keeps the outline,
 grid and partition chains of run R9, and differs from it in the top's
 placement, pin positions, scan chains, clock tree and spare groups.
 
@@ -662,8 +665,9 @@ The following are not checked, or are checked only in part.
   clock arrival takes in the partitions' registers. On the layouts of run
   R9 the scan inputs read hold down to -0.056 ns in mode ``shift`` against
   that mean (``scan_in[20]`` to ``u_adc_in/smp_data[138]``, fast corner),
-  where sign-off passes them. The port paths of run R12 are not given
-  here.
+  where sign-off passes them. In run F4 on the layouts of R12 the port
+  paths' worst hold in flat timing was +0.035 ns and their worst setup
+  +1.819 ns, both positive in every mode and corner.
 * Hold across the partition boundary with the real clock skew is judged
   only by flat timing.
 * A capture cycle of the scan test is not timed (section 10).

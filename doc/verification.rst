@@ -285,7 +285,7 @@ N26         ``views-check``, clean run of ``f8f1536``   pins and 9 pairs of timi
 N27         ``antenna-strict-fails``                    bare and late caught, early     PASS
                                                         passed, empty stopped
 N28         ``antenna-strict``, layouts of R12          no marker at either level       PASS
-                                                        (partition 4 min, block 21 min)
+                                                        (4 and 21 minutes)
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the

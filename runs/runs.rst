@@ -114,3 +114,8 @@ Runs F1 and F2 ran ``make signoff`` from clean checkouts and rebuilt the
 layouts of run R4 exactly, and F3 repeated the block's sign-off on the
 build of F2. They have one record together, which gives the
 sign-off verdicts of both levels.
+
+Run F4 is release 1.0. It ran ``make signoff`` and then ``make
+signoff-release`` from a clean checkout of commit ``84c791f``, rebuilt the
+layouts of run R12 with the same final DEF at both levels, and passed at
+both levels with and without the release bars (record of F4).
