@@ -19,9 +19,11 @@ XCHECK_RUN = $(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top deneb_bfa_xcheck_tb \
 
 .PHONY: xcheck xcheck-fails
 
+XCHECK_RTL ?= $(abspath $(wildcard $(ROOT)/rtl/*.sv))
+
 $(XCHECK_DIR)/files.f: FORCE
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(abspath $(wildcard $(ROOT)/rtl/*.sv)) $(SIM_KIT_MODELS) \
+	@printf '%s\n' $(XCHECK_RTL) $(SIM_KIT_MODELS) \
 	  $(ROOT)/tb/deneb_bfa_xcheck_tb.sv > $@
 
 # Passes only with the simulator's exit code 0 and the bench's pass line.
@@ -36,3 +38,27 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	  echo "four-state check passed without resets"; exit 1; fi
 	grep -q 'control output unknown' $(XCHECK_DIR)/xcheck-bad.log
 	@echo "four-state check fails without resets, as it must"
+
+# ----------------------------------------------------------------------------
+# One run of the block testbench
+# ----------------------------------------------------------------------------
+
+# The simulator ends with 0 on BENCH FAIL as well, so the bench's last
+# verdict line decides. A run with no verdict line fails whatever was
+# expected. BENCH_EXPECT is pass or fail.
+BENCH_DIR    ?= $(BUILD_ROOT)/bench
+BENCH_RTL    ?= $(RTL_SOURCES)
+BENCH_FILE   ?= $(ROOT)/tb/deneb_bfa_tb.sv
+BENCH_EXPECT ?= pass
+
+.PHONY: bench-run
+bench-run:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(SIM_KIT_MODELS) $(BENCH_FILE) > $(BENCH_DIR)/files.f
+	$(SIM_EXE) sim -f $(BENCH_DIR)/files.f --top deneb_bfa_tb --seed 1 +notimingchecks $(BENCH_ARGS) \
+	  > $(BENCH_DIR)/run.log 2>&1 || true
+	@verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.log | tail -1 | cut -d' ' -f2 | tr A-Z a-z); \
+	  if [ -z "$$verdict" ]; then tail -5 $(BENCH_DIR)/run.log; echo "bench-run: no verdict in $(BENCH_DIR)/run.log"; exit 1; fi; \
+	  grep -m2 -E '^ERROR|^BENCH' $(BENCH_DIR)/run.log || true; \
+	  if [ "$$verdict" != "$(BENCH_EXPECT)" ]; then echo "bench-run: $(BENCH_ARGS) ended $$verdict, expected $(BENCH_EXPECT)"; exit 1; fi; \
+	  echo "bench-run: $(BENCH_ARGS) ended $$verdict, as expected"
