@@ -19,7 +19,11 @@ further cases. A third round read the specification after it had changed
 the architecture for the second round's cases. A fourth round read the
 changes made during layout closure: the corner scales and hold margins,
 the ECO stage after routing, the partition view for every mode, the
-block's shift-mode repair and the spare cells (findings 26 to 33). No flow
+block's shift-mode repair and the spare cells (findings 26 to 33). A fifth
+round read ECO 1, the loop freeze, with its RTL patch and a first version of
+its layout script, and worked the first update beyond the primed length, a
+freeze set or released within an average, ``loop_en``, the closing word, a
+core reset and a clock switch through it (findings 34 to 41). No flow
 or simulation was run by the reviewers.
 
 2 Findings
@@ -275,6 +279,64 @@ testbench, and flow runs by their record in ``runs/``.
        both levels, and the integration notes say which view serves which
        mode.
      - ``views-check``
+   * - 34
+     - The specification said that in release 1.0 the setting 15/15 moves
+       the estimate by up to two codes an update. With a stored integrator
+       of 1000 and no error the estimate moves by 1000, and every negative
+       error walks the integrator towards -8192.
+     - minor
+     - The rationale gives the integrator's walk and the estimate's move.
+     - ``run:freeze`` on the released RTL, which fails at the first frozen
+       average (record of ECO 1)
+   * - 35
+     - After a frozen trace has primed a position, its first update after the
+       release starts from ``start_est`` with ``first`` = 0, against the
+       result word's definition of ``first``.
+     - minor
+     - ``first`` is defined as "the position had no written state", and the
+       freeze rule states the case.
+     - ``run:freeze`` (positions 64 to 95 of the longer trace)
+   * - 36
+     - A frozen update that shortens the trace discards the map above the
+       new length, which the freeze rule did not say.
+     - minor
+     - The freeze rule says which positions it keeps.
+     - none (documentation); no run shortens the trace during a freeze
+   * - 37
+     - "After the transfer the loop is frozen again" holds only while the
+       ring's held configuration has both fields at 15. A ring reset returns
+       it to its defaults.
+     - note
+     - The core-reset case is qualified and says that the map is lost.
+     - ``run:freeze`` (core reset while frozen); the ring reset during a
+       freeze is not run
+   * - 38
+     - A frozen update keeps a stored pair that may no longer bracket the
+       estimate after the tones moved, and the first update after the
+       release measures with it.
+     - note
+     - Stated in the freeze rule.
+     - ``run:freeze`` (tones and table changed while frozen, then released)
+   * - 39
+     - The layout change was not described: far spare groups, flops with Q
+       only and bits held as complements, and the scan input of the held
+       flag's register.
+     - note
+     - The specification gives the gate plan, the polarities, the choice of
+       nets and groups, and that only the functional input moves.
+     - ECO 1's sign-off (frozen, equiv, slack, electrical) and scan shift on
+       its netlist
+   * - 40
+     - The first layout script matched a tie cell as well as the register
+       ``u_fll_pi/context_25[43]`` and stopped.
+     - note
+     - Only cells with a clock pin are taken as registers.
+     - ECO 1 layout run (record of ECO 1)
+   * - 41
+     - The RTL patch's comment defended the change at length.
+     - note
+     - Shortened to the rule and the reason why sampling at stage 25 is safe.
+     - none
 
 3 Suspected, not shown
 ======================

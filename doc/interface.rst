@@ -145,8 +145,8 @@ Field              Bits             Width  Reset        Function
 ``tone_on``        3:0              4      0x0          bit *t*: tone *t* (partition ``u_tone``\ *t*) is on
 ``mode_lr``        4                1      0            1: long-range mode, ``clk_core`` from ``clk_lr``
 ``loop_en``        5                1      0            1: the loop updates and results are sent
-``kp_shift``       9:6              4      2            proportional shift
-``ki_shift``       13:10            4      6            integral shift
+``kp_shift``       9:6              4      2            proportional shift; 15 with ``ki_shift`` = 15 freezes the loop
+``ki_shift``       13:10            4      6            integral shift; 15 with ``kp_shift`` = 15 freezes the loop
 ``trace_len_m1``   24:14            11     2047         *L* - 1; values below 31 act as 31
 ``avg_m1``         32:25            8      0            *N* - 1, traces per average
 ``start_est``      48:33            16     0x8000       start estimate of the loop
@@ -192,8 +192,8 @@ Bits       Field         Meaning
 15:0       ``est``       new estimate (the kept one if ``held``)
 26:16      ``pos``       position in the trace
 28:27      ``pair``      pair select used by this update
-29         ``held``      the state was kept: a tone of the pair is off, or both sums are 0
-30         ``first``     the update started from ``start_est``
+29         ``held``      the state was kept: a tone of the pair is off, both sums are 0, or frozen
+30         ``first``     the position had no written state, so the update started from ``start_est``
 31         ``dropped``   one or more results were dropped since the previous written result
 =========  ============  ================================================================
 

@@ -216,9 +216,9 @@ Each update of position *p* on the last trace of an average, while
    a core reset, after the loop is started, or at a position at or beyond
    the primed length, see below) *e* = ``start_est``, *g* = 0 and *s* is the
    pair that brackets ``start_est``. Such an update is marked ``first``.
-2. **Hold rule.** If tone *s* or *s* + 1 is off, or both sums are zero, the
-   state is kept (*e*, *g* and *s* are written back unchanged) and the result
-   is marked ``held``.
+2. **Hold rule.** If tone *s* or *s* + 1 is off, or both sums are zero, or
+   the loop is frozen (ECO 1, section 10), the state is kept (*e*, *g* and
+   *s* are written back unchanged) and the result is marked ``held``.
 3. **Normalization.** With *A* and *B* the sums of tones *s* and *s* + 1,
    *z* is the number of leading zeros of (*A* OR *B*), and
    *a* = ((*A* << *z*) >> 16) and *b* = ((*B* << *z*) >> 16), both 16 bits.
@@ -241,6 +241,11 @@ The primed length *R* counts the positions that have a written state. It is
 becomes min(*R*, *L*) when an update is applied. When the update of position
 *L* - 1 of a last trace is started, *R* becomes *L*. A position *p* uses its
 stored word if *p* < *R*.
+
+**Freeze (ECO 1, a change to release 1.0).** While ``kp_shift`` and
+``ki_shift`` of the working configuration are both 15, the loop is frozen:
+every update takes the hold rule of step 2 whatever its sums and tones
+(section 10).
 
 3.7 Results
 -----------
@@ -821,4 +826,117 @@ The RTL was frozen after both levels had reached GDS and a full sign-off run
 in every mode. A later change needs a reason from a report, a review or a
 failing test, and every landing keeps the testbench's coverage at 90% of
 lines and branches or more.
+
+10 ECO 1: loop freeze
+=====================
+
+ECO 1 is a change to release 1.0. The host must be able to freeze the
+loop's map while it retunes the tones or rewrites the table, with results
+still sent at every position. The register map has no free bit, so the
+freeze is encoded in a setting that has no use as gains: ``kp_shift`` = 15
+together with ``ki_shift`` = 15. In release 1.0 that setting still moves
+the state. Since err >>> 15 is -1 for every negative error and 0 below
++32768, the integrator walks towards -8192 under negative errors, and the
+estimate moves by the whole new integrator at every update (with *g* =
+1000 and err = 0, by 1000 codes).
+
+10.1 Rule
+---------
+
+While both fields of the working configuration are 15, every update is held
+exactly as by the hold rule of section 3.6, step 2: the state word {*s*,
+*g*, *e*} is written back unchanged, and the result carries *e*, the pair
+*s* and ``held`` = 1. Every other setting, 15 in one field alone among
+them, behaves as in release 1.0. The rule follows from the rest of the
+specification in these cases.
+
+* **First updates.** An update at a position at or beyond the primed length
+  *R*, or the first after a core reset or after ``loop_en`` is set, takes
+  *e* = ``start_est``, *g* = 0 and the pair that brackets ``start_est``
+  (section 3.6, step 1). Frozen, it writes that word back and its result
+  carries ``first`` = 1, ``held`` = 1 and ``est`` = ``start_est``. The
+  primed length follows its rules unchanged, so once the last position of
+  a frozen trace has started, *R* = *L*, and every position holds a written
+  word. After the release such a position goes on from ``start_est`` with
+  an integrator of 0, and its first result is not marked ``first``, since
+  the position has a written word.
+* **What the freeze keeps.** The freeze keeps the state of the positions
+  below *R*. An update that shortens the trace (*R* becomes min(*R*,
+  *L*)) or sets ``loop_en`` from 0 to 1, and a core reset, discard the rest,
+  frozen or not, and those positions start again from ``start_est``.
+* **Stored pair.** A frozen update keeps the stored pair *s*, which may no
+  longer bracket *e* once the tones have been moved. The first update after
+  the release measures with that pair and then moves *s* to the pair that
+  brackets its new estimate.
+* **Setting or releasing the freeze.** Both are configuration updates. An
+  update is applied only between traces, with the pipeline drained
+  (section 2.4), so every update of a trace sees one setting, and the
+  update restarts the average. Traces taken before the update and after
+  the last completed average are discarded. An update sent while an
+  average is in progress waits for the end of the trace, and the average
+  then starts again under the new setting; no result of the interrupted
+  average is sent.
+* **Setting ``loop_en``.** An update that sets ``loop_en`` from 0 to 1 with
+  both shifts at 15 empties the primed length as in release 1.0, so the
+  first frozen trace writes the start word at every position and marks
+  every result ``first`` and ``held``. While ``loop_en`` is 0 no update runs
+  and no result is sent, frozen or not.
+* **Closing word.** The closing word of a cut trace (section 3.7) writes no
+  state and is the same word as in release 1.0.
+* **Core reset.** A core reset returns the working configuration to its
+  reset values (``kp_shift`` = 2, ``ki_shift`` = 6, ``loop_en`` = 0) until
+  the ring's held configuration arrives. No trace is accepted in between
+  (section 2.4), so no update runs unfrozen. The map does not survive the
+  reset (*R* = 0). If the ring's held configuration still has both fields
+  at 15, the loop is frozen again after the transfer, and the next trace
+  writes start words as above. A ring reset returns the held configuration
+  to its defaults, so a core reset after a ring reset leaves the loop
+  neither frozen nor enabled.
+* **Clock switch.** A change of ``mode_lr`` and of the freeze in one update
+  take effect together, when the update is applied; no trace is accepted
+  until the mux reports the configured source.
+
+10.2 Implementation
+-------------------
+
+The released RTL stays in ``rtl/`` as it was released. ECO 1 is a patch in
+``eco/`` of the RTL, the reference model and the testbench, which the build
+applies to a copy. In the RTL the held flag of the update is set at the
+register between stages 25 and 26 of the loop (``fll_pi``) when both
+shifts are 15, which leaves the latency at 27 cycles and the state word, the
+result word and the FIFO write as they are for a held update in release
+1.0.
+
+The layout of release 1.0 is changed in the metal layers alone. The change
+uses spare cells of the loop column (section 7.6) and reroutes only the
+nets that it touches; no cell is added, removed, moved or resized, the fill
+is unchanged, and ``TopMetal1`` and ``TopMetal2``, which carry the grid,
+keep their shapes. Release 1.1 is release 1.0 with ECO 1.
+
+The held flag's register (``u_fll_pi/context_26[43]``) takes the new flag
+on its functional input alone. Its scan input stays on the old flag, so the
+scan chains are unchanged. The working configuration's flops are scan
+flops that reset to 0, so a bit whose reset value is 1 (bit 1 of
+``kp_shift`` and bits 1 and 2 of ``ki_shift``) holds its complement. The
+table gives the gates of the change, three spare groups with one role each.
+
+=========  ===========================================================  =====
+Role       Function                                                     Cells
+=========  ===========================================================  =====
+``kp``     AND of the four ``kp_shift`` bits: ``nand2``, ``mux2``,      4
+           ``inv``, ``nor2``
+``ki``     NAND of the four ``ki_shift`` bits: ``nor2``, ``mux2``,      3 or 4
+           ``nand2``, and the group's ``inv`` where a bit is found only
+           in the other polarity
+``held``   flag = held OR (``kp`` AND ``ki``): ``mux2``, ``nor2``,      3
+           ``inv``
+=========  ===========================================================  =====
+
+Each bit is taken from the flop's output or from a buffer or inverter
+behind it, whichever is nearest to its group in the polarity that the gate
+needs, has no wire on ``TopMetal1`` or ``TopMetal2`` and has room for one
+more load under the fanout limit of 8. The groups are the three free ones
+with the least Manhattan distance to the pins they serve and to each other.
+The change's own script finds the registers, the bits' nets and the groups
+in the released database, and its run record gives the choice.
 
