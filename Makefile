@@ -487,20 +487,29 @@ HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 SIGNOFF_RUN_tone_chan ?= $(BUILD_ROOT)/signoff/tone_chan
 SIGNOFF_RUN_deneb_bfa ?= $(BUILD_ROOT)/signoff/deneb_bfa
 
+# The hand-off is release 1.1: the released partition, and the block with
+# ECO 1 from its own database and sign-off run.
+HANDOFF_FROM_tone_chan = $(BUILD_ROOT)/tone_chan
+HANDOFF_FROM_deneb_bfa = $(BUILD_ROOT)/eco1
+HANDOFF_DEPS_tone_chan = tone_chan-final tone_chan-views $(BUILD_ROOT)/tone_chan/netlist/timing/6_final.v
+HANDOFF_DEPS_deneb_bfa = eco1
+HANDOFF_RUN_tone_chan  = $(SIGNOFF_RUN_tone_chan)
+HANDOFF_RUN_deneb_bfa  = $(BUILD_ROOT)/signoff/deneb_bfa_eco1
+
 # $(1): level
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(1)-final $(1)-views $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v
+handoff-$(1): $(HANDOFF_DEPS_$(1))
 	@rm -rf $(HANDOFF_ROOT)/$(1)
 	@mkdir -p $(HANDOFF_ROOT)/$(1)/lib $(HANDOFF_ROOT)/$(1)/spef
-	cp $(BUILD_ROOT)/$(1)/final/$(1).gds $(HANDOFF_ROOT)/$(1)/
-	cp $(BUILD_ROOT)/$(1)/netlist/timing/6_final.v $(HANDOFF_ROOT)/$(1)/$(1).v
-	cp $(BUILD_ROOT)/$(1)/abstract/$(1).lef $(HANDOFF_ROOT)/$(1)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/abstract/$(1)_$(mode)_$(corner).lib) \
-	  $(BUILD_ROOT)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/lib/
+	cp $(HANDOFF_FROM_$(1))/final/$(1).gds $(HANDOFF_ROOT)/$(1)/
+	cp $(HANDOFF_FROM_$(1))/netlist/timing/6_final.v $(HANDOFF_ROOT)/$(1)/$(1).v
+	cp $(HANDOFF_FROM_$(1))/abstract/$(1).lef $(HANDOFF_ROOT)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(HANDOFF_FROM_$(1))/abstract/$(1)_$(mode)_$(corner).lib) \
+	  $(HANDOFF_FROM_$(1))/abstract/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/lib/
 	cp $(SDC_$(1)) $(HANDOFF_ROOT)/$(1)/$(1).sdc
-	@spefs=$$$$(ls $(SIGNOFF_RUN_$(1))/parasitics/*.spef 2>/dev/null || true); \
-	  if [ -z "$$$$spefs" ]; then echo "handoff: no parasitics of a sign-off run in $(SIGNOFF_RUN_$(1))"; exit 1; fi; \
+	@spefs=$$$$(ls $(HANDOFF_RUN_$(1))/parasitics/*.spef 2>/dev/null || true); \
+	  if [ -z "$$$$spefs" ]; then echo "handoff: no parasitics of a sign-off run in $(HANDOFF_RUN_$(1))"; exit 1; fi; \
 	  cp $$$$spefs $(HANDOFF_ROOT)/$(1)/spef/
 	@ls -R $(HANDOFF_ROOT)/$(1)
 endef
@@ -514,34 +523,62 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from a clean build to GDS, the sign-off command on the
-# partition and then on the block, whose levels check reads the
+# Every level from a clean build to GDS, then ECO 1 on the block's released
+# database, the sign-off command on the partition and then on the block of
+# release 1.0 and on the block with ECO 1, whose levels checks read the
 # partition's run in build/signoff, and the project's own checks on the
-# routed netlists, flat timing among them with the runs' parasitics, and on
-# the hand-off views. A failed build stops the target. The sign-off runs and
-# the checks all run, and the target fails at the end if any of them did.
+# routed netlists of both releases, flat timing among them with the runs'
+# parasitics, and on the hand-off views of release 1.1. A failed build
+# stops the target. The sign-off runs and the checks all run, and the target
+# fails at the end if any of them did.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
 FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
 
-.PHONY: signoff signoff-clean signoff-build signoff-runs signoff-checks
-signoff: signoff-clean
+# The final DEFs of release 1.0 as run F4 built them (Deneb-BFA Runs,
+# record of F4)
+RELEASE_DEFS = $(ROOT)/runs/release_1.0.sha256
+
+.PHONY: signoff signoff-home signoff-clean signoff-build signoff-defs signoff-runs signoff-checks
+signoff: signoff-home signoff-clean
 	$(MAKE) --no-print-directory signoff-build
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-runs || status=1; \
 	  $(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	  exit $$status
 
+# The sign-off command's layout extractor crashed where HOME was unset.
+signoff-home:
+	@if [ -z "$${HOME:-}" ]; then \
+	  echo "signoff: HOME is not set; sign-off needs it (an empty folder will do)"; exit 1; fi
+
 signoff-clean:
-	rm -rf $(BUILD_ROOT)/tone_chan $(BUILD_ROOT)/deneb_bfa $(BUILD_ROOT)/checks $(SIGNOFF_ROOT)
+	rm -rf $(BUILD_ROOT)/tone_chan $(BUILD_ROOT)/deneb_bfa $(BUILD_ROOT)/eco1 $(BUILD_ROOT)/checks $(SIGNOFF_ROOT)
 
 signoff-build:
 	$(MAKE) --no-print-directory tone_chan-final tone_chan-views
 	$(MAKE) --no-print-directory deneb_bfa-final deneb_bfa-views
+	$(MAKE) --no-print-directory signoff-defs
+	$(MAKE) --no-print-directory eco1 eco1-synth
 
+# Both final DEFs are recorded, and must be those of release 1.0.
+signoff-defs:
+	@mkdir -p $(SIGNOFF_ROOT)
+	cd $(ROOT) && sha256sum build/tone_chan/final/tone_chan.def build/deneb_bfa/final/deneb_bfa.def \
+	  > $(SIGNOFF_ROOT)/release_defs.sha256
+	@cat $(SIGNOFF_ROOT)/release_defs.sha256
+	@grep -v '^#' $(RELEASE_DEFS) | cmp -s $(SIGNOFF_ROOT)/release_defs.sha256 - \
+	  || { echo "signoff-defs: the final DEFs differ from release 1.0's in $(RELEASE_DEFS)"; exit 1; }
+	@echo "signoff-defs: both final DEFs are release 1.0's"
+
+# The two blocks run side by side once the partition has passed its run.
 signoff-runs:
 	@status=0; \
 	  signoff run signoff/tone_chan.toml --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
-	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
+	  mkdir -p $(SIGNOFF_ROOT)/logs; \
+	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa > $(SIGNOFF_ROOT)/logs/deneb_bfa.log 2>&1 & block=$$!; \
+	  signoff run signoff/deneb_bfa_eco1.toml --out $(ECO_SIGNOFF_RUN) > $(SIGNOFF_ROOT)/logs/deneb_bfa_eco1.log 2>&1 || status=1; \
+	  wait $$block || status=1; \
+	  for run in deneb_bfa deneb_bfa_eco1; do tail -1 $(SIGNOFF_ROOT)/logs/$$run.log; done; \
 	  exit $$status
 
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
@@ -549,6 +586,8 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory check-case-eco
+	$(MAKE) --no-print-directory eco1-freeze
+	$(MAKE) --no-print-directory -k eco1-checks
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory antenna-strict-fails
@@ -561,9 +600,11 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 signoff-release:
 	signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan
 	signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa
+	signoff run signoff/deneb_bfa_eco1.toml --release --out $(ECO_SIGNOFF_RUN)
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
 include views.mk
 include ci.mk
+include eco.mk

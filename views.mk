@@ -37,14 +37,14 @@ views_spef     = $(HANDOFF_ROOT)/deneb_bfa/spef/$(signoff_corner_$(1)).spef
 # the clk_hr period.
 VIEWS_TOLERANCE = 0.174
 VIEWS_WAIVE     = $(shell sed -n 's/^export CHECK_WAIVE *= *//p' $(FLOW_ROOT)/deneb_bfa/config.mk)
-VIEWS_LAYOUT    = build/deneb_bfa/final/deneb_bfa.def $(BUILD_ROOT)/deneb_bfa/final/deneb_bfa.def
+VIEWS_LAYOUT    = build/eco1/final/deneb_bfa.def $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.def
 
 $(VIEWS_SIG): check-inputs-changed
 	@mkdir -p $(@D)
 	@test -d $(HANDOFF_ROOT)/tone_chan && test -d $(HANDOFF_ROOT)/deneb_bfa \
 	  || { echo "views-check: no hand-off in $(HANDOFF_ROOT), run make handoff first"; exit 1; }
 	@{ find $(HANDOFF_ROOT)/tone_chan $(HANDOFF_ROOT)/deneb_bfa -type f | sort; \
-	   echo $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final/$(level).def) $(SIGNOFF_RUN_deneb_bfa)/report.json; } \
+	   echo $(foreach level,$(LEVELS),$(HANDOFF_FROM_$(level))/final/$(level).def) $(HANDOFF_RUN_deneb_bfa)/report.json; } \
 	  | xargs sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -64,7 +64,7 @@ views-pins: $(views_pin_reports)
 
 $(VIEWS_DIR)/pins_%.txt: $(VIEWS_SIG) $(ROOT)/scripts/check_views.py
 	@mkdir -p $(@D)
-	$(call views_pins_run,$*,$(HANDOFF_ROOT),$(BUILD_ROOT)/$*/final/$*.def,$@.new)
+	$(call views_pins_run,$*,$(HANDOFF_ROOT),$(HANDOFF_FROM_$*)/final/$*.def,$@.new)
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -83,7 +83,7 @@ define views_timing_run
 endef
 
 # $(1): report, $(2): summaries, $(3): layout files
-views_judge = $(VIEWS_PYTHON) $(ROOT)/scripts/check_views.py timing $(2) --signoff-run $(SIGNOFF_RUN_deneb_bfa) \
+views_judge = $(VIEWS_PYTHON) $(ROOT)/scripts/check_views.py timing $(2) --signoff-run $(HANDOFF_RUN_deneb_bfa) \
   --corner-names $(foreach corner,$(VIEW_CORNERS),$(corner)=$(signoff_corner_$(corner))) \
   --layout $(3) --tolerance $(VIEWS_TOLERANCE) --report $(1)
 
@@ -159,7 +159,7 @@ views_case_expect_port_direction = FAIL tone_chan: 1 pin with another direction 
 # The final netlist without the antenna diodes that the SPEF names
 views_case_level_netlist_diodes  = deneb_bfa
 views_case_file_netlist_diodes   = deneb_bfa/deneb_bfa.v
-views_case_from_netlist_diodes   = $(BUILD_ROOT)/deneb_bfa/final/deneb_bfa.v
+views_case_from_netlist_diodes   = $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.v
 views_case_expect_netlist_diodes = FAIL deneb_bfa: slow_1p08V_125C.spef: 624 instance pins missing from the netlist
 
 views_case_level_cell_master    = deneb_bfa
@@ -192,7 +192,7 @@ views_case_expect_spef_net          = FAIL hr/slow: 1 loaded driver without para
 
 # A hand-off of another layout than the one the sign-off run timed
 views_case_def_signoff_layout       = awk -v pin=clk_hr -v shift=2000 -f $(ROOT)/tests/cases/def_move_pin.awk
-views_case_expect_signoff_layout    = FAIL the sign-off run timed another build/deneb_bfa/final/deneb_bfa.def
+views_case_expect_signoff_layout    = FAIL the sign-off run timed another build/eco1/final/deneb_bfa.def
 
 views-check-fails: $(foreach case,$(VIEWS_PIN_CASES) $(VIEWS_TIMING_CASES),views-check-fails-$(case))
 
@@ -224,11 +224,11 @@ define views_pin_case
 .PHONY: views-check-fails-$(1)
 views-check-fails-$(1): $(ROOT)/scripts/check_views.py
 	$$(call views_case_copy,$(1))
-	$(if $(views_case_def_$(1)),$(views_case_def_$(1)) $(BUILD_ROOT)/$(views_case_level_$(1))/final/$(views_case_level_$(1)).def \
+	$(if $(views_case_def_$(1)),$(views_case_def_$(1)) $(HANDOFF_FROM_$(views_case_level_$(1)))/final/$(views_case_level_$(1)).def \
 	  > $(VIEWS_CASE_DIR)/$(1)/$(views_case_level_$(1)).def)
 	$$(call views_case_verdict,$(1),$(VIEWS_CASE_DIR)/$(1)/report.txt,$$(call views_pins_run,$(views_case_level_$(1)),\
 	  $(VIEWS_CASE_DIR)/$(1)/handoff,$(if $(views_case_def_$(1)),$(VIEWS_CASE_DIR)/$(1)/$(views_case_level_$(1)).def,\
-	  $(BUILD_ROOT)/$(views_case_level_$(1))/final/$(views_case_level_$(1)).def),$(VIEWS_CASE_DIR)/$(1)/report.txt))
+	  $(HANDOFF_FROM_$(views_case_level_$(1)))/final/$(views_case_level_$(1)).def),$(VIEWS_CASE_DIR)/$(1)/report.txt))
 endef
 
 # $(1): case
@@ -236,12 +236,12 @@ define views_timing_case
 .PHONY: views-check-fails-$(1)
 views-check-fails-$(1): $(ROOT)/scripts/check_views.py $(ROOT)/scripts/check_views.tcl
 	$$(call views_case_copy,$(1))
-	$(if $(views_case_def_$(1)),$(views_case_def_$(1)) $(BUILD_ROOT)/deneb_bfa/final/deneb_bfa.def \
+	$(if $(views_case_def_$(1)),$(views_case_def_$(1)) $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.def \
 	  > $(VIEWS_CASE_DIR)/$(1)/deneb_bfa.def)
 	$$(call views_timing_run,hr,slow,$(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/deneb_bfa.sdc,\
 	  $(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/spef/slow_1p08V_125C.spef,$(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/deneb_bfa.v)
 	$$(call views_case_verdict,$(1),$(VIEWS_CASE_DIR)/$(1)/report.txt,$$(call views_judge,$(VIEWS_CASE_DIR)/$(1)/report.txt,\
-	  $(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(if $(views_case_def_$(1)),build/deneb_bfa/final/deneb_bfa.def \
+	  $(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(if $(views_case_def_$(1)),build/eco1/final/deneb_bfa.def \
 	  $(VIEWS_CASE_DIR)/$(1)/deneb_bfa.def,$(VIEWS_LAYOUT))))
 endef
 
