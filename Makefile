@@ -606,5 +606,5 @@ clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
 include views.mk
-include ci.mk
 include eco.mk
+include ci.mk
