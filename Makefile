@@ -570,15 +570,14 @@ signoff-defs:
 	  || { echo "signoff-defs: the final DEFs differ from release 1.0's in $(RELEASE_DEFS)"; exit 1; }
 	@echo "signoff-defs: both final DEFs are release 1.0's"
 
-# The two blocks run side by side once the partition has passed its run.
+# The runs go one after another. The block's DRC takes up to 12 GB in each
+# of its two KLayout processes, and beside other runs the kernel stopped
+# one of them for want of memory.
 signoff-runs:
 	@status=0; \
 	  signoff run signoff/tone_chan.toml --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
-	  mkdir -p $(SIGNOFF_ROOT)/logs; \
-	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa > $(SIGNOFF_ROOT)/logs/deneb_bfa.log 2>&1 & block=$$!; \
-	  signoff run signoff/deneb_bfa_eco1.toml --out $(ECO_SIGNOFF_RUN) > $(SIGNOFF_ROOT)/logs/deneb_bfa_eco1.log 2>&1 || status=1; \
-	  wait $$block || status=1; \
-	  for run in deneb_bfa deneb_bfa_eco1; do tail -1 $(SIGNOFF_ROOT)/logs/$$run.log; done; \
+	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
+	  signoff run signoff/deneb_bfa_eco1.toml --out $(ECO_SIGNOFF_RUN) || status=1; \
 	  exit $$status
 
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
