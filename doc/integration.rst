@@ -18,7 +18,16 @@ in the top's loop column. Its function, ports and registers are given in
 *Deneb-BFA Specification* and *Deneb-BFA Interface*, and its constraints in
 *Deneb-BFA Timing Constraints*.
 
-The final layouts are those of run R12 (*Deneb-BFA Runs*). Unless a
+The hand-off is release 1.1: release 1.0's partition, and its block with
+ECO 1, the loop freeze, made in spare cells and metal on the released
+database (*Deneb-BFA Specification*, section 10). The block's views, GDS,
+netlist and SPEF come from the ECO's database and its sign-off run. ECO 1
+moved no cell and changed no pin, clock tree or grid, so every figure below
+of the outline, pins, blockages, grid, clocks and scan chains holds for
+release 1.1. Its slack and power figures are given in *Deneb-BFA Runs*,
+record of E1.
+
+The final layouts of release 1.0 are those of run R12 (*Deneb-BFA Runs*). Unless a
 figure names another run, the figures of these notes come from the views
 and reports of the R12 layouts as ``make handoff`` rebuilds them, and from
 the slack and clocks checks of sign-off on those layouts. Their worst
@@ -603,9 +612,12 @@ below Metal1, contacts included) must not change, and no cell may be
 added, moved, resized or removed, fill cells included. Only Metal1 to
 TopMetal1 and the vias between them (Via1 to TopVia1) change, and in a
 partition only Metal1 to Metal5 and Via1 to Via4, since its signal routing
-ends at Metal5. TopVia2, TopMetal2 and the supply straps do not change. No
-metal-only change has been made on these layouts, and no script of the
-project runs these steps. They are:
+ends at Metal5. TopVia2, TopMetal2 and the supply straps do not change.
+ECO 1 (*Deneb-BFA Specification*, section 10) is the first such change. Its
+script ``flow/deneb_bfa/eco1.tcl`` runs the steps below on the block, and
+``make eco1`` runs it (*Deneb-BFA Runs*, record of E1). It also keeps
+TopMetal1 as it was, by taking its inputs only from nets with no wire there
+and routing below it. The steps are:
 
 1. Choose the groups nearest the logic to change from ``spare_cells.rpt``,
    with a flop only on the clock that its group gives it.
@@ -629,9 +641,9 @@ project runs these steps. They are:
    ``-end_incremental`` around the edit and then ``detailed_route``, with
    the level's layers (Metal2 to Metal5 in the partition, Metal2 to
    TopMetal1 in the block with its clock nets on Metal4 to TopMetal1).
-7. Check antennas with ``check_antennas`` and mend a violation by routing
-   the net again on other layers. ``repair_antennas`` adds diodes, which is
-   a change of the base layers.
+7. Check antennas with ``check_antennas`` and mend a violation with metal
+   bridges alone (``repair_antennas -jumper_only``) or by routing the net
+   again on other layers. A diode is a change of the base layers.
 8. Write the DEF, the netlist and the merged GDS as the final stage does,
    extract the parasitics as sign-off does (``flow/common/final_spef.tcl``)
    and rebuild the timing views and the LEF.

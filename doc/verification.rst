@@ -168,7 +168,27 @@ limit without a diode. Each edit must match the kit's deck exactly once.
 The variant is run on the final GDS of each level, the block's with the
 partitions merged, and the check passes on no marker.
 
-2.7 Limits
+2.7 ECO 1
+---------
+
+ECO 1 (*Deneb-BFA Specification*, section 10) is checked on its own
+netlist, database and GDS by the checks above: the four-state check on the
+patched RTL, scan shift, clock switch and clock report on the ECO's
+netlist with its typical extraction, flat timing with the parasitics of
+its sign-off run, the views check on the hand-off of release 1.1 and the
+strict antenna check of its GDS. Three checks belong to the change itself.
+
+* The testbench run ``freeze`` runs in the simulator on the patched RTL,
+  where it must end BENCH PASS, and on the released RTL with the same
+  bench and cases, where it must end BENCH FAIL. A run without either line
+  fails the check.
+* ``make signoff`` compares the sha256 of both final DEFs that it rebuilt
+  with release 1.0's in ``runs/release_1.0.sha256``, and stops on any
+  difference.
+* ``make signoff`` stops at once where ``HOME`` is unset, since sign-off's
+  layout extractor crashed without it.
+
+2.8 Limits
 ----------
 
 The limits of the checks are given in the table. They come from
@@ -211,6 +231,10 @@ Target                    Work
 ``check-netlist-cases``   the bad inputs of section 5, each of which must fail
 ``antenna-strict``        the strict antenna check of both levels' final GDS
 ``antenna-strict-fails``  the bad inputs of the strict antenna check
+``eco1-checks``           the four-state check, netlist checks, flat timing and strict antenna
+                          check of the block with ECO 1, in ``build/eco1/checks``
+``eco1-freeze``           the run ``freeze`` on the patched and on the released RTL
+``signoff-defs``          the final DEFs of release 1.0 against their recorded sha256
 ========================  =====================================================================
 
 The inputs are chosen by the make variables below. The layout files are
@@ -234,7 +258,9 @@ and ``make handoff`` before ``views-check``. ``flat-timing`` reads the
 sign-off runs' parasitics in ``build/signoff`` (``SIGNOFF_RUN_tone_chan``
 and ``SIGNOFF_RUN_deneb_bfa`` name other folders) and ``flow`` needs no
 sign-off run. ``views-check`` reads ``build/handoff`` and the block's
-sign-off run, and stops when either is missing.
+sign-off run, and stops when either is missing. Since release 1.1 the
+hand-off and the views check take the block with ECO 1 and its sign-off
+run in ``build/signoff/deneb_bfa_eco1``.
 
 When the block is routed, the same targets run with
 ``BLOCK_STAGE=6_final BLOCK_SPEF=<block SPEF>``, and the clock report then
@@ -456,6 +482,21 @@ Bad input                                          Result
 which the kit's deck counts as protection
 ``early``: the diode on the plate, on Metal2       no marker (the one case that must pass)
 ``empty``: the plate alone, without cells          the check stops, since no gate was checked
+=================================================  ===============================================
+
+The checks of ECO 1 have the bad inputs below. Each failed as listed while
+ECO 1 was made (*Deneb-BFA Runs*, record of E1).
+
+=================================================  ===============================================
+Bad input                                          Failure
+=================================================  ===============================================
+run ``freeze`` on the released RTL                 BENCH FAIL at the first frozen average, which
+                                                   ``eco1-freeze`` expects
+one digit of the block's digest changed in         the final DEFs differ from release 1.0's
+``runs/release_1.0.sha256``
+``make signoff-home`` with ``HOME`` unset          HOME is not set
+``eco_design.py`` with a run that has no case      no case for the run
+``eco_design.py`` with a copy that lacks a file    the file is missing from the patched copy
 =================================================  ===============================================
 
 6 Not yet checked

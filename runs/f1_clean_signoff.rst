@@ -95,3 +95,6 @@ The block's mutant check caught 29 of 30 and 20 of 20, its coverage was
 99.3% of lines and 99.2% of branches, and its static drop 0.072%. ``make
 handoff`` then collected both levels' GDS, LEF, Liberty views, netlists,
 SDC and the SPEF of each corner from these runs.
+
+The final DEFs' sha256 were not written down in F1 to F3, and those
+layouts are older than release 1.0.

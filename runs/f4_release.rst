@@ -18,7 +18,16 @@ is the one frozen at ``a07a242``. ``make signoff`` took 92 minutes and
 
 The final DEF of each level is byte for byte the one of run R12, so every
 figure of R12's layouts holds for F4. The GDS files differ only in their
-time stamps.
+time stamps. F4 compared the DEFs with R12's but did not write down their
+sha256. A rebuild of the same flow and RTL from a clean build on
+2026-12-23 gave these, and ``make signoff`` now checks every rebuild of
+release 1.0 against them (``runs/release_1.0.sha256``)::
+
+   de7a77b8bcc9cf01c030ce170a4fb7aa72cb2635de4147add52648cc17eb28e4  build/tone_chan/final/tone_chan.def
+   a4503bb618dafde6d0ba084385c093943516daf8d73527b23e73a27074d3f6c6  build/deneb_bfa/final/deneb_bfa.def
+
+Release 1.0 is named by its commit, ``84c791f``. The repository holds no
+tag for it.
 
 2 Sign-off
 ==========
