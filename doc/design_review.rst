@@ -287,7 +287,7 @@ testbench, and flow runs by their record in ``runs/``.
      - minor
      - The rationale gives the integrator's walk and the estimate's move.
      - ``run:freeze`` on the released RTL, which fails at the first frozen
-       average (record of ECO 1)
+       average (record of E1)
    * - 35
      - After a frozen trace has primed a position, its first update after the
        release starts from ``start_est`` with ``first`` = 0, against the
@@ -331,7 +331,7 @@ testbench, and flow runs by their record in ``runs/``.
        ``u_fll_pi/context_25[43]`` and stopped.
      - note
      - Only cells with a clock pin are taken as registers.
-     - ECO 1 layout run (record of ECO 1)
+     - ECO 1 layout run (record of E1)
    * - 41
      - The RTL patch's comment defended the change at length.
      - note

@@ -119,3 +119,16 @@ Run F4 is release 1.0. It ran ``make signoff`` and then ``make
 signoff-release`` from a clean checkout of commit ``84c791f``, rebuilt the
 layouts of run R12 with the same final DEF at both levels, and passed at
 both levels with and without the release bars (record of F4).
+
+Run F5 is release 1.1, commit ``8c2b9ca``. It ran ``make signoff`` from a
+clean checkout: it rebuilt release 1.0's final DEFs with the sha256 of
+``runs/release_1.0.sha256``, ran ECO 1 on the block's final database (run
+E1), and passed the sign-off of the partition, of release 1.0's block and
+of the block with ECO 1, and every own check (record of E1).
+
+5 ECO runs
+==========
+
+Run E1 made ECO 1, the loop freeze, on the block of release 1.0 with 11
+spare cells and 27 rerouted nets, and no cell added, removed, moved or
+resized (record of E1).
