@@ -24,6 +24,9 @@ INTEG_MIN = -8192
 INTEG_MAX = 8191
 IDLE_CUT = 64
 
+# Both shifts at this value freeze the loop (ECO 1).
+FREEZE_SHIFT = 15
+
 
 def signed(value, width):
     value &= (1 << width) - 1
@@ -96,6 +99,10 @@ class Config:
     @property
     def averages(self):
         return self.avg_m1 + 1
+
+    @property
+    def frozen(self):
+        return self.kp_shift == FREEZE_SHIFT and self.ki_shift == FREEZE_SHIFT
 
     def tone_enabled(self, tone):
         return (self.tone_on >> tone) & 1 == 1
@@ -365,7 +372,7 @@ def loop_update(config, state, sums):
     # hold rule
     sum_a, sum_b = sums[pair], sums[pair + 1]
     pair_off = not (config.tone_enabled(pair) and config.tone_enabled(pair + 1))
-    if pair_off or (sum_a == 0 and sum_b == 0):
+    if pair_off or (sum_a == 0 and sum_b == 0) or config.frozen:
         return LoopResult(pack_state(pair, integ, est), est, pair, True, first)
 
     # measured shift

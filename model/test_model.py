@@ -3,6 +3,7 @@
 # Self-checks of the Deneb-BFA reference model
 # ============================================================================
 
+import copy
 import random
 import sys
 from fractions import Fraction
@@ -361,6 +362,144 @@ def test_held_pair_in_analyzer():
         results = analyzer.run(constant_trace(32, 300))
         assert all(result.held and result.first == first for result in results)
         assert all(result.est == 0x8000 and result.pair == 1 for result in results)
+
+
+# ============================================================================
+# Loop freeze
+# ============================================================================
+
+def frozen_config(**fields):
+    values = dict(tone_on=0xF, kp_shift=15, ki_shift=15)
+    values.update(fields)
+    return Config(**values)
+
+
+def test_freeze_keeps_state():
+    rng = random.Random(17)
+    config = frozen_config()
+    stored = pack_state(2, -1234, 0xB123)
+    for _ in range(20):
+        sums = [rng.randrange(1, SUM_MAX) for _ in range(4)]
+        update = loop_update(config, stored, sums)
+        assert update.held and not update.first
+        assert update.word == stored
+        assert update.est == 0xB123 and update.pair == 2
+        stored = update.word
+    assert unpack_state(stored) == (2, -1234, 0xB123)
+
+
+def test_freeze_first_update_gives_start_word():
+    config = frozen_config(start_est=0x6100)
+    update = loop_update(config, None, [900, 7000, 300, 20])
+    assert update.held and update.first
+    assert update.est == 0x6100 and update.pair == 1
+    assert update.word == pack_state(1, 0, 0x6100)
+
+
+def test_single_shift_at_15_is_a_gain():
+    stored = pack_state(1, 300, 0x7000)
+    sums = [100, 4000, 9000, 100]
+    frozen = loop_update(frozen_config(), stored, sums)
+    assert frozen.word == stored
+    for kp_shift, ki_shift in ((15, 3), (1, 15), (15, 14), (14, 15)):
+        config = frozen_config(kp_shift=kp_shift, ki_shift=ki_shift)
+        assert not config.frozen
+        update = loop_update(config, stored, sums)
+        assert not update.held
+        assert update.word != frozen.word and update.est != 0x7000
+
+    # release 1.0 took both shifts at 15 as gains, which creep by up to two codes
+    pair, integ, est = unpack_state(stored)
+    measured = 0x6000 + 0x1000
+    assert pi_update(est, integ, measured, 15, 15) == (300, 0x7000 + 300)
+    assert pi_update(est, integ, measured - 0x8000, 15, 15) == (299, 0x7000 + 298)
+
+
+def test_freeze_and_release_in_analyzer():
+    freqs = [0, 0x200000, 0x400000, 0x600000]
+    running = short_config(tone_freq=freqs, kp_shift=1, ki_shift=3, start_est=0x9000)
+    analyzer = Analyzer(running)
+    rng = random.Random(19)
+    for _ in range(2):
+        analyzer.run(random_trace(rng, 32))
+    kept = analyzer.state[:32]
+    assert kept != [pack_state(2, 0, 0x9000)] * 32
+    reference = copy.deepcopy(analyzer)
+
+    frozen = running.copy()
+    frozen.kp_shift = frozen.ki_shift = 15
+    analyzer.apply_config(frozen)
+    for _ in range(3):
+        results = analyzer.run(random_trace(rng, 32))
+        assert [result.word for result in results] == \
+            [(unpack_state(word)[0] << 27) | (p << 16) | (1 << 29) | (word & 0xFFFF)
+             for p, word in enumerate(kept)]
+        assert not any(result.first for result in results)
+        assert analyzer.state[:32] == kept
+
+    # the release goes on from the kept state
+    analyzer.apply_config(running)
+    trace = random_trace(rng, 32)
+    released = analyzer.run(trace)
+    assert [result.word for result in released] == [result.word for result in reference.run(trace)]
+    assert not any(result.held or result.first for result in released)
+
+
+def test_freeze_beyond_primed_length():
+    freqs = [0, 0x200000, 0x400000, 0x600000]
+    running = short_config(tone_freq=freqs, kp_shift=1, ki_shift=3)
+    analyzer = Analyzer(running)
+    rng = random.Random(23)
+    analyzer.run(random_trace(rng, 32))
+    kept = analyzer.state[:32]
+
+    longer = running.copy()
+    longer.trace_len_m1 = 63
+    longer.kp_shift = longer.ki_shift = 15
+    longer.start_est = 0x5000
+    analyzer.apply_config(longer)
+    start_word = pack_state(0, 0, 0x5000)
+    for first in (True, False):
+        results = analyzer.run(random_trace(rng, 64))
+        assert all(result.held for result in results)
+        assert [result.first for result in results] == [False] * 32 + [first] * 32
+        assert all(result.est == 0x5000 and result.pair == 0 for result in results[32:])
+        assert analyzer.state[:64] == kept + [start_word] * 32
+        assert analyzer.primed == 64
+
+    released = longer.copy()
+    released.kp_shift, released.ki_shift = 1, 3
+    analyzer.apply_config(released)
+    results = analyzer.run(random_trace(rng, 64))
+    assert not any(result.first or result.held for result in results)
+    sums = [[analyzer.sums[tone][p] for tone in range(4)] for p in range(64)]
+    assert [result.est for result in results[32:]] == \
+        [loop_update(released, start_word, sums[p]).est for p in range(32, 64)]
+
+
+def test_freeze_from_loop_start():
+    frozen = short_config(kp_shift=15, ki_shift=15, loop_en=0, start_est=0x3000)
+    analyzer = Analyzer(frozen)
+    assert analyzer.run(constant_trace(32, 300)) == []
+    started = frozen.copy()
+    started.loop_en = 1
+    analyzer.apply_config(started)
+    for first in (True, False):
+        results = analyzer.run(constant_trace(32, 300))
+        assert all(result.held and result.first == first for result in results)
+        assert all(result.est == 0x3000 and result.pair == 0 for result in results)
+
+    # the closing word is that of release 1.0
+    assert len(analyzer.run(constant_trace(32, 300)[:12])) == 12
+    results = analyzer.run(constant_trace(32, 300))
+    assert results[0].word == (3 << 27) | (1 << 29) | (12 << 16) and results[0].last
+
+    # a core reset restarts the primed length and keeps the freeze
+    analyzer.core_reset(started)
+    assert analyzer.config.kp_shift == 2 and analyzer.config.ki_shift == 6
+    analyzer.apply_update()
+    results = analyzer.run(constant_trace(32, 300))
+    assert all(result.held and result.first for result in results)
 
 
 # ============================================================================

@@ -134,10 +134,17 @@ module fll_pi (
         end
     end
 
+    // Freeze: both shifts at 15 hold every update. The configuration
+    // changes only with the pipeline drained, so sampling it here is safe.
+    logic freeze;
+
+    assign freeze = (kp_shift == 4'd15) && (ki_shift == 4'd15);
+
     always_ff @(posedge clk) begin
-        context_26  <= context_25;
-        integ_26    <= integ_new;
-        est_part_26 <= est_part;
+        context_26      <= context_25;
+        context_26.held <= context_25.held | freeze;
+        integ_26        <= integ_new;
+        est_part_26     <= est_part;
     end
 
     // ------------------------------------------------------------------------

@@ -704,9 +704,12 @@ module deneb_bfa_tb;
   // Case files
   // --------------------------------------------------------------------------
 
+  // A patched copy of the project keeps its cases in a folder of its own.
   task automatic load_case();
+    string folder;
     string base;
-    base = {"tests/cases/", test};
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    base = {folder, "/", test};
     for (int index = 0; index < OPS_MAX; index++) ops_mem[index] = '0;
     $readmemh({base, ".ops.hex"}, ops_mem);
     $readmemh({base, ".adc.hex"}, adc_mem);

@@ -18,7 +18,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from bfa_model import Analyzer, Config, STATUS_LAYOUT, fiber_beats, pack_samples  # noqa: E402
+from bfa_model import (Analyzer, Config, STATUS_LAYOUT, bracket, fiber_beats,  # noqa: E402
+                       loop_update, pack_samples, pack_state, result_word, unpack_state)
 
 CASES = ROOT / "tests" / "cases"
 GENERATOR = "tests/gen_cases.py"
@@ -1172,8 +1173,259 @@ def run_test_mode():
     return case
 
 
+def check_frozen(case, kept, first=lambda position: False, note=""):
+    """Every new result is held at the kept word of its position."""
+    for _, result in case.fresh:
+        if result.closing:
+            continue
+        p = result.pos
+        pair, _, est = unpack_state(kept[p])
+        if (not result.held or result.first != first(p) or (result.pair, result.est) != (pair, est)
+                or case.model.state[p] != kept[p]):
+            raise RuntimeError(f"{case.name}: position {p} not held ({note})")
+
+
+def check_continued(case, config, kept, note=""):
+    """Every new result goes on from the kept word, on the sums of the last average."""
+    for _, result in case.fresh:
+        p = result.pos
+        sums = [case.model.sums[tone][p] if config.tone_enabled(tone) else None
+                for tone in range(4)]
+        update = loop_update(config, kept[p], sums)
+        if result.held or result.first or (result.pair, result.est) != (update.pair, update.est):
+            raise RuntimeError(f"{case.name}: position {p} does not go on from the kept state "
+                               f"({note})")
+
+
+def check_closing(case, position):
+    closing = [result for _, result in case.fresh if result.closing]
+    if [(result.word, result.last) for result in closing] != \
+            [(result_word(0, position, 3, True, False), True)]:
+        raise RuntimeError(f"{case.name}: no closing word at position {position}")
+
+
+def run_freeze():
+    case = Case("freeze", watchdog_us=900)
+    running = base_config(64, kp_shift=1, ki_shift=3)
+    profile = wave_profile(0x7000, 0x2400, 50)
+    case.ring(write=running, capture=True, update=True, status=case.status_now(),
+              note="defaults read back")
+    case.settle()
+
+    # loop moves its state
+    for trace in range(2):
+        case.play(fiber_trace(running, profile, 1400 + trace), f"trace {trace}, loop running")
+    case.wait_adc()
+    case.expect(note="loop from the start estimate")
+    case.drain()
+    kept = case.model.state[:64]
+    if sum(unpack_state(word)[1] != 0 for word in kept) < 32:
+        raise RuntimeError("freeze: the integrators have not moved")
+
+    # frozen over three averages, every result the same, with the tones and
+    # the table changed under the freeze
+    frozen = base_config(64, kp_shift=15, ki_shift=15, tone_pos=SHIFTED_POS,
+                         pwl_base=BENT_BASE, pwl_slope=BENT_SLOPE,
+                         tone_freq=[freq + 0x1000 for freq in TONE_FREQ])
+    case.ring(write=frozen, update=True, note="freeze, tones and table changed")
+    case.settle()
+    for trace in range(3):
+        case.play(fiber_trace(frozen, wave_profile(0x9000, 0x3000, 40, trace), 1410 + trace),
+                  f"frozen trace {trace}")
+        case.wait_adc()
+        check_frozen(case, kept, note=f"frozen trace {trace}")
+        case.expect(slot=1 + trace, note=f"frozen trace {trace}, held at the kept state")
+    case.drain()
+    case.compare(1, 2)
+    case.compare(1, 3)
+
+    case.ring(write=running, update=True, note="release")
+    case.settle()
+    case.play(fiber_trace(running, profile, 1420), "released trace")
+    case.wait_adc()
+    check_continued(case, running, kept, "release")
+    case.expect(note="goes on from the state kept before the freeze")
+    case.drain()
+
+    # frozen with a trace longer than the primed length
+    longer = base_config(96, kp_shift=15, ki_shift=15, start_est=0x9400)
+    start_word = pack_state(bracket(0x9400, longer.tone_pos), 0, 0x9400)
+    kept = case.model.state[:64] + [start_word] * 32
+    case.ring(write=longer, update=True, note="freeze, 96 positions against 64 primed")
+    case.settle()
+    for trace in range(2):
+        case.play(fiber_trace(longer, profile, 1430 + trace), f"frozen 96-position trace {trace}")
+        case.wait_adc()
+        check_frozen(case, kept, first=lambda position: trace == 0 and position >= 64,
+                     note=f"longer trace {trace}")
+        case.expect(note=f"frozen trace {trace}, positions 64 to 95 "
+                         f"{'first, ' if trace == 0 else ''}at the start word")
+    case.drain()
+    released_long = base_config(96, kp_shift=1, ki_shift=3, start_est=0x9400)
+    case.ring(write=released_long, update=True, note="release")
+    case.settle()
+    case.play(fiber_trace(released_long, profile, 1432), "released 96-position trace")
+    case.wait_adc()
+    check_continued(case, released_long, kept, "release after the longer trace")
+    case.expect(note="positions 64 to 95 go on from the start word, not first")
+    case.drain()
+
+    # freeze sent during the second trace of an average
+    averaged = base_config(64, averages=3, kp_shift=1, ki_shift=3)
+    frozen_averaged = base_config(64, averages=3, kp_shift=15, ki_shift=15)
+    case.ring(write=averaged, update=True, note="averages of three traces")
+    case.settle()
+    case.ring(write=frozen_averaged, note="loaded, not sent")
+    starts = []
+    for trace in range(12):
+        starts.append(case.play(fiber_trace(averaged, wave_profile(0x8000, 0x2000, 60, trace),
+                                            1440 + trace), f"trace {trace}"))
+    case.wait_beats(starts[4] + 30, "(trace 4 position 30)")
+    case.expect(note="first average, loop running")
+    kept = case.model.state[:64]
+    case.ring(update=True, note="freeze during the second trace of an average")
+    case.wait_adc()
+    check_frozen(case, kept, note="averages after a freeze sent mid-average")
+    if len(case.fresh) != 128:
+        raise RuntimeError("freeze: expected two frozen averages")
+    case.expect(note="trace 5 skipped, averages of traces 6 to 8 and 9 to 11 held")
+    case.drain()
+
+    # release sent during the second trace of an average
+    case.ring(write=averaged, note="loaded, not sent")
+    starts = []
+    for trace in range(9):
+        starts.append(case.play(fiber_trace(averaged, wave_profile(0x8000, 0x2000, 60, trace),
+                                            1460 + trace), f"trace {trace}"))
+    case.wait_beats(starts[4] + 30, "(trace 4 position 30)")
+    check_frozen(case, kept, note="frozen average before the release")
+    case.expect(note="frozen average")
+    case.ring(update=True, note="release during the second trace of an average")
+    case.wait_adc()
+    check_continued(case, averaged, kept, "release sent mid-average")
+    case.expect(note="trace 5 skipped, the average of traces 6 to 8 goes on from the kept state")
+    case.drain()
+
+    # one shift at 15 alone is a gain
+    for kp_shift, ki_shift in ((15, 3), (1, 15)):
+        single = base_config(64, kp_shift=kp_shift, ki_shift=ki_shift)
+        case.ring(write=single, capture=True, update=True, status=case.status_now(),
+                  note=f"kp_shift {kp_shift}, ki_shift {ki_shift}, not frozen")
+        case.settle()
+        kept = case.model.state[:64]
+        case.play(fiber_trace(single, profile, 1480 + kp_shift), "trace")
+        case.wait_adc()
+        check_continued(case, single, kept, f"kp_shift {kp_shift}, ki_shift {ki_shift}")
+        if all(result.word == case.model.state[result.pos] for _, result in case.fresh):
+            raise RuntimeError("freeze: a single shift at 15 left every state unchanged")
+        if sum(result.est != unpack_state(kept[result.pos])[2] for _, result in case.fresh) < 32:
+            raise RuntimeError("freeze: a single shift at 15 moved too few estimates")
+        case.expect(note="updates act, none held")
+        case.drain()
+
+    # to lr and frozen in one update, back to hr and released in one update
+    kept = case.model.state[:64]
+    lr_frozen = base_config(64, mode_lr=1, kp_shift=15, ki_shift=15)
+    case.ring(write=lr_frozen, update=True, note="to lr and frozen")
+    case.wait_switch()
+    case.source(SOURCE_LR)
+    for trace in range(2):
+        case.play(fiber_trace(lr_frozen, profile, 1490 + trace), f"lr trace {trace}, frozen")
+    case.wait_adc()
+    check_frozen(case, kept, note="lr")
+    case.expect(note="held at the state kept on hr")
+    case.drain()
+    case.ring(write=running, capture=True, update=True, status=case.status_now(),
+              note="back to hr and released")
+    case.wait_switch()
+    case.source(SOURCE_HR)
+    case.play(fiber_trace(running, profile, 1492), "hr trace, released")
+    case.wait_adc()
+    check_continued(case, running, kept, "release with the switch to hr")
+    case.expect(note="goes on from the state kept before the switch")
+    case.drain()
+
+    # loop_en set while frozen
+    stopped = base_config(64, loop=0, kp_shift=15, ki_shift=15, start_est=0x6000)
+    started = base_config(64, kp_shift=15, ki_shift=15, start_est=0x6000)
+    start_word = pack_state(bracket(0x6000, started.tone_pos), 0, 0x6000)
+    case.ring(write=stopped, update=True, note="loop off, frozen")
+    case.settle()
+    case.play(fiber_trace(stopped, profile, 1500), "trace, loop off")
+    case.wait_adc()
+    case.expect(note="none while the loop is off")
+    case.ring(write=started, update=True, note="loop_en set while frozen")
+    case.settle()
+    for trace in range(2):
+        case.play(fiber_trace(started, profile, 1501 + trace), f"frozen trace {trace}")
+        case.wait_adc()
+        check_frozen(case, [start_word] * 64, first=lambda position: trace == 0,
+                     note=f"loop start {trace}")
+        case.expect(note=f"start word{', all first' if trace == 0 else ''}, held")
+    case.drain()
+
+    # early start while frozen
+    case.play(fiber_trace(started, profile, 1503)[:20], "frozen trace cut after 20 positions")
+    case.play(fiber_trace(started, profile, 1504), "early start")
+    case.play(fiber_trace(started, profile, 1505), "on time")
+    case.wait_adc()
+    check_frozen(case, [start_word] * 64, note="early start")
+    check_closing(case, 20)
+    case.expect(note="positions 0 to 19, closing word, whole trace, all held")
+    case.drain()
+
+    # idle cut while frozen, with the release pending
+    released_start = base_config(64, kp_shift=1, ki_shift=3, start_est=0x6000)
+    case.ring(write=released_start, note="loaded, not sent")
+    first = case.play(fiber_trace(started, profile, 1506)[:30], "frozen trace stopping after 30")
+    case.play([(0, 0, 0)] * 120, "stream stopped")
+    case.wait_beats(first + 20, "(position 20)")
+    case.ring(update=True, note="release while the stream stops")
+    case.wait_adc()
+    check_frozen(case, [start_word] * 64, note="idle cut")
+    check_closing(case, 30)
+    case.expect(note="positions 0 to 29 held, closing word")
+    case.idle(500)
+    case.play(fiber_trace(released_start, profile, 1507), "released trace")
+    case.wait_adc()
+    check_continued(case, released_start, [start_word] * 64, "release after the idle cut")
+    case.expect(note="goes on from the start word, not first")
+    case.drain()
+
+    # core reset while frozen
+    frozen_again = base_config(64, kp_shift=15, ki_shift=15, start_est=0xA800)
+    case.ring(write=frozen_again, update=True, note="freeze")
+    case.settle()
+    kept = case.model.state[:64]
+    case.play(fiber_trace(frozen_again, profile, 1510), "frozen trace")
+    case.wait_adc()
+    check_frozen(case, kept, note="before the core reset")
+    case.expect(note="held at the kept state")
+    case.drain()
+    case.reset(RESET_CORE, RESET_MIN_NS, note="while frozen")
+    case.play(fiber_trace(frozen_again, profile, 1511), "trace from the first cycle, not processed")
+    case.play([(0, 0, 0)] * 300, "gap")
+    for trace in range(2):
+        case.play(fiber_trace(frozen_again, profile, 1512 + trace), f"frozen trace {trace}")
+    case.wait_adc()
+    start_word = pack_state(bracket(0xA800, frozen_again.tone_pos), 0, 0xA800)
+    results = [result for _, result in case.fresh]
+    if (len(results) != 128 or case.model.state[:64] != [start_word] * 64
+            or not all(result.held and result.est == 0xA800 for result in results)
+            or [result.first for result in results] != [True] * 64 + [False] * 64):
+        raise RuntimeError("freeze: the core reset does not restart the frozen loop")
+    case.expect(note="frozen again from the start word, the first trace all first")
+    case.drain()
+    # The start of the trace right after the reset may fall before the core
+    # acts on its port, so whether it counts as skipped is left open.
+    case.ring(write=frozen_again, capture=True, status=case.status_now(skipped_traces=None),
+              note="final status")
+    return case
+
+
 RUNS = [run_workload, run_lr_switch, run_averages, run_lengths, run_tone_off, run_overflow,
-        run_resets, run_reset_min, run_early, run_update_mid, run_stalls, run_test_mode]
+        run_resets, run_reset_min, run_early, run_update_mid, run_stalls, run_test_mode,
+        run_freeze]
 
 
 def main():
