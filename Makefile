@@ -487,14 +487,13 @@ HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 SIGNOFF_RUN_tone_chan ?= $(BUILD_ROOT)/signoff/tone_chan
 SIGNOFF_RUN_deneb_bfa ?= $(BUILD_ROOT)/signoff/deneb_bfa
 
-# The hand-off is release 1.1: the released partition, and the block with
-# ECO 1 from its own database and sign-off run.
 HANDOFF_FROM_tone_chan = $(BUILD_ROOT)/tone_chan
-HANDOFF_FROM_deneb_bfa = $(BUILD_ROOT)/eco1
+HANDOFF_FROM_deneb_bfa = $(BUILD_ROOT)/deneb_bfa
 HANDOFF_DEPS_tone_chan = tone_chan-final tone_chan-views $(BUILD_ROOT)/tone_chan/netlist/timing/6_final.v
-HANDOFF_DEPS_deneb_bfa = eco1
+HANDOFF_DEPS_deneb_bfa = deneb_bfa-final deneb_bfa-views $(BUILD_ROOT)/deneb_bfa/abstract/deneb_bfa.lef \
+                         $(BUILD_ROOT)/deneb_bfa/netlist/timing/6_final.v
 HANDOFF_RUN_tone_chan  = $(SIGNOFF_RUN_tone_chan)
-HANDOFF_RUN_deneb_bfa  = $(BUILD_ROOT)/signoff/deneb_bfa_eco1
+HANDOFF_RUN_deneb_bfa  = $(SIGNOFF_RUN_deneb_bfa)
 
 # $(1): level
 define handoff_rules
@@ -523,20 +522,14 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from a clean build to GDS, then ECO 1 on the block's released
-# database, the sign-off command on the partition and then on the block of
-# release 1.0 and on the block with ECO 1, whose levels checks read the
-# partition's run in build/signoff, and the project's own checks on the
-# routed netlists of both releases, flat timing among them with the runs'
-# parasitics, and on the hand-off views of release 1.1. A failed build
-# stops the target. The sign-off runs and the checks all run, and the target
-# fails at the end if any of them did.
+# Every level from a clean build to GDS, the sign-off command on the
+# partition and then on the block, whose levels check reads the partition's
+# run in build/signoff, and the project's own checks on the routed netlists,
+# flat timing among them with the runs' parasitics, and on the hand-off
+# views. A failed build stops the target. The sign-off runs and the checks
+# all run, and the target fails at the end if any of them did.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
 FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
-
-# The final DEFs of release 1.0 as run F4 built them (Deneb-BFA Runs,
-# record of F4)
-RELEASE_DEFS = $(ROOT)/runs/release_1.0.sha256
 
 .PHONY: signoff signoff-home signoff-clean signoff-build signoff-defs signoff-runs signoff-checks
 signoff: signoff-home signoff-clean
@@ -552,23 +545,19 @@ signoff-home:
 	  echo "signoff: HOME is not set; sign-off needs it (an empty folder will do)"; exit 1; fi
 
 signoff-clean:
-	rm -rf $(BUILD_ROOT)/tone_chan $(BUILD_ROOT)/deneb_bfa $(BUILD_ROOT)/eco1 $(BUILD_ROOT)/checks $(SIGNOFF_ROOT)
+	rm -rf $(BUILD_ROOT)/tone_chan $(BUILD_ROOT)/deneb_bfa $(BUILD_ROOT)/checks $(SIGNOFF_ROOT)
 
 signoff-build:
 	$(MAKE) --no-print-directory tone_chan-final tone_chan-views
 	$(MAKE) --no-print-directory deneb_bfa-final deneb_bfa-views
 	$(MAKE) --no-print-directory signoff-defs
-	$(MAKE) --no-print-directory eco1 eco1-synth
 
-# Both final DEFs are recorded, and must be those of release 1.0.
+# Digests of both final DEFs, for the run's record
 signoff-defs:
 	@mkdir -p $(SIGNOFF_ROOT)
 	cd $(ROOT) && sha256sum build/tone_chan/final/tone_chan.def build/deneb_bfa/final/deneb_bfa.def \
-	  > $(SIGNOFF_ROOT)/release_defs.sha256
-	@cat $(SIGNOFF_ROOT)/release_defs.sha256
-	@grep -v '^#' $(RELEASE_DEFS) | cmp -s $(SIGNOFF_ROOT)/release_defs.sha256 - \
-	  || { echo "signoff-defs: the final DEFs differ from release 1.0's in $(RELEASE_DEFS)"; exit 1; }
-	@echo "signoff-defs: both final DEFs are release 1.0's"
+	  > $(SIGNOFF_ROOT)/final_defs.sha256
+	@cat $(SIGNOFF_ROOT)/final_defs.sha256
 
 # The runs go one after another. The block's DRC takes up to 12 GB in each
 # of its two KLayout processes, and beside other runs the kernel stopped
@@ -577,7 +566,6 @@ signoff-runs:
 	@status=0; \
 	  signoff run signoff/tone_chan.toml --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
 	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
-	  signoff run signoff/deneb_bfa_eco1.toml --out $(ECO_SIGNOFF_RUN) || status=1; \
 	  exit $$status
 
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
@@ -585,8 +573,6 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory check-case-eco
-	$(MAKE) --no-print-directory eco1-freeze
-	$(MAKE) --no-print-directory -k eco1-checks
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory antenna-strict-fails
@@ -599,11 +585,9 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 signoff-release:
 	signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan
 	signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa
-	signoff run signoff/deneb_bfa_eco1.toml --release --out $(ECO_SIGNOFF_RUN)
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
 include views.mk
-include eco.mk
 include ci.mk

@@ -6,7 +6,7 @@
 CI_OUT = $(BUILD_ROOT)/ci
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-eco ci-flow tone_chan-check ci-early xcheck xcheck-fails
+ci: ci-model ci-function ci-flow tone_chan-check ci-early xcheck xcheck-fails
 
 # Reference model self-checks
 ci-model:
@@ -17,15 +17,6 @@ ci-model:
 ci-function: $(PARTITION_VIEWS) $(BUILD_ROOT)/tone_chan/abstract/tone_chan_typ.lib $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 	signoff run signoff/deneb_bfa.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/deneb_bfa-function
 	signoff run signoff/tone_chan.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tone_chan-function
-
-# ECO 1 on the patched copy: its configuration's function checks, and the
-# run of the freeze, which must fail on the released RTL
-.PHONY: ci-eco
-ci-eco: $(ECO_ROOT)/design.json $(PARTITION_VIEWS) $(BUILD_ROOT)/tone_chan/abstract/tone_chan_typ.lib \
-  $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
-	python3 $(ECO_SRC)/model/test_model.py
-	signoff run signoff/deneb_bfa_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/deneb_bfa_eco1-function
-	$(MAKE) --no-print-directory eco1-freeze
 
 # Constraints and taps of the placed partition, and of the block's
 # synthesized netlist

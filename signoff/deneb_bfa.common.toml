@@ -1,72 +1,19 @@
 # ============================================================================
-# deneb_bfa_eco1.common.toml
-# Sign-off settings of the block with ECO 1
+# deneb_bfa.common.toml
+# Sign-off settings of the Deneb-BFA block
 # ============================================================================
 
-design = "build/eco1/design.json"
+design = "design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
-# The patched RTL's synthesis and the changed layout. The settings below
-# are release 1.0's, and the partition is the released one.
 [files]
-synth = "build/eco1/synth/deneb_bfa.v"
-def = "build/eco1/final/deneb_bfa.def"
-gds = "build/eco1/final/deneb_bfa.gds"
-
-# ----------------------------------------------------------------------------
-# Bench of the change
-# ----------------------------------------------------------------------------
-
-# The design's bench has its twelve runs of release 1.0, the most that
-# sign-off takes, so the run of the freeze is an extra bench of the same
-# testbench.
-[[extra_bench]]
-top = "deneb_bfa_tb"
-files = ["build/eco1/src/tb/deneb_bfa_tb.sv"]
-plusargs = ["+test=freeze +cases=build/eco1/src/tests/cases"]
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The change is made in spare cells and metal on the released database, so
-# every cell, the clock tree and the grid's layers stay as they were.
-[frozen]
-start = "build/deneb_bfa/final/deneb_bfa.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "ECO 1 is a metal-only change of release 1.0; TopMetal1 and TopMetal2 carry the grid"
-
-# ----------------------------------------------------------------------------
-# Goals of the change
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The 26 nets of the change (eight configuration nets, the held flag, eleven
-# new nets and the tie nets of three spare groups) and one neighbour that
-# the router moves to reach a spare's pin (Deneb-BFA Runs, record of E1)
-[[goal]]
-figure = "nets_rerouted"
-max = 27
+synth = "build/deneb_bfa/synth/deneb_bfa.v"
+def = "build/deneb_bfa/final/deneb_bfa.def"
+gds = "build/deneb_bfa/final/deneb_bfa.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
