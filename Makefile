@@ -590,4 +590,5 @@ clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
 include views.mk
+include eco.mk
 include ci.mk

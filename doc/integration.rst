@@ -613,14 +613,16 @@ added, moved, resized or removed, fill cells included. Only Metal1 to
 TopMetal1 and the vias between them (Via1 to TopVia1) change, and in a
 partition only Metal1 to Metal5 and Via1 to Via4, since its signal routing
 ends at Metal5. TopVia2, TopMetal2 and the supply straps do not change.
-ECO 1 (*Deneb-BFA Specification*, section 10) is the first such change. Its
-script ``flow/deneb_bfa/eco1.tcl`` runs the steps below on the block, and
-``make eco1`` runs it (*Deneb-BFA Runs*, record of E1). It also keeps
-TopMetal1 as it was, by taking its inputs only from nets with no wire there
-and routing below it. The steps are:
+ECO 1 (*Deneb-BFA Specification*, section 10) was the first such change,
+made on the block of release 1.0 for release 1.1 (*Deneb-BFA Runs*, record
+of E1). Its procedure is kept for the next change as the rules of section
+12.4, which run the steps below on the block. They also keep TopMetal1 as
+it was, by taking inputs only from nets with no wire there and routing
+below it. The steps are:
 
-1. Choose the groups nearest the logic to change from ``spare_cells.rpt``,
-   with a flop only on the clock that its group gives it.
+1. Choose free groups near the logic to change, as the rules do
+   (``spare_cells.rpt`` lists them all), with a flop only on the clock that
+   its group gives it.
 2. Read the level's routed database
    (``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/6_final.odb``) with
    the libraries of the flow into the place-and-route tool named in
@@ -661,6 +663,106 @@ coverage of its cone. It is balanced as an ordinary sink of its tree, not
 within the window of a port register, so it cannot stand in for one. Each
 group holds one flop, which limits a change to a few register bits near
 each grid point.
+
+12.4 Metal change rules
+-----------------------
+
+A metal change of the block is stated in a plan script, a Tcl file that
+calls the procedures of ``flow/common/eco_metal.tcl`` and names the
+registers and spare gates of the change and nothing else. The driver
+``flow/common/eco_metal_run.tcl`` reads the block's final database
+(``build/deneb_bfa/orfs/results/ihp-sg13g2/deneb_bfa/base/6_final.odb``),
+sources the plan, chooses the groups and register bits, makes the change,
+routes it and reports it. It is run by::
+
+   make eco-plan ECO_PLAN=path/to/plan.tcl
+   make eco-metal ECO_PLAN=path/to/plan.tcl
+
+The first command is a dry run. It reads the database alone, writes the
+choice of groups and bits to ``build/eco/reports/eco_plan.rpt`` and changes
+nothing. Both build the block first where its final database is out of
+date. Every target of the change takes the same ``ECO_PLAN``, and each
+stops at once without one.
+
+The plan states the change with the procedures in the table below.
+
+=========================================  ====================================================
+Procedure                                  Use
+=========================================  ====================================================
+``eco_plan_register NAME PATTERN``         a register by its RTL name (``u_ring/cfg_work[6]``)
+``eco_plan_net NAME NET``                  an existing net, taken as it is
+``eco_plan_role ROLE NAME ...``            the registers whose pins the role's group serves
+``eco_plan_link ROLE ROLE``                a net of the change joins the groups of two roles
+``eco_plan_gate ROLE KIND PIN SIGNAL``     one pin of a spare cell of the role's group
+``eco_plan_move NAME PIN SIGNAL``          a register's pin leaves its net for a signal
+``eco_plan_prefix PREFIX``                 prefix of the nets that the driver makes (``eco``)
+=========================================  ====================================================
+
+A signal is ``low`` or ``high`` for the group's tie nets, the name of a
+register of the plan for its bit, the same name after ``!`` for the bit's
+complement, a net named by ``eco_plan_net``, or else a new net, which must
+end with exactly one driver and at least one load. Each role takes a group
+of its own whose cells of the kinds it uses are free, and the groups are
+chosen for the least Manhattan distance from each group to its role's
+registers and between linked groups. A register bit is taken from the
+flop's output or from a buffer or inverter behind it, the one nearest the
+group in the polarity needed, with no wire on the frozen layers and room
+under the fanout limit. A bit found only in the other polarity is made by
+the group's inverter where the role leaves it free.
+
+Nets that lose a pin lose their wires, and every changed net is routed
+again from Metal2 up to ``ECO_TOP_LAYER`` by an incremental global route
+and a detailed route. Antennas are repaired with metal jumpers alone, in
+up to three rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``). The layout is
+extracted and timed in every mode at both corners before and after the
+change. The run stops if a cell was added, removed, moved or resized, if
+the slew, capacitance or fanout violations grew, or if a routing or
+antenna fault is left.
+
+The table lists the settings of the rules.
+
+=====================  ===============================  ========================================
+Variable               Default                          Use
+=====================  ===============================  ========================================
+``ECO_PLAN``           none                             the plan script
+``ECO_FROZEN_LAYERS``  ``TopMetal1 TopMetal2``          layers whose shapes must not change
+``ECO_TOP_LAYER``      ``Metal5``                       top layer of the rerouted nets
+``ECO_MAX_FANOUT``     8                                fanout limit of the kit for a tapped net
+``ECO_PICTURE``        ``build/eco/deneb_bfa_eco.png``  picture of the changed region
+=====================  ===============================  ========================================
+
+The table lists the targets and what they write under ``build/eco/``.
+
+=================  ============================================================================
+Target             Result
+=================  ============================================================================
+``eco-plan``       choice of groups and register bits, ``reports/eco_plan.rpt``
+``eco-metal``      ``eco-final`` and ``eco-views``
+``eco-final``      final DEF, merged GDS and netlist in ``final/``, report ``reports/eco_metal.rpt``
+``eco-views``      SPEF of each corner, timing views of every mode and corner, LEF, both netlists
+``eco-checks``     netlist checks and strict antenna check of the changed block
+``eco-picture``    the changed region with the changed nets highlighted
+=================  ============================================================================
+
+Main holds no sign-off configuration of a changed block. A change adds its
+own, with the released block's layout as its ``[frozen]`` reference and
+the changed RTL, and then runs steps 9 and 10 of section 12.3 and flat
+timing against that sign-off run.
+
+The procedures and ``make eco-plan`` were exercised on the block database
+of release 1.0 as release 1.1's tree built it (``ECO_START`` set to it),
+with ECO 1's plan restated in a scratch plan that is not kept. The dry run gave the five cheapest
+choices and the eight register bits of the record of E1, the same groups,
+nets and distances, and the netlist edit, made in memory and not written,
+took the same 11 spare cells and touched the same 26 nets. Four bad plans
+(an unknown register, a gate in an unstated role, a bit with no carrier
+under the fanout limit, a new net with no driver) each stopped with its
+own message. The picture script, run with the settings of
+``eco-picture`` on the final DEF and report of E1, drew the picture of that
+record byte for byte. The routing, antenna repair, extraction, timing,
+writing of results, views and checks ran in E1 as parts of the script of
+release 1.1. They have not run since they moved into these files, and
+``make eco-metal`` has not been run.
 
 13 Known limits
 ===============

@@ -1,6 +1,6 @@
 # ============================================================================
-# eco1_picture.tcl
-# Picture of the region that ECO 1 changed
+# eco_picture.tcl
+# Picture of the region that a metal change touched
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -20,14 +20,14 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 if {![llength $names]} {
-  error "eco1_picture: no net in $::env(ECO_REPORT)"
+  error "eco picture: no net in $::env(ECO_REPORT)"
 }
 
 set x0 {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco1_picture: no net $name in $::env(DEF)"
+    error "eco picture: no net $name in $::env(DEF)"
   }
   set box [$net getTermBBox]
   if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
