@@ -89,14 +89,14 @@
       "+test=lr_switch",
       "+test=averages",
       "+test=lengths",
-      "+test=tone_off",
-      "+test=overflow",
+      "+test=tone_off_test_mode",
+      "+test=overflow_frozen",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=early",
       "+test=update_mid",
       "+test=stalls",
-      "+test=test_mode"
+      "+test=freeze"
     ]
   },
   "spec": "doc/specification.rst",

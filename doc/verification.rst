@@ -18,7 +18,7 @@ layout's delays, the clock arrivals of ``clk_core`` are reported from flat
 timing of both levels, setup and hold are timed flat across the hierarchy,
 and the hand-off views are loaded as the chip integration loads them. The
 latency of 27 cycles is measured by the block testbench and is not repeated
-here.
+here. The runs of the block testbench on the RTL are listed in section 2.8.
 
 Every check is a make target of ``checks.mk`` or ``views.mk`` that fails on
 a bad result, and each has a bad input in ``tests/cases/`` that it must
@@ -188,7 +188,108 @@ strict antenna check of its GDS. Three checks belong to the change itself.
 * ``make signoff`` stops at once where ``HOME`` is unset, since sign-off's
   layout extractor crashed without it.
 
-2.8 Limits
+2.8 Testbench runs
+------------------
+
+The block testbench plays one case of ``tests/cases/`` in each run, and
+sign-off's bench takes the runs that ``design.json`` lists, twelve at most.
+Release 1.1 locks thirteen cases, so two runs combine several cases. A
+combined run plays its parts in order, each with its operations whole, and
+holds all three resets low for 320 ns before every part after the first,
+so that each part starts as a run of its own does. The reference model
+follows the whole sequence. The locked cases keep their own files, which
+the generator still writes unchanged.
+
+The table gives the runs and the cases that each one holds.
+
+======================  ===============================================  =====================
+Run                     Parts, in order                                  New parts
+======================  ===============================================  =====================
+``workload``            ``workload`` (throughput, latency, power)        none
+``lr_switch``           ``lr_switch``                                    none
+``averages``            ``averages``                                     none
+``lengths``             ``lengths``                                      none
+``tone_off_test_mode``  ``tone_off``, ``test_mode``, ``apply_reset``     ``apply_reset``
+``overflow_frozen``     ``overflow``, ``frozen``                         ``frozen``
+``resets``              ``resets``                                       none
+``reset_min``           ``reset_min``, from a random start               none
+``early``               ``early``                                        none
+``update_mid``          ``update_mid``                                   none
+``stalls``              ``stalls``                                       none
+``freeze``              ``freeze``                                       none
+======================  ===============================================  =====================
+
+The part ``frozen`` runs the cases of ECO 1 that ``freeze`` leaves out
+(*Deneb-BFA Specification*, section 10.1). The loop is first run with
+``kp_shift`` = 0 and ``ki_shift`` = 2, so that its integrators move and
+some of its positions keep a pair without tone 2. The table gives its
+operations.
+
+===============================  ==============================================================
+Operation                        Check
+===============================  ==============================================================
+shortened trace                  A frozen update sets 40 positions against 64 primed. The
+                                 40-position trace holds every position at its kept word.
+                                 Back at 64 positions and still frozen, positions 40 to 63
+                                 take the start word, marked ``first`` on the first trace
+                                 only, and after the release they go on from it.
+tone off                         Tone 2 is turned off by an update while frozen. Every
+                                 update is held at its kept word, whether its pair uses
+                                 tone 2 or not, and after the release with every tone on
+                                 every position goes on from the state kept before the
+                                 freeze.
+result FIFO full                 Two frozen traces with ``res_tready`` low. Positions 0 to 14
+                                 and the last of the first trace are kept, the rest are
+                                 dropped, the next result carries the ``dropped`` flag and
+                                 ``fifo_drops`` equals the results lost. After the release
+                                 every position goes on from the kept state.
+ring reset                       The release is sent during a frozen trace and a ring reset
+                                 follows 6 cycles later. The release is discarded, both
+                                 traces and the next one are held, and the held configuration
+                                 reads back at its defaults. A core reset then takes the
+                                 defaults, so a trace gives no result, and the loop started
+                                 frozen again writes the start word with every result
+                                 ``first``.
+===============================  ==============================================================
+
+The part ``apply_reset`` places a ring reset against the apply of an update
+(*Deneb-BFA Specification*, section 5.5). An update held well before a
+trace ends is applied in a known cycle, 34 cycles after the last beat of
+the trace reaches the pins, and the bench lowers ``ring_rst_n`` 1 ns after
+the ``clk_core`` edge of a chosen beat. The core loads the update on the
+second edge after the beat that meets the apply and acts on a ring reset
+from the third edge after the pin falls. The table gives the offsets of the
+pin from that beat.
+
+================  ====================  ==============================================
+Offset            Mode                  Result
+================  ====================  ==============================================
+-1 cycle          ``hr``                the core sees the reset first and discards the
+                                        update
+0                 ``hr``                the update is loaded on the second edge after
+                                        the pin falls and the next trace runs on it
++1 cycle          ``hr``                the update is loaded on the first edge after
+                                        the pin falls and the next trace runs on it
+0                 ``test_mode`` high    as in ``hr``, on ``scan_clk`` with the reset
+                                        synchronizers passing their pins through
+================  ====================  ==============================================
+
+After each reset the held configuration reads back at its defaults, and the
+next trace must differ in at least half of its estimates from the trace that
+the other configuration would give. The generator raises an error wherever
+the model's results break one of these rules, and each rule was seen to
+raise on a model changed to break it.
+
+Two changed copies of the RTL were run as bad inputs, and each run failed
+where the released RTL passes. With the held flag of ``fll_pi`` taken as the
+exclusive OR of the hold rule and the freeze, so that a frozen update whose
+pair has a tone off is not held, ``overflow_frozen`` fails at the first
+trace with tone 2 off, and ``freeze`` still passes. With the working
+configuration loaded from the ring's held configuration, and that copy
+returned to its defaults at once by a ring reset, ``tone_off_test_mode``
+fails at offsets 0 and +1, and ``test_mode`` still passes.
+
+2.9 Limits
 ----------
 
 The limits of the checks are given in the table. They come from
@@ -517,6 +618,9 @@ The following are not checked, or are checked only in part.
 * Flat timing reports the port paths without judging them, since its mean
   clock arrival is not the one of the port budgets.
 * The clock switch cases of section 5 run without delays.
+* The ring reset is placed against an apply in mode ``hr`` and with
+  ``test_mode`` high, not in mode ``lr``, and only at the offsets of
+  section 2.8.
 * The views check compares the worst slack of each mode and corner with
   sign-off, not each path. A path can move further without showing, as the
   port path of mode ``shift`` does (section 4).

@@ -7,7 +7,9 @@
 
 Each run is a script of operations that the testbench plays against the
 block, with the stimulus and the expected results computed by the reference
-model (model/bfa_model.py). Run it from anywhere; it rewrites tests/cases.
+model (model/bfa_model.py). A combined run plays several parts one after
+another, each from the state after a reset of every domain, and the model
+follows the whole sequence. Run it from anywhere; it rewrites tests/cases.
 """
 
 import math
@@ -223,6 +225,8 @@ class Case:
         self.drop_pending = False
         self.update_lost = 0
         self.core_held = False
+        self.ready_mode = READY_HIGH
+        self.parts = []
 
         self.op(OP_INIT, RESET_MIN_NS, f"all resets low from time 0 for {RESET_MIN_NS} ns")
         self.clock = RESET_MIN_NS / self.period
@@ -398,6 +402,7 @@ class Case:
                 f"test_mode {'high' if on else 'low'} inside a {ns} ns core reset")
 
     def ready(self, mode, duty=100):
+        self.ready_mode = mode
         self.op(OP_READY, duty << 8 | mode,
                 ["res_tready low", "res_tready high", f"res_tready random, {duty}% high"][mode])
 
@@ -489,6 +494,8 @@ class Case:
                 f"at most {tries} reads")
 
     def reset(self, mask, ns=RESET_MIN_NS, offered=False, ready=False, note=""):
+        if ready:
+            self.ready_mode = READY_HIGH
         if mask & RESET_RING:
             self.held = Config()
             self.shift = Config()
@@ -507,6 +514,38 @@ class Case:
                                         (RESET_RING, "ring")) if mask & bit]
         self.op(OP_RESET, ns << 8 | int(ready) << 4 | int(offered) << 3 | mask,
                 f"reset {'+'.join(names)} for {ns} ns{': ' + note if note else ''}")
+
+    def reset_near_apply(self, ns=RESET_MIN_NS, note=""):
+        """Ring reset alone, placed by beat against an update with a known apply.
+
+        The core loads the update on the second clk_core edge after the beat
+        that meets the apply is at the pins, and acts on a ring reset from
+        the third edge after the pin falls. A pin that falls with that beat or
+        later leaves the update applied, and one that falls earlier discards
+        it. The caller must stand on a beat, as after wait_beats or cycles.
+        """
+        model = self.model
+        if (model.pending is None or model.in_trace or self.trace_closed is None
+                or self.request_cycle + UPDATE_HELD > self.trace_closed):
+            raise RuntimeError(f"{self.name}: no update waits for a known apply cycle")
+        offset = self.clock - (self.trace_closed + APPLY_BEAT)
+        if abs(offset - round(offset)) > 1e-6 or not -3 <= round(offset) <= 1:
+            raise RuntimeError(f"{self.name}: ring reset {offset:.2f} cycles from the apply")
+        applied = round(offset) >= 0
+        if applied:
+            model.apply_update()
+            self.request_cycle = None
+        self.reset(RESET_RING, ns, note=note)
+        return applied
+
+    def restart(self, part):
+        """Resets every domain, as at the start of a run, before the next part."""
+        self.sync(self.played)
+        if (self.fresh or self.clock < self.adc_idle_at or self.period != PERIOD_HR
+                or self.ready_mode != READY_HIGH or self.drop_pending or self.core_held):
+            raise RuntimeError(f"{self.name}: {part} cannot start from this state")
+        self.reset(RESET_CORE | RESET_SYS | RESET_RING, RESET_MIN_NS, note=f"start of {part}")
+        self.settle(1000)
 
     def hold(self, mask, note=""):
         """Asserts resets and leaves them asserted."""
@@ -563,6 +602,18 @@ class Case:
 def fiber_trace(config, profile, seed, amplitude=1200.0, noise=6.0, full_scale=False):
     return fiber_beats(config, profile, amplitude=amplitude, noise=noise, seed=seed,
                        full_scale=full_scale)
+
+
+def begin(case, part, watchdog_us):
+    """A run of its own, or the next part of a combined run."""
+    if case is None:
+        case = Case(part, watchdog_us)
+    else:
+        if case.parts:
+            case.restart(part)
+        case.watchdog_us += watchdog_us
+    case.parts.append(part)
+    return case
 
 
 def run_workload():
@@ -713,8 +764,8 @@ def run_lengths():
     return case
 
 
-def run_tone_off():
-    case = Case("tone_off", watchdog_us=700)
+def run_tone_off(case=None):
+    case = begin(case, "tone_off", watchdog_us=700)
     config = base_config(64, averages=2, tones=0b1011, start_est=0x4000)
     case.ring(write=config, capture=True, update=True, status=case.status_now(),
               note="tone 2 off")
@@ -753,8 +804,8 @@ def run_tone_off():
     return case
 
 
-def run_overflow():
-    case = Case("overflow", watchdog_us=300)
+def run_overflow(case=None):
+    case = begin(case, "overflow", watchdog_us=300)
     config = base_config(64)
     case.ring(write=config, capture=True, update=True, status=case.status_now())
     case.settle()
@@ -1139,8 +1190,8 @@ def run_stalls():
     return case
 
 
-def run_test_mode():
-    case = Case("test_mode", watchdog_us=400)
+def run_test_mode(case=None):
+    case = begin(case, "test_mode", watchdog_us=400)
     config = base_config(64, kp_shift=1)
     case.ring(write=config, capture=True, update=True, status=case.status_now(), collide=True,
               note="commands colliding")
@@ -1423,9 +1474,259 @@ def run_freeze():
     return case
 
 
+def check_other_config(case, config, kept, note=""):
+    """The new results could not have come from config as well."""
+    differ = 0
+    for _, result in case.fresh:
+        p = result.pos
+        sums = [case.model.sums[tone][p] if config.tone_enabled(tone) else None
+                for tone in range(4)]
+        differ += loop_update(config, kept[p], sums).est != result.est
+    if differ < len(case.fresh) // 2:
+        raise RuntimeError(f"{case.name}: only {differ} estimates tell the configurations "
+                           f"apart ({note})")
+
+
+def run_frozen(case):
+    case = begin(case, "frozen", watchdog_us=1100)
+    running = base_config(64, kp_shift=0, ki_shift=2)
+    frozen = base_config(64, kp_shift=15, ki_shift=15)
+    profile = wave_profile(0x5000, 0x2800, 50)
+    start_word = pack_state(bracket(0x8000, frozen.tone_pos), 0, 0x8000)
+    case.ring(write=running, capture=True, update=True, status=case.status_now(),
+              note="defaults read back")
+    case.settle()
+    for trace in range(2):
+        case.play(fiber_trace(running, profile, 1600 + trace), f"trace {trace}, loop running")
+    case.wait_adc()
+    case.expect(note="loop from the start estimate")
+    case.drain()
+    kept = case.model.state[:64]
+    if sum(unpack_state(word)[1] != 0 for word in kept) < 32:
+        raise RuntimeError("frozen: the integrators have not moved")
+
+    # shortened while frozen, then back to the primed length
+    shorter = base_config(40, kp_shift=15, ki_shift=15)
+    case.ring(write=shorter, update=True, note="freeze, 40 positions against 64 primed")
+    case.settle()
+    case.play(fiber_trace(shorter, profile, 1602), "frozen 40-position trace")
+    case.wait_adc()
+    check_frozen(case, kept, note="shortened trace")
+    if len(case.fresh) != 40:
+        raise RuntimeError("frozen: the shortened trace does not end at position 39")
+    case.expect(note="positions 0 to 39 held at the kept state")
+    case.drain()
+    kept = kept[:40] + [start_word] * 24
+    case.ring(write=frozen, update=True, note="64 positions, still frozen")
+    case.settle()
+    for trace in range(2):
+        case.play(fiber_trace(frozen, profile, 1603 + trace), f"frozen trace {trace}")
+        case.wait_adc()
+        check_frozen(case, kept, first=lambda position: trace == 0 and position >= 40,
+                     note=f"after the shortened trace {trace}")
+        case.expect(note=f"positions 40 to 63 {'first, ' if trace == 0 else ''}"
+                         f"at the start word")
+    case.drain()
+    case.ring(write=running, update=True, note="release")
+    case.settle()
+    case.play(fiber_trace(running, profile, 1605), "released trace")
+    case.wait_adc()
+    check_continued(case, running, kept, "release after the shortened trace")
+    case.expect(note="positions 40 to 63 go on from the start word, not first")
+    case.drain()
+
+    # tone 2 off while frozen
+    kept = case.model.state[:64]
+    pairs = [unpack_state(word)[0] for word in kept]
+    if pairs.count(0) < 8 or pairs.count(1) + pairs.count(2) < 32:
+        raise RuntimeError("frozen: tone 2 must serve most positions and spare some")
+    frozen_off = base_config(64, tones=0b1011, kp_shift=15, ki_shift=15)
+    case.ring(write=frozen, update=True, note="freeze")
+    case.settle()
+    case.play(fiber_trace(frozen, profile, 1610), "frozen trace")
+    case.wait_adc()
+    check_frozen(case, kept, note="before tone 2 goes off")
+    case.expect(note="held at the kept state")
+    case.ring(write=frozen_off, update=True, note="tone 2 off, still frozen")
+    case.settle()
+    for trace in range(2):
+        case.play(fiber_trace(frozen_off, profile, 1611 + trace),
+                  f"frozen trace {trace}, tone 2 off")
+    case.wait_adc()
+    check_frozen(case, kept, note="tone 2 off while frozen")
+    case.expect(note="pairs with and without tone 2 held alike")
+    case.drain()
+    case.ring(write=running, update=True, note="release, every tone on")
+    case.settle()
+    case.play(fiber_trace(running, profile, 1613), "released trace")
+    case.wait_adc()
+    check_continued(case, running, kept, "release after tone 2 was off")
+    case.expect(note="goes on from the state kept before the freeze")
+    case.drain()
+
+    # result FIFO full while frozen
+    kept = case.model.state[:64]
+    case.ring(write=frozen, update=True, note="freeze")
+    case.settle()
+    case.ready(READY_LOW)
+    for trace in range(2):
+        case.play(fiber_trace(frozen, profile, 1620 + trace), f"frozen trace {trace}, stalled")
+    case.wait_adc()
+    case.idle(1000)
+    check_frozen(case, kept, note="FIFO full")
+    case.expect(LOSSY, must=lambda index, result: index < 15 or (result.last and index < 64),
+                note="positions 0 to 14 and the last of the first trace kept")
+    case.drop_pending = True
+    case.ready(READY_HIGH)
+    case.drain()
+    case.play(fiber_trace(frozen, profile, 1622), "frozen trace, port free")
+    case.wait_adc()
+    check_frozen(case, kept, note="after the drops")
+    case.expect(note="dropped flag on position 0 only")
+    case.drain()
+    case.ring(write=running, capture=True, update=True, status=case.status_now(fifo_drops=None),
+              bench_drops=True, note="release, fifo_drops equals the results lost")
+    case.settle()
+    case.play(fiber_trace(running, profile, 1623), "released trace")
+    case.wait_adc()
+    check_continued(case, running, kept, "release after the drops")
+    case.expect(note="goes on from the state kept before the freeze")
+    case.drain()
+
+    # ring reset while frozen, with the release in transfer
+    kept = case.model.state[:64]
+    case.ring(write=frozen, update=True, note="freeze")
+    case.settle()
+    case.ring(write=running, note="release loaded, not sent")
+    first = case.play(fiber_trace(frozen, profile, 1630), "frozen trace 0")
+    case.play(fiber_trace(frozen, profile, 1631), "frozen trace 1")
+    case.wait_beats(first + 20, "(trace 0 position 20)")
+    case.ring(update=True, note="release during a frozen trace")
+    case.cycles(6)
+    case.reset(RESET_RING, RESET_MIN_NS, note="during the transfer of the release")
+    case.wait_adc()
+    check_frozen(case, kept, note="ring reset during the release")
+    if len(case.fresh) != 128:
+        raise RuntimeError("frozen: a frozen trace was lost to the ring reset")
+    case.expect(note="both traces held, the release discarded")
+    case.drain()
+    case.ring(write=running, capture=True, status=case.status_now(fifo_drops=None),
+              bench_drops=True, note="held configuration back at its defaults")
+    case.play(fiber_trace(frozen, profile, 1632), "frozen trace after the ring reset")
+    case.wait_adc()
+    check_frozen(case, kept, note="after the ring reset")
+    case.expect(note="still frozen on the configuration in use")
+    case.drain()
+
+    # A core reset now takes the defaults from the ring, so the loop is off.
+    case.reset(RESET_CORE, RESET_MIN_NS, note="after the ring reset")
+    case.settle()
+    case.play(zero_trace(2048), "trace of the default length")
+    case.wait_adc()
+    if case.fresh or case.model.config.loop_en or case.model.config.frozen:
+        raise RuntimeError("frozen: a core reset after a ring reset left the loop on")
+    case.expect(note="none while the loop is off")
+    case.ring(write=frozen, capture=True, update=True, status=case.status_now(),
+              note="frozen, loop started")
+    case.settle()
+    case.play(fiber_trace(frozen, profile, 1633), "frozen trace")
+    case.wait_adc()
+    check_frozen(case, [start_word] * 64, first=lambda position: True, note="loop started")
+    case.expect(note="start word, all first, held")
+    case.drain()
+    case.ring(write=frozen, capture=True, status=case.status_now(), note="final status")
+    return case
+
+
+def ring_reset_round(case, in_use, sent, offset, profile, seed):
+    """One update whose apply meets a ring reset; returns the configuration in use."""
+    case.ring(write=sent, note="loaded, not sent")
+    first = case.play(fiber_trace(in_use, profile, seed), "trace, update sent during it")
+    case.play([(0, 0, 0)] * (APPLY_BEAT + 8), "gap over the apply")
+    case.wait_beats(first + 10, "(position 10)")
+    case.ring(update=True, note="update held well before the trace ends")
+    meets = first + in_use.trace_len - 1 + APPLY_BEAT
+    case.wait_beats(meets + min(offset, 0), "(the beat that meets the apply)"
+                    if offset >= 0 else f"({-offset} before the beat that meets the apply)")
+    if offset > 0:
+        case.cycles(offset)
+    applied = case.reset_near_apply(note=f"pin {offset:+d} cycles from the beat that meets "
+                                         f"the apply")
+    if applied != (offset >= 0):
+        raise RuntimeError(f"{case.name}: ring reset at {offset:+d} taken the wrong way")
+    case.wait_adc()
+    case.expect(note="trace before the apply")
+    case.drain()
+    case.settle()
+
+    after, other = (sent, in_use) if applied else (in_use, sent)
+    kept = case.model.state[:in_use.trace_len]
+    case.play(fiber_trace(after, profile, seed + 1), "trace after the ring reset")
+    case.wait_adc()
+    check_continued(case, after, kept, f"ring reset at {offset:+d}")
+    check_other_config(case, other, kept, f"ring reset at {offset:+d}")
+    case.expect(note=f"{'on the update' if applied else 'update discarded'}")
+    case.drain()
+    case.ring(write=after, capture=True, status=case.status_now(),
+              note="held configuration at its defaults")
+    return after
+
+
+def run_apply_reset(case):
+    case = begin(case, "apply_reset", watchdog_us=900)
+    single = base_config(64)
+    moved = base_config(64, kp_shift=1, start_est=0x9000)
+    profile = wave_profile(0x8000, 0x3000, 50)
+    case.ring(write=single, capture=True, update=True, status=case.status_now())
+    case.settle()
+    case.play(fiber_trace(single, profile, 1700), "trace that primes the loop")
+    case.wait_adc()
+    case.expect(note="primed")
+    case.drain()
+
+    # Offset -1 discards the update. At 0 and +1 the core applies it one
+    # and two edges before it sees the reset.
+    in_use = single
+    for index, offset in enumerate((-1, 0, 1)):
+        sent = moved if in_use is single else single
+        in_use = ring_reset_round(case, in_use, sent, offset, profile, 1710 + 2 * index)
+
+    # same on scan_clk, where the reset synchronizers pass their pins through
+    case.test(True)
+    case.source(SOURCE_SCAN)
+    case.settle(4000)
+    case.ring(write=single, capture=True, update=True, status=case.status_now(),
+              note="in test mode")
+    case.settle(4000)
+    case.play(fiber_trace(single, profile, 1720), "trace on scan_clk that primes the loop")
+    case.wait_adc()
+    case.expect(note="primed in test mode")
+    case.drain()
+    ring_reset_round(case, single, moved, 0, profile, 1721)
+    case.test(False)
+    case.source(SOURCE_HR)
+    case.settle(2000)
+    return case
+
+
+def run_tone_off_test_mode():
+    case = Case("tone_off_test_mode", watchdog_us=0)
+    run_tone_off(case)
+    run_test_mode(case)
+    run_apply_reset(case)
+    return case
+
+
+def run_overflow_frozen():
+    case = Case("overflow_frozen", watchdog_us=0)
+    run_overflow(case)
+    run_frozen(case)
+    return case
+
+
 RUNS = [run_workload, run_lr_switch, run_averages, run_lengths, run_tone_off, run_overflow,
         run_resets, run_reset_min, run_early, run_update_mid, run_stalls, run_test_mode,
-        run_freeze]
+        run_freeze, run_tone_off_test_mode, run_overflow_frozen]
 
 
 def main():
@@ -1439,7 +1740,7 @@ def main():
         size = sum((CASES / f"{case.name}.{suffix}.hex").stat().st_size
                    for suffix in ("ops", "cfg", "adc", "exp", "sts"))
         total += size
-        print(f"{case.name:12s} {len(case.ops):5d} ops {len(case.adc):6d} beats "
+        print(f"{case.name:18s} {len(case.ops):5d} ops {len(case.adc):6d} beats "
               f"{len(case.expected):6d} results {size // 1024:5d} KiB")
     print(f"total {total // 1024} KiB")
 
