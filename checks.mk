@@ -427,3 +427,41 @@ antenna-strict-fails:
 	  if [ $$status -ne $$expect ]; then \
 	    echo "antenna-strict-fails: case $$name ended with status $$status, not $$expect"; exit 1; fi; \
 	done; echo "antenna-strict-fails: bare and late caught, early passed, empty stopped, as expected"
+
+# ----------------------------------------------------------------------------
+# Cells and power by unit
+# ----------------------------------------------------------------------------
+
+# Cells by unit at synthesis and by flow step, and the block's power by unit
+# and clock, of a level's build and the block's sign-off run (record of B1).
+# The stage databases are read by the place-and-route tool, and the sign-off
+# database by OpenROAD.
+AREA_BUILD ?= $(BUILD_ROOT)
+AREA_RUN   ?= $(BUILD_ROOT)/signoff/deneb_bfa_eco1
+AREA_DIR   ?= $(BUILD_ROOT)/area_power
+
+.PHONY: area-power
+area-power:
+	mkdir -p $(AREA_DIR)
+	python3 $(ROOT)/scripts/area_power.py $(AREA_BUILD) $(AREA_RUN) --layout-tool $(PNR_EXE) \
+	  --threads $(CHECK_THREADS) --work $(AREA_DIR)/work > $(AREA_DIR)/area_power.txt
+	@echo "area-power: tables in $(AREA_DIR)/area_power.txt"
+
+# A copy of the run whose power table is cut in the middle of a line must
+# stop the script on that line.
+AREA_FAILS = $(AREA_DIR)/fails
+
+.PHONY: area-power-fails
+area-power-fails:
+	rm -rf $(AREA_FAILS) && mkdir -p $(AREA_FAILS)/run/power
+	for item in $(AREA_RUN)/*; do [ $$(basename $$item) = power ] || ln -s $$item $(AREA_FAILS)/run/; done
+	for item in $(AREA_RUN)/power/*; do \
+	  [ $$(basename $$item) = instances.tsv ] || ln -s $$item $(AREA_FAILS)/run/power/; done
+	ln -s $(AREA_RUN)/../tone_chan $(AREA_FAILS)/tone_chan
+	head -c 20000000 $(AREA_RUN)/power/instances.tsv > $(AREA_FAILS)/run/power/instances.tsv
+	@if python3 $(ROOT)/scripts/area_power.py $(AREA_BUILD) $(AREA_FAILS)/run --layout-tool $(PNR_EXE) \
+	    --threads $(CHECK_THREADS) --work $(AREA_FAILS)/work > $(AREA_FAILS)/out.txt 2> $(AREA_FAILS)/err.txt; then \
+	  echo "area-power-fails: a cut power table passed"; exit 1; fi
+	@grep -q "line not understood" $(AREA_FAILS)/err.txt || \
+	  { echo "area-power-fails: stopped for another reason:"; cat $(AREA_FAILS)/err.txt; exit 1; }
+	@echo "area-power-fails: the cut power table stopped the script, as expected"

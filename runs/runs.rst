@@ -132,3 +132,11 @@ of the block with ECO 1, and every own check (record of E1).
 Run E1 made ECO 1, the loop freeze, on the block of release 1.0 with 11
 spare cells and 27 rerouted nets, and no cell added, removed, moved or
 resized (record of E1).
+
+6 Baselines
+===========
+
+Run B1 measured release 1.1 before any change that gives back area or
+power of the top: its cells by unit of the RTL at synthesis, the cells
+that each stage of the flow adds, and the block's power by unit and by
+clock domain at the sign-off workload (record of B1).
