@@ -59,8 +59,8 @@ set_clock_uncertainty -hold  0.050       [all_clocks]
 # ----------------------------------------------------------------------------
 
 # test_mode and scan_en are static in every mode. test_mode selects scan_clk
-# at the test NAND pair, bypasses the reset synchronizers and opens the clock
-# gates.
+# at the test NAND pair, bypasses the reset synchronizers and opens the
+# partitions' clock gates. scan_en opens the top's clock gates.
 set test_value [expr {$timing_mode eq "shift"}]
 set_case_analysis $test_value [get_ports test_mode]
 # scan_en is high only while the chains shift.

@@ -253,7 +253,7 @@ the synthesized netlist.
      - ``u_fifo.g_ptr_sync[*]``, three stages
      - synchronizer
    * - results
-     - ``u_fifo.entry``
+     - ``u_fifo.g_entry[*].word``
      - ``u_axis.res_tdata``, ``u_axis.res_tlast``
      - qualified
    * - transfer requests and acknowledges
@@ -262,7 +262,7 @@ the synthesized netlist.
      - synchronizer
    * - configuration
      - ``u_ring.cfg_held``
-     - ``u_ring.cfg_stage``
+     - ``u_ring.cfg_stage``, through its clock gate
      - qualified
    * - status
      - ``u_ring.status_hold``

@@ -23,8 +23,16 @@ block's shift-mode repair and the spare cells (findings 26 to 33). A fifth
 round read ECO 1, the loop freeze, with its RTL patch and a first version of
 its layout script, and worked the first update beyond the primed length, a
 freeze set or released within an average, ``loop_en``, the closing word, a
-core reset and a clock switch through it (findings 34 to 41). No flow
-or simulation was run by the reviewers.
+core reset and a clock switch through it (findings 34 to 41). A sixth
+round read release 2.0's change, in its first form: the staging copy
+removed, the held copy's reset delayed by a synchronizer, and clock gates
+on the ring's banks and the FIFO's entries. It worked ring updates while a
+transfer waits, back-to-back updates, the status bits, ring and core
+resets and a clock switch with a transfer pending, a freeze set by the
+pending update, scan shift and capture, the gates' enables against the
+edge, hold at gated registers and the held copy's reset net (findings 42
+to 49). That reviewer ran the simulator and the sign-off bench on its own
+copies. No flow was run by the reviewers.
 
 2 Findings
 ==========
@@ -301,15 +309,15 @@ testbench, and flow runs by their record in ``runs/``.
        new length, which the freeze rule did not say.
      - minor
      - The freeze rule says which positions it keeps.
-     - none (documentation); no run shortens the trace during a freeze
+     - ``run:overflow_frozen`` (a shortened trace during a freeze)
    * - 37
      - "After the transfer the loop is frozen again" holds only while the
        ring's held configuration has both fields at 15. A ring reset returns
        it to its defaults.
      - note
      - The core-reset case is qualified and says that the map is lost.
-     - ``run:freeze`` (core reset while frozen); the ring reset during a
-       freeze is not run
+     - ``run:freeze`` (core reset while frozen), ``run:overflow_frozen``
+       (ring reset during a freeze, then a core reset)
    * - 38
      - A frozen update keeps a stored pair that may no longer bracket the
        estimate after the tones moved, and the first update after the
@@ -336,6 +344,66 @@ testbench, and flow runs by their record in ``runs/``.
      - The RTL patch's comment defended the change at length.
      - note
      - Shortened to the rule and the reason why sampling at stage 25 is safe.
+     - none
+   * - 42
+     - The sign-off bench simulates in two states, and the testbench holds
+       every reset low from time zero, so a reset has no falling edge. A
+       bank behind a closed clock gate then never runs its reset and starts
+       at 0: 11 of the 12 runs failed at the first held-configuration check.
+     - serious
+     - Each gate of a bank with a reset is also open while that reset is
+       asserted (specification section 11.2).
+     - sign-off bench, 12 runs, and the mutant and coverage checks on the
+       RTL
+   * - 43
+     - With the staging copy removed and the held copy's reset delayed, a
+       ring update command in the first edges of a ring reset found the
+       request and acknowledge already cleared and loaded the held copy
+       with the chain's defaults, which the core then applied in the cycles
+       before it saw the reset. Four traces gave no results where release
+       1.1 gave 128.
+     - serious
+     - The staging copy is kept, with a clock gate, and the held copy
+       resets with the ring as in release 1.1 (specification section 11.1).
+     - ``run:tone_off_test_mode`` (ring reset one cycle before, on and after
+       the apply beat); a ring command during the reset is not run
+   * - 44
+     - In ``test_mode`` the first form reset the held copy at once, while
+       ``scan_clk`` lets the core apply up to 120 ns after the reset pin
+       falls, so the apply loaded the defaults.
+     - minor
+     - Gone with the staging copy kept.
+     - ``run:tone_off_test_mode`` (the apply-beat reset in ``test_mode``)
+   * - 45
+     - A second ring reset within five edges of the first release reset the
+       delayed held copy at once.
+     - note
+     - Gone with the delayed reset.
+     - none
+   * - 46
+     - The delayed reset was the OR of two flops on an asynchronous reset
+       net, which a pulse below the minimum length could leave as a runt.
+     - note
+     - Gone with the delayed reset.
+     - none
+   * - 47
+     - The crossings entries named the FIFO's ``entry`` array, which is now
+       a net behind the gated words, and a name that matches nothing fails.
+     - minor
+     - The entry names ``u_fifo.g_entry*``.
+     - sign-off crossings check on release 2.0's layout
+   * - 48
+     - The spare cells took the clock of the registers on their clock net,
+       so the gated banks became domains of their own and spare flops would
+       have hung on gated clocks.
+     - minor
+     - The spare script traces a register's clock through clock gates.
+     - release 2.0 layout run (spare report)
+   * - 49
+     - The constraints' comment said that ``test_mode`` opens the clock
+       gates, which holds only for the partitions' gates.
+     - note
+     - Reworded: ``scan_en`` opens the top's gates.
      - none
 
 3 Suspected, not shown

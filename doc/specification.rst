@@ -439,6 +439,10 @@ after the window closes, so that the last position leaves the partition
 (its pipeline holds 10). The gate is closed while the partition's tone is
 off, and is forced open in ``test_mode``.
 
+In the top, the ring's configuration and status banks and the result
+FIFO's entries have a clock gate each, in place of a load-enable mux at
+every bit (section 11.2).
+
 7 Floorplan
 ===========
 
@@ -899,44 +903,99 @@ specification in these cases.
 10.2 Implementation
 -------------------
 
-The released RTL stays in ``rtl/`` as it was released. ECO 1 is a patch in
-``eco/`` of the RTL, the reference model and the testbench, which the build
-applies to a copy. In the RTL the held flag of the update is set at the
-register between stages 25 and 26 of the loop (``fll_pi``) when both
-shifts are 15, which leaves the latency at 27 cycles and the state word, the
-result word and the FIFO write as they are for a held update in release
-1.0.
+In the RTL the held flag of the update is set at the register between
+stages 25 and 26 of the loop (``fll_pi``) when both shifts are 15, which
+leaves the latency at 27 cycles and the state word, the result word and
+the FIFO write as they are for a held update in release 1.0.
 
-The layout of release 1.0 is changed in the metal layers alone. The change
-uses spare cells of the loop column (section 7.6) and reroutes only the
-nets that it touches; no cell is added, removed, moved or resized, the fill
-is unchanged, and ``TopMetal1`` and ``TopMetal2``, which carry the grid,
-keep their shapes. Release 1.1 is release 1.0 with ECO 1.
+Release 1.1 is release 1.0 with ECO 1, made in the metal layers of release
+1.0's block with 11 spare cells of the loop column and 27 rerouted nets,
+and with the RTL change kept as a patch. Release 2.0 carries the change in
+its own RTL, and its layout is built from it.
 
-The held flag's register (``u_fll_pi/context_26[43]``) takes the new flag
-on its functional input alone. Its scan input stays on the old flag, so the
-scan chains are unchanged. The working configuration's flops are scan
-flops that reset to 0, so a bit whose reset value is 1 (bit 1 of
-``kp_shift`` and bits 1 and 2 of ``ki_shift``) holds its complement. The
-table gives the gates of the change, three spare groups with one role each.
+11 Release 2.0: configuration path and clock gates
+==================================================
 
-=========  ===========================================================  =====
-Role       Function                                                     Cells
-=========  ===========================================================  =====
-``kp``     AND of the four ``kp_shift`` bits: ``nand2``, ``mux2``,      4
-           ``inv``, ``nor2``
-``ki``     NAND of the four ``ki_shift`` bits: ``nor2``, ``mux2``,      3 or 4
-           ``nand2``, and the group's ``inv`` where a bit is found only
-           in the other polarity
-``held``   flag = held OR (``kp`` AND ``ki``): ``mux2``, ``nor2``,      3
-           ``inv``
-=========  ===========================================================  =====
+Release 2.0 is a change to release 1.1 that gives back area and power in
+the top. Its function at every port is release 1.1's, bit for bit, and the
+outline, the partition and the limits are unchanged. The ring's banks and
+the result FIFO's entries are loaded through clock gates instead of a
+load-enable mux at every bit, since the kit has no enable flop.
 
-Each bit is taken from the flop's output or from a buffer or inverter
-behind it, whichever is nearest to its group in the polarity that the gate
-needs, has no wire on ``TopMetal1`` or ``TopMetal2`` and has room for one
-more load under the fanout limit of 8. The groups are the three free ones
-with the least Manhattan distance to the pins they serve and to each other.
-The change's own script finds the registers, the bits' nets and the groups
-in the released database, and its run record gives the choice.
+11.1 Configuration path
+-----------------------
 
+The configuration travels from the host through four banks. The table
+gives each bank and why it is needed.
+
+================  ============  =====  ===========================================================
+Bank              Clock         Bits   Reason
+================  ============  =====  ===========================================================
+shift chain       ``ring_clk``  789    shifts the next configuration in and the held configuration
+                                       and status out, and keeps its content between commands
+held copy         ``ring_clk``  721    the last accepted update, which stays steady while the chain
+                                       shifts the next one; a capture reads it back
+staging copy      ``clk_core``  721    the update as the core captured it, which no ring reset can
+                                       change between the capture and the apply
+working copy      ``clk_core``  721    the configuration in use, which changes only when an update
+                                       is applied between traces
+================  ============  =====  ===========================================================
+
+The staging copy stays. Between the capture and the apply, the ring
+refuses every update while ``update_busy`` is set, so only a ring reset
+can change the held copy in that time. The reset is asynchronous, and the
+core sees it only through the two-stage synchronizer of the ring reset pin,
+up to three ``clk_core`` cycles later (120 ns in ``test_mode``, where
+``scan_clk`` drives ``clk_core``). An update acknowledged before then can
+still be applied (section 5.5), and without a copy in ``clk_core`` it would
+load the held copy while that copy resets. Delaying the held copy's reset
+instead was tried and rejected (*Deneb-BFA Design Review*, method round 6).
+A ring command that arrives in the first edges of the reset then finds the
+request and acknowledge already cleared and can load the held copy, and the
+delayed reset needs a minimum time between two resets that release 1.1 did
+not have.
+
+11.2 Clock gates
+----------------
+
+Every gate is the kit's latch-based cell with a scan enable
+(``sg13g2_slgcp_1``). Its latch is open while the clock is low, so the
+enable must settle before the rising edge at the gate's clock pin, and a
+gated register sees the edge only if the enable was high. The table gives
+the gates of the ring and of the result FIFO.
+
+========================  ============  ===================  =====================================================
+Gate                      Clock         Registers            Enable
+========================  ============  ===================  =====================================================
+``u_gate_chain``          ``ring_clk``  shift chain (789)    ``ring_capture`` or ``ring_shift``
+``u_gate_held``           ``ring_clk``  held copy (721)      ``ring_update`` alone, with ``update_busy`` low
+``u_gate_status_copy``    ``ring_clk``  status copy (66)     synchronized status request
+``u_gate_stage``          ``clk_core``  staging copy (721)   start of a transfer: idle, request seen, no ring reset
+                                                             seen, acknowledge low
+``u_gate_work``           ``clk_core``  working copy (721)   update applied: transfer held, no ring reset seen,
+                                                             ``cfg_apply`` from the sequencer
+``u_gate_status_hold``    ``clk_core``  status word (66)     status load of the status handshake
+``u_fifo/g_entry[i]``     ``clk_core``  FIFO entry *i* (33)  a result accepted into entry *i* (16 gates)
+========================  ============  ===================  =====================================================
+
+The gates with a reset bank (the chain, the held copy, the status copy and
+the working copy) are also open while that bank's reset is asserted. This
+changes nothing in the hardware, where the reset acts without a clock, but
+a two-state simulation sees no falling edge on a reset held low from time
+zero, and the reset then takes effect on the first edge that the gate
+passes.
+
+The gates' scan enable is ``scan_en``. During scan shift every gate is open,
+so the chains shift through the gated registers. With ``scan_en`` low the
+gates follow their enables in ``test_mode`` too, so the functional
+behaviour in ``test_mode`` (section 5.2) is release 1.1's. This differs
+from the partition's gate, which is forced open in ``test_mode``, where it
+changes only the power.
+
+A gate's enable comes from registers of its own clock and, for the ring's
+gates, from the ring's command pins, which have the port budget of the
+ring. The ring's reset and the core's reset reach the enables as they reach
+the registers: asserted at any time, released by a register of the gate's
+clock. The gated registers hang on the same tree as the free ones, so their
+hold is timed against the same edge, with the gate's delay inside the
+tree.

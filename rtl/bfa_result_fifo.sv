@@ -16,7 +16,9 @@ module bfa_result_fifo (
     output logic        rd_valid,
     output logic [31:0] rd_word,
     output logic        rd_last,
-    input  logic        rd_pop
+    input  logic        rd_pop,
+
+    input  logic        scan_en
 );
 
     function automatic logic [4:0] bin_to_gray(input logic [4:0] bin);
@@ -121,10 +123,23 @@ module bfa_result_fifo (
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (accept) begin
-            entry[wr_bin[3:0]] <= {wr_last, dropped, wr_word[30:0]};
+    // one clock gate an entry, open for the write to it
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+        logic entry_clk;
+        logic [32:0] word;
+
+        bfa_clock_gate u_gate (
+            .clk     (clk_core),
+            .en      (accept && wr_bin[3:0] == 4'(i)),
+            .test_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            word <= {wr_last, dropped, wr_word[30:0]};
         end
+
+        assign entry[i] = word;
     end
 
     // ------------------------------------------------------------------------

@@ -11,6 +11,7 @@ module bfa_ring (
     input  logic         ring_update,
     input  logic         ring_capture,
     output logic         ring_so,
+    input  logic         scan_en,
 
     input  logic         clk_core,
     input  logic         core_rst_n,
@@ -87,13 +88,27 @@ module bfa_ring (
 
     assign update_busy = update_req | ack_seen;
 
+    // Each bank is loaded through a clock gate instead of a mux at every
+    // bit. A gate is also open while its bank is in reset, so that the
+    // reset takes effect in two-state simulation, where a reset held low
+    // from time zero has no falling edge.
+
     // shift register, capture before shift
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    logic chain_clk;
+
+    bfa_clock_gate u_gate_chain (
+        .clk     (ring_clk),
+        .en      (ring_capture | ring_shift | !ring_rst_n),
+        .test_en (scan_en),
+        .gclk    (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             chain <= {68'd0, CFG_DEFAULT};
         end else if (ring_capture) begin
             chain <= {update_lost, update_busy, status_copy, cfg_held};
-        end else if (ring_shift) begin
+        end else begin
             chain <= {ring_si, chain[788:1]};
         end
     end
@@ -101,16 +116,34 @@ module bfa_ring (
     assign ring_so = chain[0];
 
     // held configuration and update request
+    logic held_load;
+    logic held_clk;
+
+    assign held_load = ring_update && !ring_capture && !ring_shift && !update_busy;
+
+    bfa_clock_gate u_gate_held (
+        .clk     (ring_clk),
+        .en      (held_load | !ring_rst_n),
+        .test_en (scan_en),
+        .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            cfg_held <= CFG_DEFAULT;
+        end else begin
+            cfg_held <= chain[720:0];
+        end
+    end
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            cfg_held    <= CFG_DEFAULT;
             update_req  <= 1'b0;
             update_lost <= 1'b0;
         end else if (ring_update && !ring_capture && !ring_shift) begin
             if (update_busy) begin
                 update_lost <= 1'b1;
             end else begin
-                cfg_held    <= chain[720:0];
                 update_req  <= 1'b1;
                 update_lost <= 1'b0;
             end
@@ -124,10 +157,19 @@ module bfa_ring (
     // The status copy reloads for as long as the request is seen. The core
     // holds the status word from raising the request until the
     // acknowledge is low again, which covers every reload.
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    logic status_copy_clk;
+
+    bfa_clock_gate u_gate_status_copy (
+        .clk     (ring_clk),
+        .en      (status_req_seen | !ring_rst_n),
+        .test_en (scan_en),
+        .gclk    (status_copy_clk)
+    );
+
+    always_ff @(posedge status_copy_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             status_copy <= '0;
-        end else if (status_req_seen) begin
+        end else begin
             status_copy <= status_hold;
         end
     end
@@ -178,10 +220,17 @@ module bfa_ring (
     // stage. A ring reset seen before then discards the capture.
     assign start_capture = (xfer_state == XFER_IDLE) && ring_up && req_seen && !update_ack;
 
-    always_ff @(posedge clk_core) begin
-        if (start_capture) begin
-            cfg_stage <= cfg_held;
-        end
+    logic stage_clk;
+
+    bfa_clock_gate u_gate_stage (
+        .clk     (clk_core),
+        .en      (start_capture),
+        .test_en (scan_en),
+        .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        cfg_stage <= cfg_held;
     end
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -190,7 +239,6 @@ module bfa_ring (
             wait_count      <= 2'd0;
             update_ack      <= 1'b0;
             initial_pending <= 1'b1;
-            cfg_work        <= CFG_DEFAULT;
         end else begin
             case (xfer_state)
                 XFER_IDLE: begin
@@ -221,7 +269,6 @@ module bfa_ring (
                     end else if (cfg_apply) begin
                         xfer_state      <= XFER_IDLE;
                         initial_pending <= 1'b0;
-                        cfg_work        <= cfg_stage;
                     end
                 end
 
@@ -229,6 +276,27 @@ module bfa_ring (
                     xfer_state <= XFER_IDLE;
                 end
             endcase
+        end
+    end
+
+    // working configuration
+    logic work_load;
+    logic work_clk;
+
+    assign work_load = (xfer_state == XFER_HELD) && ring_up && cfg_apply;
+
+    bfa_clock_gate u_gate_work (
+        .clk     (clk_core),
+        .en      (work_load | !core_rst_n),
+        .test_en (scan_en),
+        .gclk    (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            cfg_work <= CFG_DEFAULT;
+        end else begin
+            cfg_work <= cfg_stage;
         end
     end
 
@@ -273,10 +341,17 @@ module bfa_ring (
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (status_load) begin
-            status_hold <= status[65:0];
-        end
+    logic status_hold_clk;
+
+    bfa_clock_gate u_gate_status_hold (
+        .clk     (clk_core),
+        .en      (status_load),
+        .test_en (scan_en),
+        .gclk    (status_hold_clk)
+    );
+
+    always_ff @(posedge status_hold_clk) begin
+        status_hold <= status[65:0];
     end
 
 endmodule

@@ -97,6 +97,7 @@ module deneb_bfa (
         .ring_update    (ring_update),
         .ring_capture   (ring_capture),
         .ring_so        (ring_so),
+        .scan_en        (scan_en),
         .clk_core       (clk_core),
         .core_rst_n     (core_rst_sync_n),
         .ring_rst_raw_n (ring_rst_n),
@@ -509,7 +510,8 @@ module deneb_bfa (
         .rd_valid   (rd_valid),
         .rd_word    (rd_word),
         .rd_last    (rd_last),
-        .rd_pop     (rd_pop)
+        .rd_pop     (rd_pop),
+        .scan_en    (scan_en)
     );
 
     bfa_axis_out u_axis (

@@ -128,7 +128,7 @@ reason = "Gray-coded FIFO pointers through three-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.entry"]
+from = ["u_fifo.g_entry*"]
 to = ["u_axis.res_tdata", "u_axis.res_tlast"]
 reason = "FIFO words are read only below the synchronized write pointer"
 
@@ -142,7 +142,7 @@ reason = "request and acknowledge levels of the configuration and status transfe
 scheme = "qualified"
 from = ["u_ring.cfg_held"]
 to = ["u_ring.cfg_stage"]
-reason = "held configuration, captured only while the synchronized request is steady"
+reason = "held configuration, captured through the staging copy's clock gate only while the synchronized request is steady"
 
 [[crossing]]
 scheme = "qualified"

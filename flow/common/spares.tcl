@@ -90,16 +90,35 @@ set clock_net [[$clock_inst findITerm $clock_pin] getNet]
 
 # Registers and the nets on their clock pins. A spare flop takes the clock
 # of most registers in its grid cell, so that the block's spares serve the
-# ring, the result port and the clock mux as well as the core.
+# ring, the result port and the clock mux as well as the core. A register
+# behind a clock gate counts for the gate's own clock, since a spare on the
+# gated net would be clocked only when the gate opens.
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [[$gate findITerm CLK] getNet] eq "NULL"} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
+}
+
 set ::clocked_registers {}
 foreach inst [$block getInsts] {
   set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![$inst isPlaced]} {
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![$inst isPlaced]
+      || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
   lappend ::clocked_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] [$clock_iterm getNet]]
+    [expr {([$box yMin] + [$box yMax]) / 2}] [ungated_clock [$clock_iterm getNet]]]
 }
 
 proc local_clock {x y half default} {
