@@ -4,6 +4,7 @@
 # ============================================================================
 
 # The platform's layer and wire values are read first, for every corner.
+# They stand for Metal1 and for every layer that LAYER_RC leaves out.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -35,4 +36,19 @@ foreach corner [sta::corners] {
     }
     {*}$words -corner $name
   }
+
+  # Fitted values, from ohm and fF per um to the session's kohm and pF
+  foreach {layer ohms femtofarads} $::env(LAYER_RC) {
+    set_layer_rc -layer $layer -resistance [expr {$ohms * 1e-3}] \
+      -capacitance [expr {$femtofarads * 1e-3 * $scale}] -corner $name
+  }
+  foreach {cut ohms} $::env(VIA_RC) {
+    set_layer_rc -via $cut -resistance [expr {$ohms * 1e-3}] -corner $name
+  }
+  lassign $::env(WIRE_RC_SIGNAL) ohms femtofarads
+  set_wire_rc -signal -resistance [expr {$ohms * 1e-3}] \
+    -capacitance [expr {$femtofarads * 1e-3 * $scale}] -corner $name
+  lassign $::env(WIRE_RC_CLOCK) ohms femtofarads
+  set_wire_rc -clock -resistance [expr {$ohms * 1e-3}] \
+    -capacitance [expr {$femtofarads * 1e-3 * $scale}] -corner $name
 }

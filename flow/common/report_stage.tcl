@@ -25,11 +25,25 @@ if {$tree_built} {
 # ----------------------------------------------------------------------------
 
 source $::env(LAYER_PARASITICS_FILE)
+
+# Clock nets are priced on the layers that they will be routed on, as in
+# the block's clock tree step.
+if {$tree_built && [info exists ::env(CLOCK_MIN_LAYER)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+}
+
+# After global routing the stage is timed on the placement estimate, as the
+# flow's check before detailed routing is (post_global_route.tcl), and the
+# global routes' worst setup is listed beside it.
+set routed_setup ""
 switch -glob -- $stage {
   5_1_* {
     read_guides $::env(RESULTS)/route.guide
     estimate_parasitics -global_routing
-    set parasitics "global routes"
+    set routed_setup [format "worst slack max on global routes %.3f" [sta::worst_slack -max]]
+    estimate_parasitics -placement
+    set parasitics "placement, after global routing"
   }
   6_* {
     foreach corner $::env(CORNERS) {
@@ -52,6 +66,9 @@ puts $summary "stage $stage"
 puts $summary "mode $mode"
 puts $summary "parasitics $parasitics"
 puts $summary "clocks [expr {$tree_built ? {propagated} : {ideal}}]"
+if {$routed_setup ne ""} {
+  puts $summary $routed_setup
+}
 close $summary
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report

@@ -33,6 +33,26 @@ export ADDITIONAL_TYP_LIBS   += $(SRAM_TYP)
 export LAYER_PARASITICS_FILE  = $(FLOW_ROOT)/common/layer_rc.tcl
 export RC_CAP_SCALE           = slow 1.12 typ 1.00 fast 0.88
 
+# Nominal wire values of the estimates (layer_rc.tcl), in ohm/um and fF/um
+# before the scale above. Resistance is that of the kit's extraction rules.
+# Capacitance is a fit of sign-off's extraction of the partition of run R12
+# to the routed length on each layer. The platform's values had 1.4 to 5.8
+# times that resistance and up to 45% more capacitance, which put the
+# partition's worst setup 0.15 ns low on its global routes (run R13).
+# Metal5 takes the value of the clock nets on it (0.085 to 0.104), so that
+# the insertion delay is not read too long. Signal wires there read 0.12.
+export LAYER_RC               = Metal2 0.44 0.139  Metal3 0.44 0.147 \
+                                Metal4 0.44 0.115  Metal5 0.44 0.100
+
+# Placement estimates price the Steiner length of each net, which runs
+# shorter than the route, at one value for all layers.
+export WIRE_RC_SIGNAL         = 0.44 0.138
+export WIRE_RC_CLOCK          = 0.44 0.110
+
+# Cut resistance in ohm, as in the technology LEF and in sign-off's
+# extraction. The platform gives a tenth of it.
+export VIA_RC                 = Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2
+
 # Extraction as sign-off's: the kit's rules and the technology LEF's via
 # resistances, from a DEF (extract.tcl)
 export EXTRACT_RULES          = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

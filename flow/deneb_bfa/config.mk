@@ -21,6 +21,21 @@ export ADDITIONAL_FAST_LIBS += $(PARTITION_DIR)/tone_chan_fast.lib
 export ADDITIONAL_GDS       += $(BUILD_ROOT)/tone_chan/final/tone_chan.gds
 
 # ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+
+# Fitted to sign-off's extraction of the block of run R12 as the partition's
+# values are (settings.mk). Its long runs on Metal3 and Metal5 lie in dense
+# buses, and its wide nets detour round the partitions and SRAMs, so signal
+# wires read more capacitance than in the partition. With these values the
+# placement estimate of the routed block read its worst setup 0.02 ns above
+# the extraction, and the 294 endpoints within 2 ns of failing 0.03 ns above
+# it on average (run R13).
+export LAYER_RC       = Metal2 0.44 0.128  Metal3 0.44 0.170  Metal4 0.44 0.106 \
+                        Metal5 0.44 0.100  TopMetal1 0.011 0.095
+export WIRE_RC_SIGNAL = 0.44 0.155
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -96,10 +111,13 @@ export CLOCK_TRUNK_BUFFER        = sg13g2_buf_16
 export CLOCK_TRUNK_STEP          = 450
 
 # Mean insertion at the block's own registers, as the flow estimates it
-# from placement. The routed block reads about 0.16 ns less there, and its
-# partitions' registers arrive up to 0.42 ns before that mean, so the
-# window of 4.3 to 5.1 ns is met with the target set above its middle.
-export CLOCK_INSERTION_TARGET    = 4.95
+# from placement with the clock nets priced on their own layers. On the tree
+# of run R12 that estimate read 4.68 ns and the routed block 4.80 ns (run
+# R13), and its partitions' registers arrive up to 0.42 ns before that
+# mean, so the window of 4.3 to 5.1 ns is met with the target set near its
+# middle. The earlier target of 4.95 ns was read on the signal layers with
+# the platform's wire values, which put the tree 0.12 ns above the route.
+export CLOCK_INSERTION_TARGET    = 4.70
 export CLOCK_HUB_NET             = clock_hub
 export CLOCK_DELAY_CELLS         = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_INSERTION_TOLERANCE = 0.05

@@ -49,6 +49,13 @@ proc remove_delay_cell {inst} {
   odb::dbNet_destroy $output_net
 }
 
+# The clock nets above the leaves are priced on the layers that they will
+# be routed on (pre_global_route.tcl). On the signal layers the estimate of
+# run R12's tree read 0.52 ns more insertion with the fitted wire values,
+# and 0.25 ns more with the platform's (run R13).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+
 unset_timing_derate
 estimate_parasitics -placement
 set insertion [mean_core_insertion]
