@@ -437,7 +437,7 @@ antenna-strict-fails:
 # The stage databases are read by the place-and-route tool, and the sign-off
 # database by OpenROAD.
 AREA_BUILD ?= $(BUILD_ROOT)
-AREA_RUN   ?= $(BUILD_ROOT)/signoff/deneb_bfa_eco1
+AREA_RUN   ?= $(BUILD_ROOT)/signoff/deneb_bfa
 AREA_DIR   ?= $(BUILD_ROOT)/area_power
 
 .PHONY: area-power

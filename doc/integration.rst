@@ -18,18 +18,19 @@ in the top's loop column. Its function, ports and registers are given in
 *Deneb-BFA Specification* and *Deneb-BFA Interface*, and its constraints in
 *Deneb-BFA Timing Constraints*.
 
-The hand-off is release 1.1: release 1.0's partition, and its block with
-ECO 1, the loop freeze, made in spare cells and metal on the released
-database (*Deneb-BFA Specification*, section 10). The block's views, GDS,
-netlist and SPEF come from the ECO's database and its sign-off run. ECO 1
-moved no cell and changed no pin, clock tree or grid, so every figure below
-of the outline, pins, blockages, grid, clocks and scan chains holds for
-release 1.1. Its slack and power figures are given in *Deneb-BFA Runs*,
-record of E1.
+The hand-off is the build of both levels from the repository's RTL,
+release 2.0 (*Deneb-BFA Specification*, section 11). It carries the loop
+freeze of ECO 1 in its RTL and loads the ring's banks and the result
+FIFO's entries through clock gates. ``make handoff`` takes each level's
+views, GDS and netlist from its own build (``build/tone_chan`` and
+``build/deneb_bfa``) and the SPEF from its sign-off run
+(``build/signoff/tone_chan`` and ``build/signoff/deneb_bfa``). Release 2.0
+has not been signed off, and no figure of these notes is one of
+release 2.0.
 
 The final layouts of release 1.0 are those of run R12 (*Deneb-BFA Runs*). Unless a
 figure names another run, the figures of these notes come from the views
-and reports of the R12 layouts as ``make handoff`` rebuilds them, and from
+and reports of the R12 layouts as ``make handoff`` built them, and from
 the slack and clocks checks of sign-off on those layouts. Their worst
 slacks equal those of the release runs of R12. Release 1.0 (commit
 ``84c791f``, run F4) rebuilt these layouts from a clean checkout with the
@@ -37,6 +38,15 @@ same final DEF at both levels, and its sign-off runs and own checks gave
 the same figures. Run R12 keeps the outline,
 grid and partition chains of run R9, and differs from it in the top's
 placement, pin positions, scan chains, clock tree and spare groups.
+
+Release 1.1 (commit ``8c2b9ca``) was release 1.0 with ECO 1 made in spare
+cells and metal on the released block (*Deneb-BFA Specification*,
+section 10). ECO 1 moved no cell and changed no pin, clock tree or grid,
+so the figures of R12's outline, pins, blockages, grid, clocks and scan
+chains held for release 1.1, and its slack and power are given in
+*Deneb-BFA Runs*, record of E1. Release 2.0 keeps release 1.1's outline,
+partition and limits (*Deneb-BFA Specification*, section 11), and both
+levels are laid out again from the RTL.
 
 The table gives the outline. Coordinates are in um from the lower-left
 corner of the die.

@@ -168,25 +168,30 @@ limit without a diode. Each edit must match the kit's deck exactly once.
 The variant is run on the final GDS of each level, the block's with the
 partitions merged, and the check passes on no marker.
 
-2.7 ECO 1
----------
+2.7 Loop freeze and sign-off
+----------------------------
 
-ECO 1 (*Deneb-BFA Specification*, section 10) is checked on its own
-netlist, database and GDS by the checks above: the four-state check on the
-patched RTL, scan shift, clock switch and clock report on the ECO's
-netlist with its typical extraction, flat timing with the parasitics of
-its sign-off run, the views check on the hand-off of release 1.1 and the
-strict antenna check of its GDS. Three checks belong to the change itself.
+The loop freeze of ECO 1 (*Deneb-BFA Specification*, section 10) is part
+of the RTL, model and testbench. Like the rest of the design, it is
+checked by the testbench runs ``freeze`` and ``overflow_frozen``
+(section 2.8) and by the checks above on the block's own netlist, database
+and GDS. ``make signoff`` stops at once where ``HOME`` is unset, since
+sign-off's layout extractor crashed without it. It writes the sha256 of
+both final DEFs to ``build/signoff/final_defs.sha256`` for the run's
+record and compares them with nothing.
 
-* The testbench run ``freeze`` runs in the simulator on the patched RTL,
-  where it must end BENCH PASS, and on the released RTL with the same
-  bench and cases, where it must end BENCH FAIL. A run without either line
-  fails the check.
-* ``make signoff`` compares the sha256 of both final DEFs that it rebuilt
-  with release 1.0's in ``runs/release_1.0.sha256``, and stops on any
-  difference.
-* ``make signoff`` stops at once where ``HOME`` is unset, since sign-off's
-  layout extractor crashed without it.
+Release 1.1 (commit ``8c2b9ca``) kept ECO 1 as a patch, which its build
+applied to a copy of the RTL, model and testbench, and made the change in
+the metal layers of release 1.0's block. Its ``make signoff`` had checks of
+the change that main no longer has. The run ``freeze`` ran in the simulator
+on the patched RTL, where it had to end BENCH PASS, and on release 1.0's
+RTL with the same bench and cases, where it had to end BENCH FAIL. Both
+final DEFs of release 1.0 were compared with their recorded sha256, and any
+difference stopped the target. The four-state check ran on the patched
+RTL, the netlist checks, flat timing with the parasitics of the changed
+block's own sign-off run and the strict antenna check on the changed block,
+and the views check on the hand-off of release 1.1 (*Deneb-BFA Runs*,
+record of E1).
 
 2.8 Testbench runs
 ------------------
@@ -332,10 +337,9 @@ Target                    Work
 ``check-netlist-cases``   the bad inputs of section 5, each of which must fail
 ``antenna-strict``        the strict antenna check of both levels' final GDS
 ``antenna-strict-fails``  the bad inputs of the strict antenna check
-``eco1-checks``           the four-state check, netlist checks, flat timing and strict antenna
-                          check of the block with ECO 1, in ``build/eco1/checks``
-``eco1-freeze``           the run ``freeze`` on the patched and on the released RTL
-``signoff-defs``          the final DEFs of release 1.0 against their recorded sha256
+``eco-checks``            netlist checks and strict antenna check of a block changed by
+                          ``make eco-metal``, in ``build/eco/checks`` (*Deneb-BFA Integration
+                          Notes*, section 12.4)
 ========================  =====================================================================
 
 The inputs are chosen by the make variables below. The layout files are
@@ -354,14 +358,17 @@ Variable             Default             Use
                                          layouts' own extraction at every corner
 ===================  ==================  ===================================================
 
-``make signoff`` runs all of them after the sign-off runs of both levels,
-and ``make handoff`` before ``views-check``. ``flat-timing`` reads the
-sign-off runs' parasitics in ``build/signoff`` (``SIGNOFF_RUN_tone_chan``
-and ``SIGNOFF_RUN_deneb_bfa`` name other folders) and ``flow`` needs no
-sign-off run. ``views-check`` reads ``build/handoff`` and the block's
-sign-off run, and stops when either is missing. Since release 1.1 the
-hand-off and the views check take the block with ECO 1 and its sign-off
-run in ``build/signoff/deneb_bfa_eco1``.
+``make signoff`` runs ``netlist-checks``, ``flat-timing``, ``views-check``,
+``antenna-strict-fails`` and ``antenna-strict`` after the sign-off runs of
+both levels, and ``make handoff`` before ``views-check``. ``flat-timing``
+reads the sign-off runs' parasitics in ``build/signoff``
+(``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa`` name other
+folders) and ``flow`` needs no sign-off run. ``views-check`` reads
+``build/handoff`` and the block's sign-off run, and stops when either is
+missing. The hand-off and the views check take the block's own build in
+``build/deneb_bfa`` and its sign-off run in ``build/signoff/deneb_bfa``.
+In release 1.1 they took the block with ECO 1 and that block's own
+sign-off run.
 
 When the block is routed, the same targets run with
 ``BLOCK_STAGE=6_final BLOCK_SPEF=<block SPEF>``, and the clock report then
@@ -585,20 +592,17 @@ which the kit's deck counts as protection
 ``empty``: the plate alone, without cells          the check stops, since no gate was checked
 =================================================  ===============================================
 
-The checks of ECO 1 have the bad inputs below. Each failed as listed while
+The ``HOME`` check of ``make signoff`` was seen to fail once:
+``make signoff-home`` with ``HOME`` unset ended "HOME is not set" while
 ECO 1 was made (*Deneb-BFA Runs*, record of E1).
 
-=================================================  ===============================================
-Bad input                                          Failure
-=================================================  ===============================================
-run ``freeze`` on the released RTL                 BENCH FAIL at the first frozen average, which
-                                                   ``eco1-freeze`` expects
-one digit of the block's digest changed in         the final DEFs differ from release 1.0's
-``runs/release_1.0.sha256``
-``make signoff-home`` with ``HOME`` unset          HOME is not set
-``eco_design.py`` with a run that has no case      no case for the run
-``eco_design.py`` with a copy that lacks a file    the file is missing from the patched copy
-=================================================  ===============================================
+Release 1.1's checks of ECO 1 were each seen to fail on a bad input, as
+the same record gives. The run ``freeze`` on release 1.0's RTL ended BENCH FAIL at
+the first frozen average, as the check expected. With one digit of the
+block's recorded sha256 changed, the comparison ended "the final DEFs
+differ from release 1.0's". The script that wrote the patched copy's
+design file stopped on a run without a case and on a copy that lacked a
+file.
 
 6 Not yet checked
 =================
@@ -631,6 +635,12 @@ The following are not checked, or are checked only in part.
   compared with anything. The SDC is read as the project's own file.
 * The views check reads the inputs that sign-off recorded for its run, which
   are hashed when the run ends (section 4, N21).
+* The run ``freeze`` is not run on an RTL without the freeze. It failed
+  on release 1.0's RTL in release 1.1's build (section 5).
+* The digests of the final DEFs are recorded and not compared, so a
+  rebuild is not checked against an earlier build of the same commit.
+* ``eco-checks`` has not run since the rules of a metal change moved into
+  their own files (*Deneb-BFA Integration Notes*, section 12.4).
 * These findings of the views check have not been seen to fail on a bad
   input: a LEF macro of another name or class, a DEF die other than the LEF
   size, a supply pin that is a signal in the DEF, other supplies in a

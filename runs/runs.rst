@@ -105,7 +105,10 @@ is 54% over the plan.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off runs of
 both levels. It is written by the sign-off command with ``--record``, and the
-command's record check compares each later run with it.
+command's record check compares each later run with it. Its rows
+``tone_chan`` and ``deneb_bfa`` were recorded on the layouts of run R12,
+and the rows ``deneb_bfa-eco1`` on the block with ECO 1, whose sign-off
+configuration main no longer has. Release 2.0 has not been recorded.
 
 4 Clean rebuilds
 ================
@@ -125,6 +128,12 @@ clean checkout: it rebuilt release 1.0's final DEFs with the sha256 of
 ``runs/release_1.0.sha256``, ran ECO 1 on the block's final database (run
 E1), and passed the sign-off of the partition, of release 1.0's block and
 of the block with ECO 1, and every own check (record of E1).
+
+On main, ``make signoff`` builds both levels of release 2.0, writes the
+sha256 of both final DEFs to ``build/signoff/final_defs.sha256`` without
+comparing them, and runs the sign-off of the partition and of the block.
+Release 1.1 is rebuilt by ``make signoff`` in a clean clone of its own
+commit (README, section 2).
 
 5 ECO runs
 ==========
