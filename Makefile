@@ -126,7 +126,7 @@ inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/spares.tcl \
                                $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
-                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
+                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/clock_gates.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
                                  $(FLOW_ROOT)/$(1)/shift_repair.tcl)
 inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \
                                $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl $(FLOW_ROOT)/$(1)/post_global_route.tcl)

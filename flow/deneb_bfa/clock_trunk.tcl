@@ -16,6 +16,8 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+source $::env(FLOW_ROOT)/deneb_bfa/clock_gates.tcl
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
