@@ -46,13 +46,20 @@ BLOCK_SIG = $(CHECK_ROOT)/sig/deneb_bfa.sig
 .PHONY: check-inputs-changed
 check-inputs-changed:
 
+# A netlist written before its database was rebuilt would be read with the
+# new parasitics. That gave a clock report of 1.8 ns skew on a tree of
+# 0.47 ns, so a netlist older than its database stops the check.
+netlist_current = test ! $(2) -nt $(1) || { echo "checks: $(1) is older than $(2); make $(abspath $(1)) first"; exit 1; }
+
 $(PART_SIG): check-inputs-changed
 	@mkdir -p $(@D)
+	@$(call netlist_current,$(PART_NETLIST),$(PART_ODB))
 	@sha256sum $(PART_NETLIST) $(PART_ODB) $(PART_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BLOCK_SIG): check-inputs-changed
 	@mkdir -p $(@D)
+	@$(call netlist_current,$(BLOCK_NETLIST),$(BLOCK_ODB))
 	@sha256sum $(BLOCK_NETLIST) $(BLOCK_ODB) $(BLOCK_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -221,7 +228,7 @@ $(CLOCK_DIR)/$(1)/$(2)_$(3).txt: $(clock_sigs_$(1)) $(filter $(CHECK_ROOT)/%,$(c
 	CLOCK_LIBS="$(CELL_LIB_$(3)) $(SRAM_LIB_$(3))" CLOCK_NETLISTS="$(clock_netlists_$(1))" CLOCK_TOP=$(clock_top_$(1)) \
 	CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(SDC_$(clock_top_$(1))) CLOCK_SPEF=$(clock_spef_$(1)) \
 	CLOCK_PARTITION_SPEF="$(clock_parts_$(1))" CLOCK_INPUT_PORTS="$(clock_inputs_$(1))" \
-	CLOCK_OUTPUT_PORTS="$(clock_outputs_$(1))" CLOCK_DUMP=$$@ \
+	CLOCK_OUTPUT_PORTS="$(clock_outputs_$(1))" CLOCK_GATE_CELLS="sg13g2_*lgcp_*" CLOCK_DUMP=$$@ \
 	  $(CHECK_SESSION) $(ROOT)/scripts/clock_report.tcl > $$(@D)/$(2)_$(3).log 2>&1 || { tail -5 $$(@D)/$(2)_$(3).log; exit 1; }
 endef
 

@@ -26,6 +26,8 @@ def read_dump(path):
             sinks[words[1].replace("\\", "")] = (words[2].split(","), arrival)
         elif words[0] == "port_register" and len(words) == 3:
             port_registers.add(words[2].replace("\\", ""))
+        elif words[0] == "port_gate" and len(words) == 3:
+            pass
         elif words[0] == "end" and len(words) == 1:
             ended = True
         else:

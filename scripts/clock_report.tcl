@@ -51,10 +51,17 @@ foreach pin [all_registers -clock_pins] {
 # Port-path registers
 # ----------------------------------------------------------------------------
 
+# A clock gate whose enable comes from a port ends a port path too, but it
+# is timed by its clock-gating check against its own clock pin and is no
+# register of the port budgets, so it is listed apart.
 foreach pattern $::env(CLOCK_INPUT_PORTS) {
     foreach port [get_ports $pattern -filter "direction == input"] {
         foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
-            puts $report "port_register [get_full_name $port] [get_full_name $cell]"
+            set kind port_register
+            if {[string match $::env(CLOCK_GATE_CELLS) [get_property $cell ref_name]]} {
+                set kind port_gate
+            }
+            puts $report "$kind [get_full_name $port] [get_full_name $cell]"
         }
     }
 }

@@ -90,6 +90,9 @@ export SPARE_MIN_DOMAIN       = 50
 # Band groups stand at least this far above the highest macro, in um.
 export SPARE_BAND_CLEARANCE   = 60
 
+# Spares take the clock ahead of any clock gate (spares.tcl)
+export SPARE_UNGATED          = 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -124,6 +127,11 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER            = Metal2
+
+# The stock flow passes the routing layers only to its routing steps, so
+# the clock tree's hook reads them under names of its own.
+export SIGNAL_MIN_LAYER             = $(MIN_ROUTING_LAYER)
+export SIGNAL_MAX_LAYER             = $(MAX_ROUTING_LAYER)
 export GRT_ADJUST_METAL2            = 0.50
 export GRT_ADJUST_METAL3            = 0.30
 export GRT_ADJUST_UPPER             = 0.15

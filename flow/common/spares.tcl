@@ -90,10 +90,14 @@ set clock_net [[$clock_inst findITerm $clock_pin] getNet]
 
 # Registers and the nets on their clock pins. A spare flop takes the clock
 # of most registers in its grid cell, so that the block's spares serve the
-# ring, the result port and the clock mux as well as the core. A register
-# behind a clock gate counts for the gate's own clock, since a spare on the
-# gated net would be clocked only when the gate opens.
+# ring, the result port and the clock mux as well as the core. Where
+# SPARE_UNGATED is set, a register behind a clock gate counts for the
+# gate's own clock, since a spare on a bank's gated net would be clocked
+# only when the bank loads.
 proc ungated_clock {net} {
+  if {!$::env(SPARE_UNGATED)} {
+    return $net
+  }
   for {set depth 0} {$depth < 8} {incr depth} {
     set gate ""
     foreach iterm [$net getITerms] {

@@ -4,24 +4,28 @@
 # ============================================================================
 
 # Each clock gate of the RTL loads a whole bank, up to 789 registers spread
-# over the die. The tree builder grows trees only for the nets that it is
-# given and does not balance a gated net against the free ones, so every
-# gate is cloned here until each copy drives at most one leaf of
-# registers of one place. The copies are then sinks of the tree beside the
-# free registers, and a gated register arrives one gate delay after them.
+# over the die, and the tree builder grows no tree behind a gate when it is
+# given the nets to build on. Every gate is therefore cloned here until
+# each copy serves at most one leaf of registers of one place, through a
+# buffer of its own, since the kit's only gate with a scan enable is of
+# the smallest drive (seven registers behind it saw 1.7 ns of slew). The
+# copies are sinks of the tree beside the free registers, and the builder
+# starts them early by the delay behind them.
 
 set block [ord::get_db_block]
 set gate_leaf $::env(CTS_LEAF_SIZE)
+set gate_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
 
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halve a list of pins at the median of their wider extent until each part
-# holds at most the leaf size.
-proc split_pins {pins size} {
-  if {[llength $pins] <= $size} {
+# Split a list of pins into the given number of parts of near equal size,
+# each time across the wider extent of the pins, at the share of the parts
+# on either side.
+proc split_pins {pins parts} {
+  if {$parts <= 1} {
     return [list $pins]
   }
   set xs {}
@@ -39,9 +43,10 @@ proc split_pins {pins size} {
     lappend keyed [list [lindex [inst_center [$pin getInst]] $axis] $pin]
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_pins [lrange $sorted $half end] $size]]
+  set left_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sorted]) * $left_parts / $parts)}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$cut - 1}]] $left_parts] \
+    [split_pins [lrange $sorted $cut end] [expr {$parts - $left_parts}]]]
 }
 
 set gates {}
@@ -60,28 +65,32 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $gate_leaf} {
-    continue
-  }
-
-  set parts [split_pins $sinks $gate_leaf]
+  set parts [split_pins $sinks [expr {([llength $sinks] + $gate_leaf - 1) / $gate_leaf}]]
   set index 0
   foreach part $parts {
     if {$index == 0} {
       set copy $gate
+      set gated $output
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
       foreach pin {GATE SCE CLK} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$output getName]_leaf$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-      }
+      set gated [odb::dbNet_create $block "[$output getName]_leaf$index"]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
       incr copies
+    }
+
+    # buffer to the registers
+    set buffer [odb::dbInst_create $block $gate_buffer "[$gate getName]_leaf${index}_buffer"]
+    set leaf [odb::dbNet_create $block "[$output getName]_leaf${index}_buffered"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $leaf
     }
 
     # at the centre of its registers
@@ -93,10 +102,12 @@ foreach gate $gates {
       incr y $sink_y
     }
     set count [llength $part]
-    $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $copy setPlacementStatus PLACED
+    foreach inst [list $copy $buffer] {
+      $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $inst setPlacementStatus PLACED
+    }
     incr index
   }
   utl::info FLW 970 "clock gates: [$gate getName] drives [llength $sinks] registers in [llength $parts] copies"
 }
-utl::info FLW 971 "clock gates: [llength $gates] gates, $copies copies added"
+utl::info FLW 971 "clock gates: [llength $gates] gates, $copies copies and [expr {$copies + [llength $gates]}] buffers added"

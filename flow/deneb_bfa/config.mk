@@ -96,6 +96,10 @@ export PLACE_DENSITY = 0.60
 export SPARE_CLOCK_PIN       = $(CLOCK_MUX_OUTPUT)/Y
 export SPARE_INPUT_REGISTERS = u_adc_in/*
 
+# The ring's banks and the FIFO's entries sit behind clock gates that open
+# only when they load, so the block's spares take the clock ahead of them.
+export SPARE_UNGATED         = 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -111,16 +115,18 @@ export CLOCK_TRUNK_BUFFER        = sg13g2_buf_16
 export CLOCK_TRUNK_STEP          = 450
 
 # Mean insertion at the block's own registers, as the flow estimates it
-# from placement with the clock nets priced on their own layers. On the tree
-# of run R12 that estimate read 4.68 ns and the routed block 4.80 ns (run
-# R13), and its partitions' registers arrive up to 0.42 ns before that
-# mean, so the window of 4.3 to 5.1 ns is met with the target set near its
-# middle. The earlier target of 4.95 ns was read on the signal layers with
-# the platform's wire values, which put the tree 0.12 ns above the route.
-export CLOCK_INSERTION_TARGET    = 4.70
+# from placement with the clock nets priced on their own layers. With the
+# gated banks on the tree (run L5) that estimate read 4.70 ns and the routed
+# block 4.63 ns, with every register within 0.47 ns and the SRAM clock pins
+# lowest, so the target puts the routed mean near 4.78 ns, inside the window
+# of 4.3 to 5.1 ns with room on both sides.
+export CLOCK_INSERTION_TARGET    = 4.85
 export CLOCK_HUB_NET             = clock_hub
 export CLOCK_DELAY_CELLS         = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_INSERTION_TOLERANCE = 0.05
+
+# Buffer behind each copy of a clock gate (clock_gates.tcl)
+export CLOCK_GATE_BUFFER         = sg13g2_buf_4
 export PRE_CTS_TCL               = $(FLOW_ROOT)/deneb_bfa/clock_trunk.tcl
 export POST_CTS_TCL              = $(FLOW_ROOT)/deneb_bfa/post_cts.tcl
 export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_skew $(CTS_MAX_SKEW) \

@@ -53,7 +53,7 @@ proc remove_delay_cell {inst} {
 # be routed on (pre_global_route.tcl). On the signal layers the estimate of
 # run R12's tree read 0.52 ns more insertion with the fitted wire values,
 # and 0.25 ns more with the platform's (run R13).
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
 unset_timing_derate

@@ -57,6 +57,11 @@ export SPARE_CLOCK_PIN = u_clock_ctl/u_cg/u_cell/GCLK
 
 export MAX_ROUTING_LAYER = Metal5
 
+# One Metal2 edge beside the SRAM pins was one track over its adjusted
+# capacity after the repairs on the global routes, with free tracks left
+# (GRT-9010). The adjustment leaves that track to the global router.
+export GRT_ADJUST_METAL2 = 0.45
+
 # ----------------------------------------------------------------------------
 # ECO after routing
 # ----------------------------------------------------------------------------
