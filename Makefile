@@ -559,13 +559,14 @@ signoff-defs:
 	  > $(SIGNOFF_ROOT)/final_defs.sha256
 	@cat $(SIGNOFF_ROOT)/final_defs.sha256
 
-# The runs go one after another. The block's DRC takes up to 12 GB in each
-# of its two KLayout processes, and beside other runs the kernel stopped
-# one of them for want of memory.
+# The runs apply the release bars, so an open item fails them. They go one
+# after another: the block's DRC takes up to 12 GB in each of its two
+# KLayout processes, and beside other runs the kernel stopped one of them
+# for want of memory.
 signoff-runs:
 	@status=0; \
-	  signoff run signoff/tone_chan.toml --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
-	  signoff run signoff/deneb_bfa.toml --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
+	  signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
+	  signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
 	  exit $$status
 
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
@@ -578,13 +579,10 @@ signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory antenna-strict-fails
 	$(MAKE) --no-print-directory antenna-strict
 
-# The release runs of both levels on the present build: every check, with
-# the release bars and nothing open. The block's levels check reads the
-# partition's release run.
+# The sign-off runs of both levels on the present build, with the release
+# bars. The block's levels check reads the partition's run.
 .PHONY: signoff-release
-signoff-release:
-	signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan
-	signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa
+signoff-release: signoff-home signoff-runs
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -741,21 +741,23 @@ cells (run R7) is 157 cells, or 20 groups, which is one group for every
 44,900 um2, a pitch of 212 um. It is rounded down to 200 um, and the same
 pitch serves the block.
 
-The table gives the groups of each level in run R12.
+The table gives the groups of each level in release 2.0 (run L6).
 
 ==========  ======  =====  ==========  ===================================
 Level       Groups  Cells  Area (um2)  Places
 ==========  ======  =====  ==========  ===================================
 partition   21      168    2,362       7 columns by 3 rows between the
                                        northern and southern SRAMs
-block       25      200    2,812       23 in the loop column, 2 in the
-                                       north band
+block       23      184    2,587       in the loop column
 ==========  ======  =====  ==========  ===================================
 
 In the partition all 21 flops are on the gated ``clk_core``. In the block
-22 flops are on ``clk_core``, 2 on ``ring_clk`` and 1 on ``clk_sys``. The
-spares are 1.1% of the partition's 15,898 placed cells and 0.7% of the
-top's 29,987 (run R12). The band's groups stand at least 60 um above the
+20 flops are on ``clk_core``, 2 on ``ring_clk`` and 1 on ``clk_sys``, each
+on the clock ahead of the banks' gates. The spares are 1.1% of the
+partition's 15,729 placed cells and 0.8% of the top's 21,954. Release 1.1
+(run R12) had two more groups in the north band, beside registers of
+``u_adc_in``; in release 2.0 no register of ``u_adc_in`` lies in a grid
+cell of the band, so the band has none. The band's groups stand at least 60 um above the
 partitions, since its lowest rows carry the buses into the partitions'
 north windows, and a group there left a global-route edge a track over.
 
@@ -810,18 +812,20 @@ OSC_W     Partition, synth.   Partition, placed     Total placed
 10        17,089              19,485                about 104,400
 ========  ==================  ====================  ====================
 
-``OSC_W`` = 8 comes nearest, so it is used. The routed layouts of that
-width hold 15,898 placed cells in each partition and 29,987 in the top,
+``OSC_W`` = 8 comes nearest, so it is used. The routed layouts of release
+1.1 held 15,898 placed cells in each partition and 29,987 in the top,
 93,579 in all (run R12, *Deneb-BFA Runs*), spare cells and antenna diodes
-included. Hold repair to 0.2 ns, which run R4 used, had added about 800
-cells to each partition and 3,300 to the top, and is gone since run R5.
-The spare cells add 168 to each partition and 200 to the top. That is over
-the plan even at the narrowest width that the plan allows. The top holds
-21,534 synthesized cells against the planned 14,000, mostly because the
-ring, its held copy, the core's staging copy and the working configuration
-are about 2,950 registers, each with its own enable mux, since the kit has
-no enable flop. The counts are estimates, and no
-function was added or removed for them.
+included. The top held 21,534 synthesized cells against the planned
+14,000, mostly because the ring, its held copy, the core's staging copy and
+the working configuration are about 2,950 registers, and each had its own
+load-enable mux, since the kit has no enable flop. Release 2.0 loads those
+banks and the FIFO's entries through clock gates (section 11). Its top
+synthesizes to 14,246 cells, and the routed layouts hold 15,729 placed
+cells in each partition and 21,954 in the top, 84,870 in all (run L6),
+spare cells and antenna diodes included. Hold repair to 0.2 ns, which run
+R4 used, had added about 800 cells to each partition and 3,300 to the top,
+and is gone since run R5. The counts are estimates, and no function was
+added or removed for them.
 
 9 RTL freeze
 ============

@@ -65,6 +65,12 @@ R12    tone_chan  final          +0.815    0.000   +0.055  0         0      833,
 R12    deneb_bfa  clock tree     -1.119    -25.94  +0.055  .         .      .
 R12    deneb_bfa  global route   +0.409    0.000   +0.042  0         .      .
 R12    deneb_bfa  final          +0.810    0.000   +0.041  0         0      7,321,266
+L6     tone_chan  clock tree     +0.897    0.000   +0.048  .         .      .
+L6     tone_chan  global route   +0.894    0.000   +0.049  0         .      .
+L6     tone_chan  final          +0.881    0.000   +0.054  0         0      832,006
+L6     deneb_bfa  clock tree     +0.662    0.000   +0.055  .         .      .
+L6     deneb_bfa  global route   +0.993    0.000   +0.066  0         .      .
+L6     deneb_bfa  final          +0.878    0.000   +0.063  0         0      7,271,609
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -77,7 +83,10 @@ use parasitics extracted as sign-off extracts them and come after the ECO
 stage. Runs R6 to R8 are given in the records of R5 and R9, and R10 to R12
 in the record of R12. The block's setup after the tree is read with the
 slow corner's capacitance scale on placement estimates, which global
-routing and extraction do not bear out.
+routing and extraction do not bear out. From L6 (release 2.0) the global
+route rows give the placement estimate that the flow checks before
+detailed routing; the estimate on the global routes is in the record of
+L6, with runs L1 to L5.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
