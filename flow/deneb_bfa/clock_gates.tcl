@@ -49,6 +49,34 @@ proc split_pins {pins parts} {
     [split_pins [lrange $sorted $cut end] [expr {$parts - $left_parts}]]]
 }
 
+# Half-perimeter of the registers of a list of pins, in database units
+proc pins_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [inst_center [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A part whose registers lie further apart than the span limit is halved
+# again, down to a single register.
+proc tighten_pins {pins span} {
+  if {[llength $pins] <= 1 || [pins_span $pins] <= $span} {
+    return [list $pins]
+  }
+  set parts {}
+  foreach part [split_pins $pins 2] {
+    set parts [concat $parts [tighten_pins $part $span]]
+  }
+  return $parts
+}
+
+set gate_span [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -65,7 +93,10 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  set parts [split_pins $sinks [expr {([llength $sinks] + $gate_leaf - 1) / $gate_leaf}]]
+  set parts {}
+  foreach part [split_pins $sinks [expr {([llength $sinks] + $gate_leaf - 1) / $gate_leaf}]] {
+    set parts [concat $parts [tighten_pins $part $gate_span]]
+  }
   set index 0
   foreach part $parts {
     if {$index == 0} {

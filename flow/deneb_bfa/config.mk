@@ -116,18 +116,30 @@ export CLOCK_TRUNK_STEP          = 450
 
 # Mean insertion at the block's own registers, as the flow estimates it
 # from placement with the clock nets priced on their own layers. With the
-# gated banks on the tree (run L5) that estimate read 4.70 ns and the routed
-# block 4.63 ns, with every register within 0.47 ns and the SRAM clock pins
-# lowest, so the target puts the routed mean near 4.78 ns, inside the window
-# of 4.3 to 5.1 ns with room on both sides.
-export CLOCK_INSERTION_TARGET    = 4.85
+# gated banks on the tree the routed registers spread about 0.3 ns, and the
+# target of 4.85 ns put them at 4.78 to 5.06 ns (run L8), so the target
+# sits 0.1 ns lower to centre them in the window of 4.3 to 5.1 ns.
+export CLOCK_INSERTION_TARGET    = 4.75
 export CLOCK_HUB_NET             = clock_hub
 export CLOCK_DELAY_CELLS         = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_INSERTION_TOLERANCE = 0.05
 
-# Buffer behind each copy of a clock gate (clock_gates.tcl)
+# Buffer behind each copy of a clock gate, and the largest half-perimeter
+# of the registers behind one copy (clock_gates.tcl). Split by count alone,
+# 24 copies of run L6 served registers up to 1.5 mm apart, and 85 register
+# pins saw over 150 ps of clock slew at the typical corner in sign-off.
+# Half the copies spanned under 100 um and 90% under 142 um. A limit of
+# 80 um doubled the copies (run L7) and left the global routes' setup at
+# -0.18 ns.
 export CLOCK_GATE_BUFFER         = sg13g2_buf_4
+export CLOCK_GATE_SPAN           = 150
 export PRE_CTS_TCL               = $(FLOW_ROOT)/deneb_bfa/clock_trunk.tcl
+
+# Setup margin of the repair after the tree (post_cts.tcl). At 0.7 ns the
+# upsized cells left one global-route edge a track over its capacity (run
+# L10); at 0.5 ns the tree step ends at 0.56 ns after its shift-mode hold
+# pass (run L11).
+export CTS_SETUP_MARGIN          = 0.5
 export POST_CTS_TCL              = $(FLOW_ROOT)/deneb_bfa/post_cts.tcl
 export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_skew $(CTS_MAX_SKEW) \
                                    -repair_clock_nets -clk_nets {$(CLOCK_HUB_NET) clk_sys ring_clk clk_hr clk_lr}

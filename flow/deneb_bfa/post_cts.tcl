@@ -100,7 +100,15 @@ set ::sram_clock_pins [lmap item $::sram_clock_pins {list [lindex $item 0] $::cl
 
 # The idle pins of the clock mux were held for the tree builder only.
 unset_case_analysis [get_pins $::env(CLOCK_MUX_IDLE_PINS)]
+# The repair after the tree aims for a setup margin of the block's own
+# (CTS_SETUP_MARGIN). With none, the block's worst setup after the tree
+# read 0.41 ns where the layout after global routing read 0.94 ns with the
+# same estimate and sign-off 1.00 ns (run L9), since the repairs on the
+# global routes lift it later.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 source $::env(FLOW_ROOT)/common/post_cts.tcl
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 
 # ----------------------------------------------------------------------------
 # Shift mode
