@@ -741,7 +741,7 @@ cells (run R7) is 157 cells, or 20 groups, which is one group for every
 44,900 um2, a pitch of 212 um. It is rounded down to 200 um, and the same
 pitch serves the block.
 
-The table gives the groups of each level in release 2.0 (run L6).
+The table gives the groups of each level in release 2.0 (run L11).
 
 ==========  ======  =====  ==========  ===================================
 Level       Groups  Cells  Area (um2)  Places
@@ -754,7 +754,7 @@ block       23      184    2,587       in the loop column
 In the partition all 21 flops are on the gated ``clk_core``. In the block
 20 flops are on ``clk_core``, 2 on ``ring_clk`` and 1 on ``clk_sys``, each
 on the clock ahead of the banks' gates. The spares are 1.1% of the
-partition's 15,729 placed cells and 0.8% of the top's 21,954. Release 1.1
+partition's 15,729 placed cells and 0.8% of the top's 22,238. Release 1.1
 (run R12) had two more groups in the north band, beside registers of
 ``u_adc_in``; in release 2.0 no register of ``u_adc_in`` lies in a grid
 cell of the band, so the band has none. The band's groups stand at least 60 um above the
@@ -821,7 +821,7 @@ the working configuration are about 2,950 registers, and each had its own
 load-enable mux, since the kit has no enable flop. Release 2.0 loads those
 banks and the FIFO's entries through clock gates (section 11). Its top
 synthesizes to 14,246 cells, and the routed layouts hold 15,729 placed
-cells in each partition and 21,954 in the top, 84,870 in all (run L6),
+cells in each partition and 22,238 in the top, 85,154 in all (run L11),
 spare cells and antenna diodes included. Hold repair to 0.2 ns, which run
 R4 used, had added about 800 cells to each partition and 3,300 to the top,
 and is gone since run R5. The counts are estimates, and no function was
@@ -1002,4 +1002,8 @@ ring. The ring's reset and the core's reset reach the enables as they reach
 the registers: asserted at any time, released by a register of the gate's
 clock. The gated registers hang on the same tree as the free ones, so their
 hold is timed against the same edge, with the gate's delay inside the
-tree.
+tree. The layout clones each gate before the clock tree until every copy
+serves at most seven registers within 150 um of each other, through a
+buffer of its own, and the tree builder takes the copies as sinks and
+starts them early by the delay behind them. Release 2.0's block holds
+577 copies of the 22 gates (run L11).

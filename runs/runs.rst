@@ -71,6 +71,12 @@ L6     tone_chan  final          +0.881    0.000   +0.054  0         0      832,
 L6     deneb_bfa  clock tree     +0.662    0.000   +0.055  .         .      .
 L6     deneb_bfa  global route   +0.993    0.000   +0.066  0         .      .
 L6     deneb_bfa  final          +0.878    0.000   +0.063  0         0      7,271,609
+L9     deneb_bfa  clock tree     +0.413    0.000   +0.064  .         .      .
+L9     deneb_bfa  global route   +0.941    0.000   +0.084  0         .      .
+L9     deneb_bfa  final          +0.999    0.000   +0.087  0         0      .
+L11    deneb_bfa  clock tree     +0.558    0.000   +0.062  .         .      .
+L11    deneb_bfa  global route   +0.941    0.000   +0.084  0         .      .
+L11    deneb_bfa  final          +0.983    0.000   +0.080  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -86,7 +92,7 @@ slow corner's capacitance scale on placement estimates, which global
 routing and extraction do not bear out. From L6 (release 2.0) the global
 route rows give the placement estimate that the flow checks before
 detailed routing; the estimate on the global routes is in the record of
-L6, with runs L1 to L5.
+L11, with runs L1 to L10. L11 is release 2.0's layout.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
