@@ -24,32 +24,35 @@ freeze of ECO 1 in its RTL and loads the ring's banks and the result
 FIFO's entries through clock gates. ``make handoff`` takes each level's
 views, GDS and netlist from its own build (``build/tone_chan`` and
 ``build/deneb_bfa``) and the SPEF from its sign-off run
-(``build/signoff/tone_chan`` and ``build/signoff/deneb_bfa``). Release 2.0
-has not been signed off, and no figure of these notes is one of
-release 2.0.
+(``build/signoff/tone_chan`` and ``build/signoff/deneb_bfa``).
 
-The final layouts of release 1.0 are those of run R12 (*Deneb-BFA Runs*). Unless a
-figure names another run, the figures of these notes come from the views
-and reports of the R12 layouts as ``make handoff`` built them, and from
-the slack and clocks checks of sign-off on those layouts. Their worst
-slacks equal those of the release runs of R12. Release 1.0 (commit
-``84c791f``, run F4) rebuilt these layouts from a clean checkout with the
-same final DEF at both levels, and its sign-off runs and own checks gave
-the same figures. Run R12 keeps the outline,
-grid and partition chains of run R9, and differs from it in the top's
-placement, pin positions, scan chains, clock tree and spare groups.
+Both levels of release 2.0 were laid out in run L11 (*Deneb-BFA Runs*,
+record of L11) and signed off as the record of F6 gives. F6 rebuilds the
+same commit from a clean checkout, and its sign-off runs are in
+*Deneb-BFA Runs*, record of F6. Unless a figure names another run, the
+figures of these notes were measured on the final layouts of L11, from
+these sources:
 
-Release 1.1 (commit ``8c2b9ca``) was release 1.0 with ECO 1 made in spare
-cells and metal on the released block (*Deneb-BFA Specification*,
-section 10). ECO 1 moved no cell and changed no pin, clock tree or grid,
-so the figures of R12's outline, pins, blockages, grid, clocks and scan
-chains held for release 1.1, and its slack and power are given in
-*Deneb-BFA Runs*, record of E1. Release 2.0 keeps release 1.1's outline,
-partition and limits (*Deneb-BFA Specification*, section 11), and both
-levels are laid out again from the RTL.
+* their DEF, LEF, GDS and netlists,
+* the partition's release run and the block's sign-off run that wrote the
+  record, without DRC, LVS and IR drop,
+* the project's clock report and chain trace on the same layouts.
 
-The table gives the outline. Coordinates are in um from the lower-left
-corner of the die.
+A figure that was not measured on release 2.0 is marked in its section as
+release 1.1's (run R12). Section 12 keeps release 1.1's spare groups and
+change stage as they were, and release 2.0's groups are given in
+*Deneb-BFA Specification*, section 7.6.
+
+Release 1.0 (commit ``84c791f``) was laid out in run R12 and rebuilt with
+the same final DEFs by the clean run F4. Release 1.1 (commit ``8c2b9ca``)
+added ECO 1 in spare cells and metal on that block (*Deneb-BFA Runs*,
+record of E1). Release 2.0 keeps release 1.1's outline, partition and
+limits (*Deneb-BFA Specification*, section 11), and both levels are laid
+out again from its RTL.
+
+The table gives the outline of run L11, which keeps release 1.1's
+floorplan and SRAM places. Coordinates are in um from the lower-left corner
+of the die.
 
 =========================  ============================================  ======
 Item                       Value                                         Orient
@@ -141,37 +144,46 @@ Metal4 pin often share one track.
 
 The flow places the north pins between x = 25.16 and 1,471.00 um and the
 south pins between x = 2,976.84 and 4,422.68 um. Their positions within
-these windows follow the top's placement, and they changed between runs R9
-and R12.
-The table gives the 152 signal pins by edge and layer, counted from the
-block's LEF of run R12. Positions are the pin centres along the edge.
+these windows follow the top's placement, so they move with each layout,
+and 106 of the 152 signal pins of run L11 lie elsewhere than in release
+1.1 (run R12). The table gives the signal pins by edge and layer, counted
+from the final DEF of run L11, whose pin shapes the block's LEF repeats.
+Positions are the pin centres along the edge.
 
-=======================================  =====  ======  ====  ====================
-Ports                                    Edge   Layer   Pins  x (um)
-=======================================  =====  ======  ====  ====================
-``adc_data[47:0]``                       north  Metal2  28    1,361.22 to 1,450.26
-``adc_data[47:0]``                       north  Metal4  20    1,372.14 to 1,449.42
-``clk_lr``, ``adc_valid``                north  Metal2  2     1,469.58, 1,470.42
-``clk_hr``, ``adc_start``                north  Metal4  2     1,469.58, 1,470.42
-``scan_in[7:0]``, ``scan_out[7:0]``      south  both    16    2,977.38 to 2,983.26
-``res_*``, ``sys_rst_n``                 south  Metal2  29    3,151.26 to 3,224.34
-``res_tdata[11,12,17,23,24,28,30]``      south  Metal4  7     3,152.10 to 3,190.74
-``clk_sys``                              south  Metal2  1     3,201.66
-``core_rst_n``, ``test_mode``            south  Metal2  2     3,360.42, 3,547.74
-``ring_*``                               south  Metal2  7     3,510.78 to 3,914.82
-``scan_clk``, ``scan_en``                south  Metal2  2     3,515.82, 3,677.94
-``scan_out[25:16]``                      south  Metal2  10    3,682.14 to 3,730.02
-``scan_in[25:16]``                       south  both    10    4,407.90 to 4,411.26
-``scan_in[15:8]``, ``scan_out[15:8]``    south  both    16    4,416.30 to 4,422.18
-=======================================  =====  ======  ====  ====================
+======================================  =====  ======  ====  ====================
+Ports                                   Edge   Layer   Pins  x (um)
+======================================  =====  ======  ====  ====================
+``adc_data[47:0]``                      north  Metal2  30    1,375.50 to 1,454.46
+``adc_data[47:0]``                      north  Metal4  18    1,384.74 to 1,446.06
+``clk_lr``, ``adc_valid``               north  Metal2  2     1,469.58, 1,470.42
+``clk_hr``, ``adc_start``               north  Metal4  2     1,469.58, 1,470.42
+``scan_in[7:0]``, ``scan_out[7:0]``     south  both    16    2,977.38 to 2,983.26
+``*_rst_n``, ``scan_clk``               south  Metal2  4     3,197.46 to 3,215.94
+``res_*``                               south  Metal2  33    3,224.34 to 3,367.98
+``res_tdata[16]``, ``res_tdata[15]``    south  Metal4  2     3,330.18, 3,367.14
+``ring_clk``, ``ring_s*``               south  Metal2  4     3,259.62 to 3,336.90
+``ring_update``                         south  Metal4  1     3,266.34
+``clk_sys``                             south  Metal2  1     3,273.06
+``test_mode``                           south  Metal2  1     3,449.46
+``scan_out[25:16]``                     south  Metal2  10    3,672.90 to 3,726.66
+``scan_en``                             south  Metal2  1     3,688.02
+``scan_in[25:16]``                      south  both    10    4,407.90 to 4,411.26
+``ring_capture``                        south  Metal2  1     4,415.46
+``scan_in[15:8]``, ``scan_out[15:8]``   south  both    16    4,416.30 to 4,422.18
+======================================  =====  ======  ====  ====================
 
-In all, 30 pins are on Metal2 and 22 on Metal4 at the north edge, and 72 on
-Metal2 and 28 on Metal4 at the south edge. Of the scan pins, 21 are on
+In all, 32 pins are on Metal2 and 20 on Metal4 at the north edge, and 76 on
+Metal2 and 24 on Metal4 at the south edge. Of the scan pins, 21 are on
 Metal4 and 31 on Metal2. The LEF, and the final DEF in the build, give the
 position of every bit.
 The LEF carries the antenna figures of every signal pin, and each input has
-an antenna diode next to its pin. Inputs other than the clocks,
-``test_mode`` and ``scan_en`` enter through a ``sg13g2_buf_2``.
+an antenna diode next to its pin. In run L11 the inputs other than the
+clocks enter through the cells that timing repair left there:
+
+* 63 through a ``sg13g2_buf_1`` and 14 through a ``sg13g2_buf_2``,
+* ``test_mode`` through two ``sg13g2_buf_2``,
+* ``scan_en``, ``sys_rst_n`` and ``res_tready`` through a larger buffer,
+* five scan inputs through a delay cell of the hold repair.
 
 4 Blockages
 ===========
@@ -182,8 +194,10 @@ pins are reached only from outside the outline at the north and south
 edges. The channels between the columns and the north band are inside the
 obstructions and carry the top's own wires.
 
-The table gives the obstructions and the nearest drawn metal to each edge of
-the outline, measured on the GDS of run R12.
+The table gives the obstructions of the LEF and the nearest drawn metal to
+each edge of the outline, measured on the merged GDS of run L11. Only
+Metal5 and TopMetal1 at the north edge differ from release 1.1 (0.38 and
+6.93 um in run R12).
 
 ==========  ==============  ======  ======  ======  ======
 Layer       Obstruction     West    East    South   North
@@ -192,8 +206,8 @@ Metal1      whole outline   4.80    4.80    7.34    7.34
 Metal2      whole outline   7.38    9.84    pins    pins
 Metal3      whole outline   7.34    9.80    0.38    0.38
 Metal4      whole outline   7.38    9.84    pins    pins
-Metal5      whole outline   7.34    9.80    0.38    0.38
-TopMetal1   whole outline   7.20    9.66    1.10    6.93
+Metal5      whole outline   7.34    9.80    0.38    7.25
+TopMetal1   whole outline   7.20    9.66    1.10    6.86
 TopMetal2   whole outline   4.80    4.80    8.00    12.20
 ==========  ==============  ======  ======  ======  ======
 
@@ -217,8 +231,8 @@ other way, because the abstract blocks TopMetal2 over the whole outline.
 The chip's straps must therefore lie on the same tracks and meet the
 block's straps at their west and east ends.
 
-The table gives the pin shapes in the LEF of run R12, in um from the
-block's lower-left corner.
+The table gives the pin shapes in the final DEF and LEF of run L11, in um
+from the block's lower-left corner. They are those of release 1.1.
 
 =====  ======  ===========================  ===============================
 Net    Straps  Centre y                     x
@@ -253,9 +267,10 @@ Metal1             0.44 um    row         horizontal    cell rails
 =================  =========  ==========  ============  ===============================
 
 Each pitch is that of one net, with the straps of ``VDD`` and ``VSS``
-alternating between. In the DEF of run R12 the TopMetal2 straps are joined
+alternating between. In the DEF of run L11 the TopMetal2 straps are joined
 to the TopMetal1 straps below them by 2,400 TopVia2 arrays on ``VDD`` and
-2,649 on ``VSS``, the partitions' pins included.
+2,649 on ``VSS``, the partitions' pins included. The grid's straps and vias
+are those of release 1.1 (run R12).
 
 5.3 Drop and power
 ------------------
@@ -266,23 +281,27 @@ drops add. Sign-off measures each level from ideal supplies on its own
 supply pins, so the drop of the chip's grid up to the block's pins is in
 neither figure, and the 3% is taken up by the two levels of the block.
 
-The table gives the figures of the release runs of both levels on the
-layouts of run R12, as the README and *Deneb-BFA Runs* (record of R10 to
-R12) give them.
+The table gives the figures of the partition's release run and of the
+block's sign-off run on the layouts of run L11. The block's run left out
+the drop check, so the drop of the top's grid and the sum of the levels are
+release 1.1's (run R12, release runs of both levels) and were not measured
+on release 2.0.
 
 ================================  ========  ============  =============
 Figure                            Limit     Result        Run
 ================================  ========  ============  =============
-static drop, partition            1.5%      0.072%        R12
-static drop, top's grid           1.5%      0.160%        R12
-static drop, sum of the levels    3%        0.232%        R12
-power, block with partitions      .         137.9 mW      R12
-power, one partition              .         25.29 mW      R12
+static drop, partition            1.5%      0.070%        L11
+static drop, top's grid           1.5%      0.160%        R12 (1.1)
+static drop, sum of the levels    3%        0.232%        R12 (1.1)
+power, block with partitions      .         125.07 mW     L11
+power, one partition              .         25.19 mW      L11
 ================================  ========  ============  =============
 
 The power is that of the workload testbench in mode ``hr`` at the typical
 corner (1.20 V, 25 C). The partitions' share is taken from the partition's
-own sign-off run, and the drop is static only.
+own sign-off run, and the drop is static only. Release 1.1 drew 137.9 mW in
+the block and 25.29 mW in each partition (run R12), and *Deneb-BFA Runs*,
+record of B2, splits the change by unit and clock.
 
 6 Clocks and resets
 ===================
@@ -290,17 +309,19 @@ own sign-off run, and the drop is static only.
 6.1 Clock pins
 --------------
 
-The table gives the clock pins of run R12, with the pin load of the
-typical view of mode ``hr`` (``deneb_bfa_hr_typ.lib``).
+The table gives the clock pins of run L11. The load is the pin
+capacitance of the typical view of mode ``hr`` (``deneb_bfa_hr_typ.lib``),
+written as the flow writes it from the final database of L11 and
+sign-off's typical parasitics of that layout.
 
 ============  ======  ======  =========  ===========  ==========================
 Pin           Edge    Layer   x (um)     Load (fF)    Period
 ============  ======  ======  =========  ===========  ==========================
-``clk_hr``    north   Metal4  1,469.58   24.4         8.680 ns
-``clk_lr``    north   Metal2  1,469.58   20.0         16.000 ns
-``clk_sys``   south   Metal2  3,201.66   67.6         8.000 ns, 40.000 in shift
-``ring_clk``  south   Metal2  3,860.22   66.9         40.000 ns
-``scan_clk``  south   Metal2  3,515.82   5.0          40.000 ns, shift only
+``clk_hr``    north   Metal4  1,469.58   14.0         8.680 ns
+``clk_lr``    north   Metal2  1,469.58   72.9         16.000 ns
+``clk_sys``   south   Metal2  3,273.06   61.3         8.000 ns, 40.000 in shift
+``ring_clk``  south   Metal2  3,259.62   26.2         40.000 ns
+``scan_clk``  south   Metal2  3,206.70   10.9         40.000 ns, shift only
 ============  ======  ======  =========  ===========  ==========================
 
 The chip must keep both sample clocks running whenever the clock source can
@@ -318,39 +339,41 @@ block's pin. In modes ``hr`` and ``lr``
 ``clk_core`` comes from ``clk_hr`` or ``clk_lr`` through the mux at the
 north-west, and in mode ``shift`` from ``scan_clk`` on the south edge.
 
-The table gives the arrivals as the clocks check of sign-off times them on
-the layouts of run R12, in ns from the pin. Each is the mean over the
-block's own registers of the clock. SRAM clock pins and the partitions'
-registers are not among them.
+The table gives the arrivals as the clocks check of the block's sign-off
+run times them on the layouts of run L11, in ns from the pin. Each is the
+mean over the block's own registers of the clock. SRAM clock pins and the
+partitions' registers are not among them.
 
 ======  ======  ============  ===========  ============
 Mode    Corner  ``clk_core``  ``clk_sys``  ``ring_clk``
 ======  ======  ============  ===========  ============
-hr      slow    4.811         0.487        1.263
-hr      typ     3.014         0.304        0.792
-hr      fast    2.021         0.201        0.525
-lr      slow    4.836         0.487        1.263
-lr      typ     3.029         0.304        0.792
-lr      fast    2.030         0.201        0.525
-shift   slow    6.176         0.487        1.263
-shift   typ     3.799         0.304        0.792
-shift   fast    2.481         0.201        0.525
+hr      slow    4.875         0.387        1.511
+hr      typ     3.097         0.246        0.967
+hr      fast    2.113         0.166        0.658
+lr      slow    4.863         0.387        1.511
+lr      typ     3.090         0.246        0.967
+lr      fast    2.105         0.166        0.658
+shift   slow    5.204         0.387        1.511
+shift   typ     3.369         0.246        0.967
+shift   fast    2.342         0.166        0.658
 ======  ======  ============  ===========  ============
 
 The ``clk_sys`` and ``ring_clk`` trees are the same in every mode. The
 specification's window for ``clk_core`` is 4.3 to 5.1 ns from ``clk_hr``
 or ``clk_lr`` at the slow corner in modes ``hr`` and ``lr``, and no limit
-applies in ``shift``. The clock report, which takes in the partitions'
-registers, puts every ``clk_core`` register of run R12 between 4.653 and
-4.868 ns in mode ``hr`` and between 4.678 and 4.894 ns in mode ``lr`` at
-the slow corner (README, section 1). The six flops of the mux's enables
-and their synchronizers, on ``clk_hr`` and ``clk_lr`` themselves, arrive
-at a mean of 0.175 ns and 0.166 ns after their pins at the slow corner.
+applies in ``shift``. The project's clock report, which takes in the
+partitions' registers, puts every ``clk_core`` register of run L11 between
+4.687 and 4.956 ns in mode ``hr`` and between 4.698 and 4.968 ns in mode
+``lr`` at the slow corner, with a skew of 0.270 ns across the block and
+0.096 ns within a partition. The six flops of the mux's enables and their
+synchronizers, on ``clk_hr`` and ``clk_lr`` themselves, arrive at a mean
+of 0.227 ns and 0.195 ns after their pins at the slow corner.
 
-In the same check the 62 port registers of ``clk_core`` lie within
-0.111 ns of the mean at the slow corner, against the specification's
-0.25 ns, the clock skew among the block's own registers is at most
-0.245 ns, and no clock pin has a slew above 67 ps at the typical corner.
+In the clocks check of sign-off the 62 port registers of ``clk_core`` lie
+within 0.070 ns of the mean at the slow corner, against the
+specification's 0.25 ns, the clock skew among the block's own registers is
+at most 0.225 ns, and no clock pin has a slew above 84 ps at the typical
+corner.
 
 6.3 Resets
 ----------
@@ -401,7 +424,9 @@ trace that sees no valid beat for 64 cycles is cut, so that a stopped
 stream cannot hold it back.
 
 The table gives the switch figures of the clock switch simulation on the
-layouts of run R12 (*Deneb-BFA Runs*, record of R10 to R12).
+layouts of run R12 (*Deneb-BFA Runs*, record of R10 to R12). They are
+release 1.1's and were not measured on release 2.0, whose ``clk_core`` tree
+differs from release 1.1's.
 
 ==============================  ==============================  =======================
 Figure                          Limit                           Result
@@ -482,76 +507,87 @@ of section 6.2. Inputs are driven by ``sg13g2_buf_4`` and outputs carry
 the chip's own transitions apply.
 
 The table gives the worst setup and hold slack of every mode and corner in
-ns, from the slack check of sign-off on the layouts of run R12 at both
-levels. The block is timed with the partitions' views.
+ns, from the slack check of sign-off on the layouts of run L11, in the
+partition's release run and the block's sign-off run. The block is timed
+with the partitions' views.
 
 ======  ======  ===========  ==========  ===============  ==============
 Mode    Corner  Block setup  Block hold  Partition setup  Partition hold
 ======  ======  ===========  ==========  ===============  ==============
-hr      slow    +0.811       +0.250      +0.826           +0.188
-hr      typ     +2.613       +0.140      +2.359           +0.103
-hr      fast    +3.030       +0.070      +3.236           +0.048
-lr      slow    +1.887       +0.250      +7.927           +0.188
-lr      typ     +2.613       +0.140      +9.460           +0.103
-lr      fast    +3.030       +0.070      +10.190          +0.048
-shift   slow    +2.867       +0.250      +25.325          +0.188
-shift   typ     +3.748       +0.140      +25.930          +0.103
-shift   fast    +3.869       +0.070      +26.270          +0.048
+hr      slow    +0.983       +0.271      +0.882           +0.222
+hr      typ     +2.786       +0.154      +2.389           +0.122
+hr      fast    +3.126       +0.084      +3.243           +0.059
+lr      slow    +2.193       +0.271      +7.983           +0.222
+lr      typ     +2.786       +0.154      +9.490           +0.122
+lr      fast    +3.126       +0.084      +10.271          +0.059
+shift   slow    +1.489       +0.271      +25.593          +0.222
+shift   typ     +3.765       +0.154      +26.073          +0.122
+shift   fast    +3.875       +0.084      +26.351          +0.059
 ======  ======  ===========  ==========  ===============  ==============
 
-Flat timing of the layouts of run R12, with the partitions' routed
-netlists and the parasitics of the release runs, passed every register
-path in all nine pairs, with setup at least +0.520 ns and hold at least
-+0.043 ns (README, section 1). Its port paths are reported and not judged
-(section 13).
+The block's worst setup in mode ``shift`` at the slow corner is the ring
+reset pin's maximum delay of 8 ns, which ends at the enable of a copy of
+the held copy's clock gate (*Deneb-BFA Runs*, record of L11).
+
+Flat timing has not been run on the layouts of L11. On release 1.1's
+layouts (run R12), with the partitions' routed netlists and the parasitics
+of the release runs, it passed every register path in all nine pairs, with
+setup at least +0.520 ns and hold at least +0.043 ns. Those figures are
+release 1.1's and were not measured on release 2.0. Its port paths are
+reported and not judged (section 13).
 
 10 Test
 =======
 
 In ``test_mode`` the clock mux passes ``scan_clk``, every reset synchronizer
 passes its reset pin straight through and the partitions' clock gates are
-open. The chains shift with ``test_mode`` and ``scan_en`` high, the resets
-held inactive and the ADC pins held. Each chain shifts on its own clock, so
-``scan_clk``, ``clk_sys`` and ``ring_clk`` are all shift clocks, each at
-40 ns (25 MHz). The scan ports' budgets are a quarter of that period at
+open. The top's clock gates of the ring and the result FIFO are open while
+``scan_en`` is high and follow their enables otherwise
+(*Deneb-BFA Specification*, section 11.2). The chains shift with
+``test_mode`` and ``scan_en`` high, the resets held inactive and the ADC
+pins held. Each chain shifts on its own clock, so ``scan_clk``,
+``clk_sys`` and ``ring_clk`` are all shift clocks, each at 40 ns
+(25 MHz). The scan ports' budgets are a quarter of that period at
 the input and at the output, on the clock of the chain's end register.
 
-The table gives the chains of run R12, from the scan reports of both
-levels (``scan_chains.rpt`` in ``build/LEVEL/orfs/reports/ihp-sg13g2/LEVEL/base/``). Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and
-partition ``u_tone``\ *t* holds chains 4 *t* to 4 *t* + 3, its own chains
-0 to 3.
+The table gives the chains of run L11, from the scan reports of both
+levels (``scan_chains.rpt`` in
+``build/LEVEL/orfs/reports/ihp-sg13g2/LEVEL/base/``), which the chain trace
+of the project's scan check repeats on the final netlists. Chain *n* runs
+from ``scan_in[n]`` to ``scan_out[n]``, and partition ``u_tone``\ *t*
+holds chains 4 *t* to 4 *t* + 3, its own chains 0 to 3.
 
 =======================  ==============  ============  =====================================
 Chains                   Level           Shift clock   Flops
 =======================  ==============  ============  =====================================
 0, 4, 8, 12              partition       ``scan_clk``  375 each
 1, 5, 9, 13              partition       ``scan_clk``  374 each
-2, 6, 10, 14             partition       ``scan_clk``  374 each
-3, 7, 11, 15             partition       ``scan_clk``  375 each
-16 to 21                 top, clk_core   ``scan_clk``  683, 687, 685, 684, 685, 685
+2, 6, 10, 14             partition       ``scan_clk``  375 each
+3, 7, 11, 15             partition       ``scan_clk``  374 each
+16 to 21                 top, clk_core   ``scan_clk``  685, 685, 685, 689, 680, 685
 22                       top, clk_sys    ``clk_sys``   63
 23 to 25                 top, ring_clk   ``ring_clk``  529, 528, 529
 =======================  ==============  ============  =====================================
 
-The longest chain holds 687 flops against the limit of 700. The flops on
-``clk_hr`` and ``clk_lr`` (the clock mux's enables and their
-synchronizers) and the spare flops are on no chain. Only shift is a
-mode of the constraints, so a capture cycle with ``test_mode`` high and
-``scan_en`` low is not timed.
+The longest chain holds 689 flops against the limit of 700 (687 in
+release 1.1). The flops on ``clk_hr`` and ``clk_lr`` (the clock mux's
+enables and their synchronizers) and the spare flops are on no chain. Only
+shift is a mode of the constraints, so a capture cycle with ``test_mode``
+high and ``scan_en`` low is not timed.
 
 11 Fill and density
 ===================
 
 Neither level is filled with metal fill. The block and the partitions are
-delivered unfilled for the chip's own fill, and their GDS holds no shape
-on any fill layer. The kit's density rules are not checked at either
-level. The chip's fill must cover the block, over the partitions as well
-as the top, on every layer that the density rules count, and density is
-then checked at chip level.
+delivered unfilled for the chip's own fill, and the merged GDS of run L11
+holds no shape on any fill layer. The kit's density rules are not checked
+at either level. The chip's fill must cover the block, over the partitions
+as well as the top, on every layer that the density rules count, and
+density is then checked at chip level.
 
 Rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` and
-``sg13g2_fill_2``), and there are no decap cells, because they break rule
-M1.b of the kit.
+``sg13g2_fill_2``), and the final DEFs of run L11 hold no decap cells,
+because they break rule M1.b of the kit.
 
 12 Spare cells and changes
 ==========================
@@ -781,8 +817,12 @@ The following are not checked, or are checked only in part.
 
 * Density is checked at neither level. The block's DRC leaves out the
   kit's extra rules, which take hours on the block, and the partition's
-  sign-off runs them. On the layouts of run R12 the block's DRC passed in
-  its release run on those terms.
+  sign-off without the release bars runs them. A release run of over
+  10,000 cells leaves them out, so the partition's release run of L11
+  passed DRC without them. No DRC of release 2.0's block was part of L11,
+  and the DRC of both levels is in the sign-off runs of F6. On release
+  1.1's layouts (run R12) the block's DRC passed in its release run on
+  those terms.
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates.
 * Flat timing reports the port paths without judging them, since its mean
@@ -791,7 +831,8 @@ The following are not checked, or are checked only in part.
   that mean (``scan_in[20]`` to ``u_adc_in/smp_data[138]``, fast corner),
   where sign-off passes them. In run F4 on the layouts of R12 the port
   paths' worst hold in flat timing was +0.035 ns and their worst setup
-  +1.819 ns, both positive in every mode and corner.
+  +1.819 ns, both positive in every mode and corner. Flat timing has not
+  been run on the layouts of L11.
 * Hold across the partition boundary with the real clock skew is judged
   only by flat timing.
 * A capture cycle of the scan test is not timed (section 10).
@@ -805,6 +846,8 @@ The following are not checked, or are checked only in part.
   neither the LEF's antenna figures nor the Liberty's arcs and tables with
   anything. It runs only against a block sign-off run that ended SIGNOFF
   PASS.
-* In the release runs of run R12, five mutants of the partition survive,
-  all keeping the clock gate's drain counter running longer, which no port
-  shows, and one mutant of the block survives that changes no output.
+* In the partition's release run of L11, five mutants survive, all in the
+  clock gate's drain counter, as in release 1.1. In the block's release
+  run of R12 one mutant survived that changes no output. The block's
+  mutants of release 2.0 were not run in L11, so that figure is release
+  1.1's.
