@@ -420,6 +420,20 @@ N27         ``antenna-strict-fails``                    bare and late caught, ea
                                                         passed, empty stopped
 N28         ``antenna-strict``, layouts of R12          no marker at either level       PASS
                                                         (4 and 21 minutes)
+N29         ``scan-shift``, release 2.0 (F6)            4 and 26 chains, longest 689    PASS
+                                                        flops
+N30         ``clock-switch``, release 2.0 (F6)          18 runs, shortest phase         PASS
+                                                        4.322 ns, switches of at most
+                                                        68.3 ns
+N31         ``clock-report``, release 2.0 (F6)          insertion 4.687 to 4.968 ns,    PASS
+                                                        skew 0.270 ns, ports 0.169 ns
+N32         ``flat-timing``, release 2.0 (F6)           9 pairs, register hold          PASS
+                                                        +0.030 ns, setup +0.628 ns
+N33         ``views-check``, release 2.0 (F6)           pins and 9 pairs within         PASS
+                                                        0.022 ns
+N34         ``antenna-strict``, release 2.0 (F6)        no marker at either level       PASS
+N35         clock report on a netlist older than its    stopped: netlist older than     FAIL
+            database (L6)                               the database, as it must
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
