@@ -286,13 +286,14 @@ the model's results break one of these rules, and each rule was seen to
 raise on a model changed to break it.
 
 Two changed copies of the RTL were run as bad inputs, and each run failed
-where the released RTL passes. With the held flag of ``fll_pi`` taken as the
+where release 1.1's RTL and release 2.0's both pass. With the held flag of ``fll_pi`` taken as the
 exclusive OR of the hold rule and the freeze, so that a frozen update whose
 pair has a tone off is not held, ``overflow_frozen`` fails at the first
 trace with tone 2 off, and ``freeze`` still passes. With the working
-configuration loaded from the ring's held configuration, and that copy
-returned to its defaults at once by a ring reset, ``tone_off_test_mode``
-fails at offsets 0 and +1, and ``test_mode`` still passes.
+configuration loaded from the ring's held configuration without the
+staging copy, and that copy returned to its defaults at once by a ring
+reset, ``tone_off_test_mode`` fails at offsets 0 and +1, and ``test_mode``
+still passes.
 
 2.9 Limits
 ----------
