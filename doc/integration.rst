@@ -815,14 +815,13 @@ release 1.1. They have not run since they moved into these files, and
 
 The following are not checked, or are checked only in part.
 
-* Density is checked at neither level. The block's DRC leaves out the
-  kit's extra rules, which take hours on the block, and the partition's
-  sign-off without the release bars runs them. A release run of over
-  10,000 cells leaves them out, so the partition's release run of L11
-  passed DRC without them. No DRC of release 2.0's block was part of L11,
-  and the DRC of both levels is in the sign-off runs of F6. On release
-  1.1's layouts (run R12) the block's DRC passed in its release run on
-  those terms.
+* Density is checked at neither level. The release bars leave out the
+  kit's extra DRC rules at both levels, and the sign-off runs of F6 passed
+  DRC without them. Run on their own on release 2.0 (*Deneb-BFA Runs*,
+  record of X1), they passed at the partition (862 rules) and left two
+  Metal2 minimum-area markers inside ``u_tone0``'s outline at the block,
+  at (721.04, 1073.74) and (784.88, 1073.74) um, with two of the block's
+  six rule groups unfinished. Their cause was not found.
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates.
 * Flat timing reports the port paths without judging them, since its mean
