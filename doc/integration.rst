@@ -821,7 +821,7 @@ The following are not checked, or are checked only in part.
   record of X1), they passed at the partition (862 rules) and left two
   Metal2 minimum-area markers inside ``u_tone0``'s outline at the block,
   at (721.04, 1073.74) and (784.88, 1073.74) um, with two of the block's
-  six rule groups unfinished. Their cause was not found.
+  nine rule groups unfinished. Their cause was not found.
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates.
 * Flat timing reports the port paths without judging them, since its mean

@@ -14,7 +14,8 @@ With the release bars the sign-off command leaves out the kit's extra DRC
 rules on a level of over 10,000 cells, and release 1.1's block had never
 run them. The variant ``signoff/deneb_bfa_extra.toml`` runs them on the
 block with ``--only drc``. On this die the command splits them into six
-rule groups (``extra0`` to ``extra5``), each a KLayout process in flat
+rule groups (``extra0`` to ``extra5``) besides the groups of the main deck
+(``wells``, ``front``, ``back``), each a KLayout process in flat
 mode on one thread, and runs as many side by side as ``-j`` allows. Every
 run below used ``-j 3``. Memory is the resident size of each process,
 sampled every 30 s by a loop of the project's, from 13 minutes after the
@@ -64,9 +65,15 @@ extra1 06:54        4.2 GB    none
 extra2 07:11        .         none (``LU.d``)
 extra3 07:27        .         none
 extra5 07:34        .         2 of ``M2.d`` (Metal2 area under 0.144 um2)
+wells  07:49        .         none
+front  07:57        .         none
+back   08:03        .         none
 extra0 not finished 6.5 GB    .
 extra4 not finished 3.9 GB    .
 =====  ===========  ========  =========================================
+
+At 08:20, 2 hours 24 minutes after the start, ``extra0`` and ``extra4``
+were still running and were left running when the work was landed.
 
 The two markers are Metal2 shapes of 0.21 x 0.29 um (0.061 um2) at (721.04,
 1073.74) and (784.88, 1073.74) um, inside ``u_tone0``'s outline, in the
@@ -77,7 +84,7 @@ from the partition as the block's run reads it. The cause was not found:
 the partition's run takes the SRAMs as black boxes, and whether the
 block's run reads shapes of the SRAM cells or of the partition that the
 partition's run does not was not checked. The block's extra rules are
-therefore open, with these two markers and two groups unfinished.
+therefore open, with these two markers and two of nine groups unfinished.
 
 The partition's extra rules ran as ``signoff run signoff/tone_chan.toml
 --only drc`` without the release bars on L11's partition (the same DEF as
