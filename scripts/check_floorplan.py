@@ -16,7 +16,7 @@ from collections import defaultdict
 # Sizes in um. The north band is the strip above the partitions.
 TARGETS = {
     "tone_chan": {
-        "core": (1451.0, 1047.1),
+        "core": (1430.4, 1062.2),
         "size_tolerance": 0.01,
         "utilization_max": 0.60,
         "macro_count": 4,
@@ -25,19 +25,23 @@ TARGETS = {
         "chains": 4,
     },
     "deneb_bfa": {
-        "die": (7400.0, 1480.0),
+        "die": (6607.7, 1311.7),
+        "die_area_max": 8.7e6,
+        "aspect": (4.95, 5.05),
         "size_tolerance": 0.01,
         "utilization_max": 0.60,
         "macro_count": 8,
         "max_routing_layer": "TopMetal1",
         "supply_pin_layer": "TopMetal2",
         "channel": 20.0,
-        "north_band_min": 396.0,
+        "channel_max": 25.0,
+        "north_band_min": 170.0,
         "partitions": ["tone_chan"],
         "chains": 10,
     },
 }
 SCAN_MAX_LENGTH = 700
+SRAM_PIN_CLEARANCE = 60.0
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -219,6 +223,10 @@ def check_size(design, target, settings, failures):
         want_width, want_height = target["die"]
         if abs(width / want_width - 1) > tolerance or abs(height / want_height - 1) > tolerance:
             failures.append(f"size: die {width:.2f} x {height:.2f} um, planned {want_width} x {want_height}")
+        if "die_area_max" in target and width * height > target["die_area_max"]:
+            failures.append(f"size: die area {width * height:,.0f} um2, at most {target['die_area_max']:,.0f}")
+        if "aspect" in target and not target["aspect"][0] <= width / height <= target["aspect"][1]:
+            failures.append(f"size: aspect {width / height:.3f}, planned {target['aspect'][0]} to {target['aspect'][1]}")
 
 
 def check_utilization(design, lef, target, settings, failures, notes):
@@ -246,7 +254,6 @@ def check_macros(design, lef, target, settings, failures):
     if len(boxes) != target["macro_count"]:
         failures.append(f"macros: {len(boxes)} placed, {target['macro_count']} planned")
     die = design["die"]
-    middle = (die[1] + die[3]) / 2
     names = sorted(boxes)
     for name in names:
         component = design["components"][name]
@@ -255,11 +262,23 @@ def check_macros(design, lef, target, settings, failures):
             failures.append(f"macros: {name} outside the die")
         if component["master"].startswith("RM_IHPSG13"):
             # The SRAM pins lie on the bottom edge of the master: N turns
-            # them south, FS north. Each must face the middle of its column.
-            centre = (box[1] + box[3]) / 2
-            want = "N" if centre > middle else "FS"
-            if component["orient"] != want:
-                failures.append(f"orientation: {name} is {component['orient']}, pins must face the logic ({want})")
+            # them south, FS north. The pin edge must face open core, with
+            # no other macro nearer than SRAM_PIN_CLEARANCE across its width.
+            if component["orient"] not in ("N", "FS"):
+                failures.append(f"orientation: {name} is {component['orient']}, N or FS planned")
+                continue
+            facing_south = component["orient"] == "N"
+            edge = box[1] if facing_south else box[3]
+            clearance = (edge - die[1]) if facing_south else (die[3] - edge)
+            for other_name, other in boxes.items():
+                if other_name == name or other[0] >= box[2] or other[2] <= box[0]:
+                    continue
+                gap = edge - other[3] if facing_south else other[1] - edge
+                if gap >= 0:
+                    clearance = min(clearance, gap)
+            if clearance < SRAM_PIN_CLEARANCE:
+                failures.append(f"orientation: pins of {name} ({component['orient']}) face {clearance:.1f} um "
+                                f"of open core, at least {SRAM_PIN_CLEARANCE} planned")
         elif component["orient"] != "N":
             failures.append(f"orientation: {name} is {component['orient']}, N planned")
     for index, first in enumerate(names):
@@ -321,6 +340,8 @@ def check_columns(design, boxes, target, failures, notes):
             failures.append(f"columns: channel {index} is {gap:.2f} um, {expected[index]} planned")
         if gap < 0:
             failures.append(f"columns: column {index + 1} overlaps column {index}")
+        if "channel_max" in target and gap > target["channel_max"]:
+            failures.append(f"columns: channel {index} is {gap:.2f} um, under {target['channel_max']} planned")
     if not (blocks[1][2] < loop_low and loop_high < blocks[2][0]):
         failures.append("columns: the loop column does not lie between u_tone1 and u_tone2")
     if loop_high - loop_low > width + 0.01:

@@ -89,6 +89,9 @@ export SPARE_MIN_DOMAIN       = 50
 
 # Band groups stand at least this far above the highest macro, in um.
 export SPARE_BAND_CLEARANCE   = 60
+# Regions whose grid points take a group only beside a register named by
+# SPARE_BAND_REGISTERS (logic, band)
+export SPARE_REGISTER_REGIONS ?= band
 
 # Spares take the clock ahead of any clock gate (spares.tcl)
 export SPARE_UNGATED          = 0

@@ -38,7 +38,7 @@ foreach blockage [$block getBlockages] {
 }
 
 set input_registers {}
-set input_patterns [expr {[info exists ::env(SPARE_INPUT_REGISTERS)] ? $::env(SPARE_INPUT_REGISTERS) : {}}]
+set input_patterns [expr {[info exists ::env(SPARE_BAND_REGISTERS)] ? $::env(SPARE_BAND_REGISTERS) : {}}]
 if {[llength $input_patterns]} {
   foreach inst [$block getInsts] {
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
@@ -167,15 +167,22 @@ proc cell_kind {master} {
 # point, is free. Above the highest macro, in the block's north band, a
 # point takes one only if its grid cell holds an input register.
 set half [expr {$pitch / 2}]
+set offset_x $half
+set offset_y $half
+if {[info exists ::env(SPARE_GRID_OFFSET)]} {
+  lassign $::env(SPARE_GRID_OFFSET) offset_x offset_y
+  set offset_x [expr {round($offset_x * $dbu)}]
+  set offset_y [expr {round($offset_y * $dbu)}]
+}
 set report {}
 set counts [dict create logic 0 band 0]
 set clock_counts [dict create]
 set spare_flops {}
 set cells 0
-for {set row_index 0} {[$core yMin] + $row_index * $pitch + $half < [$core yMax]} {incr row_index} {
-  set y [expr {[$core yMin] + $row_index * $pitch + $half}]
-  for {set column 0} {[$core xMin] + $column * $pitch + $half < [$core xMax]} {incr column} {
-    set x [expr {[$core xMin] + $column * $pitch + $half}]
+for {set row_index 0} {[$core yMin] + $row_index * $pitch + $offset_y < [$core yMax]} {incr row_index} {
+  set y [expr {[$core yMin] + $row_index * $pitch + $offset_y}]
+  for {set column 0} {[$core xMin] + $column * $pitch + $offset_x < [$core xMax]} {incr column} {
+    set x [expr {[$core xMin] + $column * $pitch + $offset_x}]
 
     set region logic
     if {$y > $band_floor} {
@@ -187,6 +194,8 @@ for {set row_index 0} {[$core yMin] + $row_index * $pitch + $half < [$core yMax]
       if {$y - $band_floor < round($::env(SPARE_BAND_CLEARANCE) * $dbu)} {
         continue
       }
+    }
+    if {$region in $::env(SPARE_REGISTER_REGIONS)} {
       set near 0
       foreach register $input_registers {
         lassign $register register_x register_y

@@ -39,12 +39,25 @@ export WIRE_RC_SIGNAL = 0.44 0.155
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die of 15417 sites by 392 rows. Five columns of 1455.84 um with 20 um
-# channels, and a north band over them.
-export DIE_AREA            = 0 0 7400.16 1481.76
-export CORE_AREA           = 4.80 7.56 7395.36 1474.20
-export COLUMN_ORIGIN       = 20.16 22.68
-export COLUMN_PITCH        = 1475.84
+# Four partition columns as wide as the partition's die, a loop column
+# one SRAM and two 30 um corridors wide and 20 um channels make 6,607.68 um
+# with the margins at the east and west ends. The height is the
+# partitions' 1,069.74 um, a band over them and the strips below them, in
+# 343 rows, so that the strip is 5.04 times as wide as it is high
+# (specification, section 12.1).
+export DIE_AREA            = 0 0 6607.68 1311.66
+export CORE_AREA           = 4.80 7.56 6602.88 1304.10
+export COLUMN_ORIGIN       = 20.16 60.48
+export COLUMN_CHANNEL      = 20.0
+export LOOP_COLUMN_WIDTH   = 745.92
+
+# Loop column stack (floorplan.tcl): the top SRAM sits one row below the
+# partitions' top edge, and SRAMs that meet back to back keep their two
+# side keep-outs apart.
+export LOOP_SRAM_INSET     = 3.78
+export LOOP_SRAM_GAP       = 5.04
+export LOOP_CHANNEL_MIN    = 60.0
+export PIN_COLUMN_MARGIN   = 5.0
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/deneb_bfa/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_ROOT)/deneb_bfa/pins.tcl
 export PDN_TCL             = $(FLOW_ROOT)/deneb_bfa/pdn.tcl
@@ -91,10 +104,14 @@ export CHECK_WAIVE = scan_clk
 
 export PLACE_DENSITY = 0.60
 
-# Spares in the north band stay near the ADC registers. Their flops go on
-# clk_core, which the trunk carries to the hub with the other sinks.
-export SPARE_CLOCK_PIN       = $(CLOCK_MUX_OUTPUT)/Y
-export SPARE_INPUT_REGISTERS = u_adc_in/*
+# The top's logic lies in the north band and in the loop column, so a
+# grid point takes a group only where its grid cell holds a register of
+# the top. The grid is shifted so that rows of points run through the
+# middle of the band and through both of the loop column's channels.
+export SPARE_CLOCK_PIN        = $(CLOCK_MUX_OUTPUT)/Y
+export SPARE_BAND_REGISTERS   = *
+export SPARE_REGISTER_REGIONS = logic band
+export SPARE_GRID_OFFSET      = 100.0 9.44
 
 # The ring's banks and the FIFO's entries sit behind clock gates that open
 # only when they load, so the block's spares take the clock ahead of them.
@@ -160,8 +177,11 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # core's nets climb to the band past the loop SRAMs. The channels beside
 # those SRAMs take no cells now (floorplan.tcl), and with Metal2 at 0.20
 # the global route of run R12 had no overflow.
+# In release 3.0 (run L5) the one edge left over by a track lay on Metal2
+# in the channel east of the loop column's top SRAM, where the ring's and
+# the loop's nets climb to the band; 0.15 leaves it that track.
 export MAX_ROUTING_LAYER    = TopMetal1
-export GRT_ADJUST_METAL2    = 0.20
+export GRT_ADJUST_METAL2    = 0.15
 export GRT_ADJUST_METAL3    = 0.20
 # With SRAM keep-outs of 4 um at the sides, two nets from the north
 # band to the pin channel of the loop column's north-western SRAM crossed

@@ -38,43 +38,51 @@ if {[llength $partitions] != 4 || [llength $srams] != 4} {
 # ----------------------------------------------------------------------------
 
 # West to east: u_tone0, u_tone1, the loop column, u_tone2, u_tone3.
-lassign $::env(COLUMN_ORIGIN) origin_x origin_y
-set column_x {}
-for {set column 0} {$column < 5} {incr column} {
-  lappend column_x [expr {round(($origin_x + $column * $::env(COLUMN_PITCH)) * $dbu)}]
-}
-set base_y [expr {round($origin_y * $dbu)}]
-
+source $::env(FLOW_ROOT)/deneb_bfa/columns.tcl
+set columns [block_columns $block]
 foreach inst $partitions column {0 1 3 4} {
+  lassign [lindex $columns $column] x y
   $inst setOrient R0
-  $inst setLocation [lindex $column_x $column] $base_y
+  $inst setLocation $x $y
 }
 
 # ----------------------------------------------------------------------------
 # Loop column SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAMs sit where a partition holds its own: two under the north band
-# with their pins facing south, two along the south edge facing north.
-set partition_master [[lindex $partitions 0] getMaster]
-set column_width  [$partition_master getWidth]
-set column_height [$partition_master getHeight]
+# The loop column is one SRAM wide, so its SRAMs stack. The top one turns
+# its pins north to the band, where most of the loop's logic lies. The
+# next two face each other across a channel, and the lowest one faces a
+# channel of the same height along the core's south edge, next to the
+# result port. Pairs that meet back to back keep LOOP_SRAM_GAP between
+# them.
+lassign [lindex $columns 2] loop_x loop_y loop_x_high loop_y_high
 set sram_width  [[[lindex $srams 0] getMaster] getWidth]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
-set inset_x [expr {round(2.40 * $dbu)}]
-set inset_y [expr {round(3.78 * $dbu)}]
-set loop_x [lindex $column_x 2]
+set inset_y [expr {round($::env(LOOP_SRAM_INSET) * $dbu)}]
+set gap     [expr {round($::env(LOOP_SRAM_GAP) * $dbu)}]
+set sram_x  [expr {($loop_x + $loop_x_high - $sram_width) / 2}]
+set top_y   [expr {$loop_y_high - $inset_y - $sram_height}]
+set second_y [expr {$top_y - $gap - $sram_height}]
+set stack_low [expr {$second_y - 2 * $sram_height - $gap - [$core yMin]}]
+set channel [expr {$stack_low / 2}]
+set third_y  [expr {$second_y - $channel - $sram_height}]
+set fourth_y [expr {$third_y - $gap - $sram_height}]
+if {$channel < round($::env(LOOP_CHANNEL_MIN) * $dbu)} {
+  utl::error FLW 903 "floorplan: loop column channels of [expr {double($channel) / $dbu}] um, below LOOP_CHANNEL_MIN"
+}
 set slots [list \
-  [list [expr {$loop_x + $inset_x}] [expr {$base_y + $column_height - $inset_y - $sram_height}] bottom] \
-  [list [expr {$loop_x + $column_width - $inset_x - $sram_width}] [expr {$base_y + $column_height - $inset_y - $sram_height}] bottom] \
-  [list [expr {$loop_x + $inset_x}] [expr {$base_y + $inset_y}] top] \
-  [list [expr {$loop_x + $column_width - $inset_x - $sram_width}] [expr {$base_y + $inset_y}] top]]
+  [list $sram_x $top_y    top] \
+  [list $sram_x $second_y bottom] \
+  [list $sram_x $third_y  top] \
+  [list $sram_x $fourth_y bottom]]
 
 foreach inst $srams slot $slots {
   lassign $slot x y side
   $inst setOrient [orient_pins_toward [$inst getMaster] $side]
   $inst setLocation $x $y
 }
+utl::info FLW 906 "floorplan: loop column channels of [format %.2f [expr {double($channel) / $dbu}]] um"
 
 # ----------------------------------------------------------------------------
 # Keep-outs

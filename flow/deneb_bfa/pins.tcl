@@ -8,13 +8,16 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The samples and both sample clocks enter above u_tone0 at the west end.
 # Everything else leaves on the south edge below the loop column.
-lassign $::env(COLUMN_ORIGIN) origin_x origin_y
-set pitch $::env(COLUMN_PITCH)
-set width [expr {$pitch - 20.0}]
-set west_low   [expr {$origin_x + 5.0}]
-set west_high  [expr {$origin_x + $width - 5.0}]
-set loop_low   [expr {$origin_x + 2 * $pitch + 5.0}]
-set loop_high  [expr {$origin_x + 2 * $pitch + $width - 5.0}]
+source $::env(FLOW_ROOT)/deneb_bfa/columns.tcl
+set columns [block_columns $block]
+set margin [expr {round($::env(PIN_COLUMN_MARGIN) * $dbu)}]
+lassign [lindex $columns 0] west_low
+lassign [lindex $columns 0] - - west_high
+lassign [lindex $columns 2] loop_low - loop_high
+set west_low  [expr {double($west_low + $margin) / $dbu}]
+set west_high [expr {double($west_high - $margin) / $dbu}]
+set loop_low  [expr {double($loop_low + $margin) / $dbu}]
+set loop_high [expr {double($loop_high - $margin) / $dbu}]
 
 set north_pins {}
 set south_pins {}

@@ -18,13 +18,14 @@ include $(FLOW_ROOT)/common/settings.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 3023 sites: two SRAMs and an 80 um pin window wide. The height
-# puts placement at 53%: the SRAMs (602,601 um2), the synthesized cells
-# (182,155 um2) and the scan flops' extra area (21,853 um2) make 806,609 um2,
-# which over 0.53 and the 1451.04 um width is 1048.8 um, or 277 rows
+# Core of 2980 sites: two SRAMs and a 59 um pin window wide, which keeps
+# the die within its area goal of 1,535,400 um2. The height puts placement
+# at 53%: the SRAMs (602,601 um2), the synthesized cells (182,155 um2) and
+# the scan flops' extra area (21,853 um2) make 806,609 um2, which over 0.53
+# and the 1430.40 um width is 1064.0 um, or 281 rows
 # (scripts/size_partition.py prints the same from a new synthesis).
-export DIE_AREA            = 0 0 1455.84 1054.62
-export CORE_AREA           = 2.40 3.78 1453.44 1050.84
+export DIE_AREA            = 0 0 1435.20 1069.74
+export CORE_AREA           = 2.40 3.78 1432.80 1065.96
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/tone_chan/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_ROOT)/tone_chan/pins.tcl
 export PDN_TCL             = $(FLOW_ROOT)/tone_chan/pdn.tcl

@@ -55,3 +55,19 @@ set halo_sides [expr {round($::env(MACRO_HALO_SIDES) * $dbu)}]
 foreach inst $srams {
   place_keepout $block $inst $core $halo_pins $halo_sides
 }
+
+# ----------------------------------------------------------------------------
+# North window passage
+# ----------------------------------------------------------------------------
+
+# The 124 signal pins reach the logic through the passage between the two
+# northern SRAMs, which is 55 um wide. With cells in it, global routing
+# overflowed there by up to three tracks on 11 vertical gcell edges (run
+# L1). A soft blockage keeps global placement out of it.
+set north [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [lrange $srams 0 1]]
+set west_box [[lindex $north 0] getBBox]
+set east_box [[lindex $north 1] getBBox]
+set passage [odb::dbBlockage_create $block \
+  [expr {[$west_box xMax] + $halo_sides}] [expr {[$west_box yMin] - $halo_pins}] \
+  [expr {[$east_box xMin] - $halo_sides}] [$core yMax]]
+$passage setSoft
