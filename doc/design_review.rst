@@ -32,7 +32,12 @@ resets and a clock switch with a transfer pending, a freeze set by the
 pending update, scan shift and capture, the gates' enables against the
 edge, hold at gated registers and the held copy's reset net (findings 42
 to 49). That reviewer ran the simulator and the sign-off bench on its own
-copies. No flow was run by the reviewers.
+copies. A seventh round read release 3.0's floorplan plan (specification
+section 12, in its first form with a loop column one SRAM wide) and
+measured release 2.0's routed layout against it: the sample path, port
+hold, insertion, the band's and channels' capacity, static drop, the SRAM
+arrangement, scan and spare cells (findings 50 to 55). No flow was run by
+the reviewers.
 
 2 Findings
 ==========
@@ -405,6 +410,52 @@ testbench, and flow runs by their record in ``runs/``.
      - note
      - Reworded: ``scan_en`` opens the top's gates.
      - none
+   * - 50
+     - The band's capacity was derived at a track pitch of 0.42 um, where
+       the flow's Metal3 and Metal5 tracks lie at 0.48 um, and counted only
+       the partitions' buses. In release 2.0's order of the top's cells,
+       cuts at the loop column's edges are crossed by 454 to 681 nets, and
+       the band has about 700 horizontal tracks after adjustment.
+     - serious
+     - The derivation uses 0.48 um and the full cut, and global routing of
+       the block judges it (specification section 12.4).
+     - global route of runs L5 and L6 (no overflow in the band)
+   * - 51
+     - Past the stacked loop SRAMs only TopMetal1 and two 22.6 um channels
+       run vertically, about 450 tracks for the nets between the band, the
+       channels and the south pins.
+     - serious
+     - The loop column holds two 30 um corridors beside its SRAMs, and the
+       partitions stand 52.92 um above the core's edge (specification
+       section 12.1).
+     - global route of runs L1 to L6 (record of L6)
+   * - 52
+     - The partition's north passage of 59.42 um carries the 124 port nets
+       on about 166 tracks; release 2.0's passage carried up to 165 nets.
+     - minor
+     - A soft blockage keeps cells out of the passage (specification
+       section 12.2).
+     - partition global route (run L1, no overflow) and its sign-off
+   * - 53
+     - The insertion window's upper bound of 5.1 ns is the close one
+       (4.956 ns in release 2.0), not the lower, and the trunk runs 1.8 to
+       3.3 mm by where the clock pins land.
+     - minor
+     - The specification says so (section 12.6); the target stays 4.75 ns.
+     - clock report and sign-off's clock check on release 3.0
+   * - 54
+     - No spare group reached the loop column's lower channel, beside the
+       result port; the nearest lay about 500 um away behind two SRAMs.
+     - minor
+     - The block's spare grid runs rows through both loop channels and the
+       band (specification section 12.7).
+     - spare report of the release 3.0 layout
+   * - 55
+     - The static-drop argument took the TopMetal2 straps as vertical; they
+       are horizontal, 21 instead of 24 and each about 790 um shorter.
+     - note
+     - Reworded (specification section 12.5).
+     - sign-off's drop check
 
 3 Suspected, not shown
 ======================

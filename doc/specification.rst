@@ -1023,13 +1023,13 @@ took about 27% and held little logic. Release 3.0 must fit within
 
 The partition keeps its form, two SRAMs wide with a pin window between
 them, and becomes slightly narrower and taller. The loop column no longer
-copies the partition's slots. It is one SRAM wide and stacks its four
-SRAMs, so the strip is shorter by about 765 um and the band can shrink to
-what the loop's logic and the buses need. A partition as narrow as a
-square strip of five equal columns would require (about 1,290 um) cannot
-hold two SRAMs side by side, and turning the SRAMs by 90 degrees would put
-their transistors across those of the cells, which the kit's DRC deck does
-not check and the design does not rely on.
+copies the partition's slots. It stacks its four SRAMs and is one SRAM and
+two 30 um corridors wide, so the strip is shorter by about 790 um. A
+partition as narrow as a square strip of five equal columns would require
+(about 1,290 um) cannot hold two SRAMs side by side, and turning the SRAMs
+by 90 degrees would put their transistors across those of the cells. The
+kit's DRC decks hold no rule on orientation, and the design does not rely
+on that.
 
 The table derives the outline.
 
@@ -1037,20 +1037,28 @@ The table derives the outline.
 Item            Derivation                                          Size (um)
 ==============  ==================================================  ====================
 partition die   1,430.40 + 2 x 2.40 by 281 rows + 2 x 3.78          1,435.20 x 1,069.74
-loop column     685.49 SRAM + 2 x 2.62, on the site grid            690.72
-width           20.16 + 4 x 1,435.20 + 690.72 + 4 x 20 + 20.80      6,552.48
-height          22.68 + 1,069.74 + 211.68 + 7.56                    1,311.66
-core            die less 4.80 at the sides, 7.56 at top and bottom  6,542.88 x 1,296.54
-north band      core top less partition top                         211.68
-die area        6,552.48 x 1,311.66                                 8,594,626 um2
-aspect          6,552.48 / 1,311.66                                 4.996
+loop column     685.49 SRAM + 2 x 30.22 corridors                   745.92
+width           20.16 + 4 x 1,435.20 + 745.92 + 4 x 20 + 20.80      6,607.68
+height          60.48 + 1,069.74 + 173.88 + 7.56                    1,311.66
+core            die less 4.80 at the sides, 7.56 at top and bottom  6,598.08 x 1,296.54
+south strip     partition bottom less core bottom                   52.92
+north band      core top less partition top                         173.88
+die area        6,607.68 x 1,311.66                                 8,667,030 um2
+aspect          6,607.68 / 1,311.66                                 5.04
 ==============  ==================================================  ====================
 
-The core holds 13,631 sites by 343 rows. The height was chosen as the
-nearest row count that gives an aspect of 5.0, and the band is what
-remains above the partitions. The channels between columns stay 20 um
-wide. Between a partition and the loop column's SRAMs they are 22.6 um,
-since the SRAMs sit in the middle of their column.
+The core holds 13,746 sites by 343 rows. The channels between columns stay
+20 um wide. The loop column's corridors beside its SRAMs are part of the
+column and hold cells and the wires that pass the stack.
+
+The first trials of the block (runs L1 to L5) set the strips. With the
+loop column only one SRAM wide (690.72 um), the nets between the band and
+the loop column's channels and pins had no way past the stack but
+TopMetal1 and the 22.6 um channels beside it, and global routing
+overflowed at the loop column's edges and in the 15 um strip below the
+partitions, which the south pins' nets took to reach them. Raising the
+partitions by 11 rows (52.92 um strip) and adding the corridors left one
+gcell edge a track over.
 
 12.2 Partition
 --------------
@@ -1077,77 +1085,79 @@ Instance                 Slot          Lower left (um)      Orient
 The north window carries the 124 signal pins, on Metal2 and Metal4 at
 0.84 um, which gives 66 slots a layer in the 55.42 um between the window's
 2 um margins, or 132 in all. The south window carries the 10 scan and test
-pins. The keep-outs, the grid and the routing layers are those of section
-7.1.
+pins. With cells in the passage between the northern SRAMs, global routing
+overflowed there by up to three tracks (run L1), so a soft blockage keeps
+global placement out of it. The other keep-outs, the grid and the routing
+layers are those of section 7.1.
 
 12.3 Loop column
 ----------------
 
-The loop column stacks its SRAMs with their pin edges facing open core.
-The top SRAM turns its pins north into the band, where the loop's logic
-lies. The next two face each other across a middle channel, and the lowest
-faces a channel of the same height along the core's south edge, beside the
-result port. SRAMs that meet back to back are 5.04 um apart, which holds
-their 2.5 um side keep-outs. The table gives the slots, filled in the
-order of the instance names.
+The loop column stacks its SRAMs in two pairs, each facing the other
+across a channel, so that no pin edge faces the band. With the top SRAM's
+pins turned north into the band (runs L5 and L6), the band's densest cut
+met its 376 pins, and global routing left one gcell edge over at its
+corner. SRAMs that meet back to back are 5.04 um apart, which holds their
+2.5 um side keep-outs, and the lowest SRAM stands on the core's south
+edge. The table gives the slots, filled in the order of the instance
+names.
 
 =================================  ========  =====================  ======
 Instance                           Slot      Lower left (um)        Orient
 =================================  ========  =====================  ======
-``u_fll_state/u_state0/u_mem``     top       (2,933.175, 868.87)    FS
-``u_fll_state/u_state1/u_mem``     second    (2,933.175, 644.06)    N
-``u_fll_state/u_state2/u_mem``     third     (2,933.175, 328.33)    FS
-``u_fll_state/u_state3/u_mem``     bottom    (2,933.175, 103.52)    N
+``u_fll_state/u_state0/u_mem``     top       (2,960.775, 906.67)    N
+``u_fll_state/u_state1/u_mem``     second    (2,960.775, 569.52)    FS
+``u_fll_state/u_state2/u_mem``     third     (2,960.775, 344.71)    N
+``u_fll_state/u_state3/u_mem``     bottom    (2,960.775, 7.56)      FS
 =================================  ========  =====================  ======
 
-Both channels are 95.96 um high. They hold the registers that meet the
-SRAMs' pins, and the rest of the loop's logic lies in the band above the
-column. The 22.6 um strips between the SRAMs and the partitions get soft
-placement blockages, as the channels beside the loop SRAMs did in release
-2.0.
+Both channels are 117.38 um high. They hold the registers that meet the
+SRAMs' pins, and the rest of the top's logic lies in the corridors and the
+band. The south pins reach the logic through the corridors.
 
 12.4 Pins, band and buses
 -------------------------
 
 The pins keep their edges. The samples and both sample clocks enter on the
 north edge above ``u_tone0``, between 5 um inside its column's edges. All
-other pins leave on the south edge below the loop column, within 680.72 um.
+other pins leave on the south edge below the loop column, within 735.92 um.
 No pins lie on the east and west edges.
 
 The band holds the ADC interface at the west end, the distribution
 registers over the partitions' north windows, the clock mux and trunk, and
-most of the loop. The buses run along it on Metal3 and Metal5: the samples
-and the trace controls from the west end to all four windows, the
-configuration of each partition, and each partition's sums to the loop.
-At a pitch of 0.42 um and the global router's adjustment of 0.20, the
-band offers about 400 tracks on Metal3 alone. The densest cut, beside the
-loop column, is crossed by about 200 nets: the samples and trace controls
-for the far partitions (64), the configuration of the two near ones (50)
-and their sums (66), with the resets, scan and clocks.
+most of the ring and the loop. The partitions' buses run along it on
+Metal3 and Metal5, at 0.48 um. The densest cut, beside the loop column, is
+crossed by about 200 nets of the buses and, in release 2.0's order of the
+top's cells, by up to about 680 nets in all, against about 700 horizontal
+tracks after the global router's adjustments. Global routing is the check
+(run L6).
 
 12.5 Power grid
 ---------------
 
 The grids are those of release 2.0 at the same pitches, cut to the new
-outline. The block's TopMetal2 straps (4 um at 60 um) cross the partitions
-and join their TopMetal1 straps, the TopMetal1 straps (2.2 um at 75.6 um)
-and Metal1 rails serve the top's cells, and the loop SRAMs get Metal5
-straps. The supply enters at every TopMetal2 strap, as in release 2.0, and
-each strap is shorter by the band's reduction, so the static drop can only
-fall.
+outline. The block's horizontal TopMetal2 straps (4 um at 60 um) cross the
+partitions and join their TopMetal1 straps, the TopMetal1 straps (2.2 um at
+75.6 um) and Metal1 rails serve the top's cells, and the loop SRAMs get
+Metal5 straps. The supply enters at every TopMetal2 strap as in release
+2.0. Each strap is about 790 um shorter and there are 21 instead of 24, for
+about the same current a strap. Release 2.0 dropped 0.105% (block) and
+0.070% (partition) against 1.5% a level, and sign-off's drop check judges
+release 3.0.
 
 12.6 Clock trunk and tree
 -------------------------
 
 The clock mux stays below the clock pins at the west end, and the trunk of
 ``sg13g2_buf_16`` buffers at steps of at most 450 um runs along the band to
-the hub at the middle of the strip, now about 3.2 mm away instead of
-3.6 mm. The tree builder sets the insertion at the block's registers to
-4.75 ns with its delay cells, whatever the trunk's length, so the shorter
-trunk does not move the insertion towards the window's lower bound of
-4.3 ns. It only leaves more of the insertion to the delay cells. The
-partitions' trees are unchanged apart from the shape, and their skew
-target of 0.5 ns is checked in their own sign-off.
+the hub at the middle of the strip, 1.8 to 3.3 mm from the mux by where the
+pins land. The tree builder sets the mean insertion at the block's
+registers to 4.75 ns with its delay cells, whatever the trunk's length, so
+the shorter trunk does not move the insertion towards the window's lower
+bound of 4.3 ns. The window's upper bound of 5.1 ns is the closer one
+(4.956 ns in release 2.0), and the clock report and sign-off's clock check
+judge both. The partitions' skew (0.096 ns in release 2.0 against 0.5 ns)
+follows their trees, whose shape barely changes.
 
 12.7 Scan and spare cells
 -------------------------
@@ -1156,10 +1166,10 @@ The chains are stitched as in section 7.3 from the same flops, so their
 number and their lengths (at most 689 flops in release 2.0) do not depend
 on the outline.
 
-The block's spare grid keeps its 200 um pitch but is shifted to start
-190.44 um above the core's lower edge, so that one row of grid points runs
-through the middle of the band (1,198 um, 105.6 um above the partitions)
-and one through the loop column's middle channel (598 um). A band point
-takes a group where its grid cell holds a register of the top, since the
-loop's logic now lies in the band. The partition's spares are placed as in
-section 7.6.
+The block's spare grid keeps its 200 um pitch but starts 78.44 um above
+the core's lower edge, so that rows of grid points run at 286 um through
+the loop column's lower channel, at 886 um through its upper channel and
+at 1,286 um through the band, 156 um above the partitions. Since the top's
+logic no longer fills one column, every grid point of the block takes a
+group only where its grid cell holds a register of the top. The
+partition's spares are placed as in section 7.6.
