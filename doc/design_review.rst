@@ -419,7 +419,7 @@ testbench, and flow runs by their record in ``runs/``.
      - serious
      - The derivation uses 0.48 um and the full cut, and global routing of
        the block judges it (specification section 12.4).
-     - global route of runs L5 and L6 (no overflow in the band)
+     - global route of runs D5 to D11 (record of D11)
    * - 51
      - Past the stacked loop SRAMs only TopMetal1 and two 22.6 um channels
        run vertically, about 450 tracks for the nets between the band, the
@@ -428,14 +428,14 @@ testbench, and flow runs by their record in ``runs/``.
      - The loop column holds two 30 um corridors beside its SRAMs, and the
        partitions stand 52.92 um above the core's edge (specification
        section 12.1).
-     - global route of runs L1 to L6 (record of L6)
+     - global route of runs D1 to D11 (record of D11)
    * - 52
      - The partition's north passage of 59.42 um carries the 124 port nets
        on about 166 tracks; release 2.0's passage carried up to 165 nets.
      - minor
      - A soft blockage keeps cells out of the passage (specification
        section 12.2).
-     - partition global route (run L1, no overflow) and its sign-off
+     - partition global route (run D1) and its sign-off
    * - 53
      - The insertion window's upper bound of 5.1 ns is the close one
        (4.956 ns in release 2.0), not the lower, and the trunk runs 1.8 to

@@ -1051,7 +1051,7 @@ The core holds 13,746 sites by 343 rows. The channels between columns stay
 20 um wide. The loop column's corridors beside its SRAMs are part of the
 column and hold cells and the wires that pass the stack.
 
-The first trials of the block (runs L1 to L5) set the strips. With the
+The first trials of the block (runs D1 to D5) set the strips. With the
 loop column only one SRAM wide (690.72 um), the nets between the band and
 the loop column's channels and pins had no way past the stack but
 TopMetal1 and the 22.6 um channels beside it, and global routing
@@ -1086,7 +1086,7 @@ The north window carries the 124 signal pins, on Metal2 and Metal4 at
 0.84 um, which gives 66 slots a layer in the 55.42 um between the window's
 2 um margins, or 132 in all. The south window carries the 10 scan and test
 pins. With cells in the passage between the northern SRAMs, global routing
-overflowed there by up to three tracks (run L1), so a soft blockage keeps
+overflowed there by up to three tracks (run D1), so a soft blockage keeps
 global placement out of it. The other keep-outs, the grid and the routing
 layers are those of section 7.1.
 
@@ -1095,7 +1095,7 @@ layers are those of section 7.1.
 
 The loop column stacks its SRAMs in two pairs, each facing the other
 across a channel, so that no pin edge faces the band. With the top SRAM's
-pins turned north into the band (runs L5 and L6), the band's densest cut
+pins turned north into the band (runs D5 and D6), the band's densest cut
 met its 376 pins, and global routing left one gcell edge over at its
 corner. SRAMs that meet back to back are 5.04 um apart, which holds their
 2.5 um side keep-outs, and the lowest SRAM stands on the core's south
@@ -1130,7 +1130,7 @@ Metal3 and Metal5, at 0.48 um. The densest cut, beside the loop column, is
 crossed by about 200 nets of the buses and, in release 2.0's order of the
 top's cells, by up to about 680 nets in all, against about 700 horizontal
 tracks after the global router's adjustments. Global routing is the check
-(run L6).
+(record of D11).
 
 12.5 Power grid
 ---------------

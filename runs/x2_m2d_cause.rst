@@ -65,5 +65,5 @@ The cause is the sign-off command's reduced copy of the partitions, not
 the flow or the layout, so nothing in the flow of release 3.0 is changed
 for it. Moving partitions off the track grid would only move such pads
 out of the copy and is not done. Release 3.0's extra rules show whether
-the copy drops such wires again (record of L9). The south edge, the other
+the copy drops such wires again (record of D11). The south edge, the other
 rules and the groups ``extra0`` and ``extra4`` were not examined here.

@@ -58,6 +58,7 @@ export LOOP_SRAM_INSET     = 3.78
 export LOOP_SRAM_GAP       = 5.04
 export LOOP_CHANNEL_MIN    = 60.0
 export PIN_COLUMN_MARGIN   = 5.0
+export BAND_ROUTING_HEIGHT = 15.12
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/deneb_bfa/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_ROOT)/deneb_bfa/pins.tcl
 export PDN_TCL             = $(FLOW_ROOT)/deneb_bfa/pdn.tcl
@@ -111,11 +112,28 @@ export PLACE_DENSITY = 0.60
 export SPARE_CLOCK_PIN        = $(CLOCK_MUX_OUTPUT)/Y
 export SPARE_BAND_REGISTERS   = *
 export SPARE_REGISTER_REGIONS = logic band
-export SPARE_GRID_OFFSET      = 100.0 9.44
+export SPARE_GRID_OFFSET      = 100.0 78.44
 
 # The ring's banks and the FIFO's entries sit behind clock gates that open
 # only when they load, so the block's spares take the clock ahead of them.
 export SPARE_UNGATED         = 1
+
+# The ring reset's bypassed net gets a balanced tree before the placement
+# repair (reset_tree.tcl). Timing-driven placement buffered it in mode hr,
+# where it has a whole ring_clk period, as a ladder of up to 23 buffers,
+# and shift's 8 ns budget ended 1.489 ns short of release 1.1's margin
+# (release 2.0). One register of the tree names its net.
+export PRE_RESIZE_TCL       = $(FLOW_ROOT)/deneb_bfa/reset_tree.tcl
+export RESET_TREE_REGISTERS = u_ring/cfg_held*
+export RESET_TREE_FANOUT    = 8
+export RESET_TREE_ROOT      = sg13g2_buf_16
+
+# Ties at the SRAMs' pins are shared after the placement repair
+# (share_ties.tcl), which left one tie a pin: 1,024 of the top's 1,547.
+export POST_RESIZE_TCL      = $(FLOW_ROOT)/common/share_ties.tcl
+export TIE_SHARE_CELLS      = sg13g2_tielo sg13g2_tiehi
+export TIE_SHARE_FANOUT     = 8
+export TIE_SHARE_SPAN       = 40
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -146,7 +164,7 @@ export CLOCK_INSERTION_TOLERANCE = 0.05
 # 24 copies of run L6 served registers up to 1.5 mm apart, and 85 register
 # pins saw over 150 ps of clock slew at the typical corner in sign-off.
 # Half the copies spanned under 100 um and 90% under 142 um. A limit of
-# 80 um doubled the copies (run L7) and left the global routes' setup at
+# 80 um doubled the copies (run D7) and left the global routes' setup at
 # -0.18 ns.
 export CLOCK_GATE_BUFFER         = sg13g2_buf_4
 export CLOCK_GATE_SPAN           = 150
@@ -177,12 +195,17 @@ export CTS_ARGS                  = -sink_clustering_size $(CTS_LEAF_SIZE) -max_s
 # core's nets climb to the band past the loop SRAMs. The channels beside
 # those SRAMs take no cells now (floorplan.tcl), and with Metal2 at 0.20
 # the global route of run R12 had no overflow.
-# In release 3.0 (run L5) the one edge left over by a track lay on Metal2
+# In release 3.0 (run D5) the one edge left over by a track lay on Metal2
 # in the channel east of the loop column's top SRAM, where the ring's and
 # the loop's nets climb to the band; 0.15 leaves it that track.
 export MAX_ROUTING_LAYER    = TopMetal1
 export GRT_ADJUST_METAL2    = 0.15
-export GRT_ADJUST_METAL3    = 0.20
+# In release 3.0 (run D7) one horizontal edge of the band right above the
+# loop column's east corridor was a track over at 0.20, with free tracks.
+export GRT_ADJUST_METAL3    = 0.15
+# The same edge stayed a track over with the ring's reset tree in place
+# (run D9); Metal4 and Metal5 at 0.10 give the band's lowest row one more.
+export GRT_ADJUST_UPPER     = 0.10
 # With SRAM keep-outs of 4 um at the sides, two nets from the north
 # band to the pin channel of the loop column's north-western SRAM crossed
 # it on TopMetal1 where the stock 0.15 left one track a gcell: 3 gcell

@@ -50,12 +50,12 @@ foreach inst $partitions column {0 1 3 4} {
 # Loop column SRAMs
 # ----------------------------------------------------------------------------
 
-# The loop column is one SRAM wide, so its SRAMs stack. The top one turns
-# its pins north to the band, where most of the loop's logic lies. The
-# next two face each other across a channel, and the lowest one faces a
-# channel of the same height along the core's south edge, next to the
-# result port. Pairs that meet back to back keep LOOP_SRAM_GAP between
-# them.
+# The loop column is one SRAM wide, so its SRAMs stack in two pairs whose
+# pin edges face each other across a channel. No pin edge faces the band:
+# with the top SRAM's pins turned north, the densest cut of the band met
+# its 376 pins, and global routing left a gcell edge over at its corner
+# (runs D5 and D6). Pairs that meet back to back keep LOOP_SRAM_GAP
+# between them, and the lowest SRAM stands on the core's south edge.
 lassign [lindex $columns 2] loop_x loop_y loop_x_high loop_y_high
 set sram_width  [[[lindex $srams 0] getMaster] getWidth]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
@@ -63,19 +63,18 @@ set inset_y [expr {round($::env(LOOP_SRAM_INSET) * $dbu)}]
 set gap     [expr {round($::env(LOOP_SRAM_GAP) * $dbu)}]
 set sram_x  [expr {($loop_x + $loop_x_high - $sram_width) / 2}]
 set top_y   [expr {$loop_y_high - $inset_y - $sram_height}]
-set second_y [expr {$top_y - $gap - $sram_height}]
-set stack_low [expr {$second_y - 2 * $sram_height - $gap - [$core yMin]}]
-set channel [expr {$stack_low / 2}]
-set third_y  [expr {$second_y - $channel - $sram_height}]
-set fourth_y [expr {$third_y - $gap - $sram_height}]
+set channel [expr {($top_y - [$core yMin] - 3 * $sram_height - $gap) / 2}]
+set second_y [expr {$top_y - $channel - $sram_height}]
+set third_y  [expr {$second_y - $gap - $sram_height}]
+set fourth_y [$core yMin]
 if {$channel < round($::env(LOOP_CHANNEL_MIN) * $dbu)} {
   utl::error FLW 903 "floorplan: loop column channels of [expr {double($channel) / $dbu}] um, below LOOP_CHANNEL_MIN"
 }
 set slots [list \
-  [list $sram_x $top_y    top] \
-  [list $sram_x $second_y bottom] \
-  [list $sram_x $third_y  top] \
-  [list $sram_x $fourth_y bottom]]
+  [list $sram_x $top_y    bottom] \
+  [list $sram_x $second_y top] \
+  [list $sram_x $third_y  bottom] \
+  [list $sram_x $fourth_y top]]
 
 foreach inst $srams slot $slots {
   lassign $slot x y side
@@ -130,3 +129,18 @@ foreach sram $srams {
   }
 }
 utl::info FLW 907 "floorplan: soft blockages in $channels channels beside the loop SRAMs"
+
+# ----------------------------------------------------------------------------
+# Band's lowest rows
+# ----------------------------------------------------------------------------
+
+# The band's lowest rows carry the buses into the partitions' north
+# windows and the nets that leave the loop column's corridors. With cells
+# in them, one or two gcell edges right above the east corridor stayed a
+# track over whatever the layer adjustments (runs D7 to D10). A soft
+# blockage keeps global placement out of BAND_ROUTING_HEIGHT above the
+# partitions.
+set band_low [lindex [lindex $columns 0] 3]
+set band_rows [odb::dbBlockage_create $block [$core xMin] $band_low [$core xMax] \
+  [expr {$band_low + round($::env(BAND_ROUTING_HEIGHT) * $dbu)}]]
+$band_rows setSoft

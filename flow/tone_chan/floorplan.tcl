@@ -63,7 +63,7 @@ foreach inst $srams {
 # The 124 signal pins reach the logic through the passage between the two
 # northern SRAMs, which is 55 um wide. With cells in it, global routing
 # overflowed there by up to three tracks on 11 vertical gcell edges (run
-# L1). A soft blockage keeps global placement out of it.
+# D1). A soft blockage keeps global placement out of it.
 set north [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [lrange $srams 0 1]]
 set west_box [[lindex $north 0] getBBox]
 set east_box [[lindex $north 1] getBBox]
