@@ -119,12 +119,14 @@ COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOL
               $(FLOW_ROOT)/common/layer_rc.tcl
 inputs_1_synth               = $(BUILD_ROOT)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_DEPENDS_$(1))
 inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/scan_swap.tcl \
-                               $(FLOW_ROOT)/common/scan_util.tcl
-inputs_2_2_floorplan_macro   = $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/common/macro_util.tcl
+                               $(FLOW_ROOT)/common/scan_util.tcl $(wildcard $(FLOW_ROOT)/$(1)/columns.tcl)
+inputs_2_2_floorplan_macro   = $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/common/macro_util.tcl \
+                               $(wildcard $(FLOW_ROOT)/$(1)/columns.tcl)
 inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/spares.tcl \
                                $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
+inputs_3_4_place_resized     = $(wildcard $(FLOW_ROOT)/$(1)/reset_tree.tcl $(FLOW_ROOT)/$(1)/share_ties.tcl)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
                                $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/clock_gates.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
                                  $(FLOW_ROOT)/$(1)/shift_repair.tcl)

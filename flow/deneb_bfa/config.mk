@@ -130,7 +130,7 @@ export RESET_TREE_ROOT      = sg13g2_buf_16
 
 # Ties at the SRAMs' pins are shared after the placement repair
 # (share_ties.tcl), which left one tie a pin: 1,024 of the top's 1,547.
-export POST_RESIZE_TCL      = $(FLOW_ROOT)/common/share_ties.tcl
+export POST_RESIZE_TCL      = $(FLOW_ROOT)/deneb_bfa/share_ties.tcl
 export TIE_SHARE_CELLS      = sg13g2_tielo sg13g2_tiehi
 export TIE_SHARE_FANOUT     = 8
 export TIE_SHARE_SPAN       = 40

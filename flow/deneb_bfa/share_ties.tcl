@@ -105,6 +105,10 @@ foreach master $::env(TIE_SHARE_CELLS) {
           odb::dbNet_destroy $old
         }
       }
+      # The repair after the tree gave 816 ties back when it judged the
+      # shared nets (run D9), so they stay as shared here.
+      $keep setDoNotTouch 1
+      $shared setDoNotTouch 1
       incr after
     }
   }
