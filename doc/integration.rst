@@ -50,33 +50,39 @@ record of E1). Release 2.0 keeps release 1.1's outline, partition and
 limits (*Deneb-BFA Specification*, section 11), and both levels are laid
 out again from its RTL.
 
-The table gives the outline of run L11, which keeps release 1.1's
-floorplan and SRAM places. Coordinates are in um from the lower-left corner
-of the die.
+Release 3.0 lays release 2.0's netlist out in a smaller outline
+(*Deneb-BFA Specification*, section 12) in run D13 (*Deneb-BFA Runs*,
+record of D11). Its function at every port is release 2.0's. The figures
+of the sections below that name release 2.0 or its runs were measured on
+release 2.0 and not again on release 3.0, unless a section says so.
+
+The table gives the outline of release 3.0. Coordinates are in um from
+the lower-left corner of the die.
 
 =========================  ============================================  ======
 Item                       Value                                         Orient
 =========================  ============================================  ======
-die                        7,400.16 x 1,481.76                           .
-core                       (4.80, 7.56) to (7,395.36, 1,474.20)          .
-sites                      0.48 x 3.78, 388 rows in the core             .
-``u_tone0``                lower left (20.16, 22.68)                     N
-``u_tone1``                lower left (1,496.00, 22.68)                  N
-``u_tone2``                lower left (4,447.68, 22.68)                  N
-``u_tone3``                lower left (5,923.52, 22.68)                  N
-each partition             1,455.84 x 1,054.62                           .
-loop column SRAMs          lower left (2,974.24, 853.75), (3,739.79,     N
-                           853.75)
-                           lower left (2,974.24, 26.46), (3,739.79,      FS
-                           26.46)
-north band                 above y = 1,077.30, over all five columns     .
+die                        6,607.68 x 1,311.66                           .
+core                       (4.80, 7.56) to (6,602.88, 1,304.10)          .
+sites                      0.48 x 3.78, 343 rows in the core             .
+``u_tone0``                lower left (20.16, 60.48)                     N
+``u_tone1``                lower left (1,475.36, 60.48)                  N
+``u_tone2``                lower left (3,696.48, 60.48)                  N
+``u_tone3``                lower left (5,151.68, 60.48)                  N
+each partition             1,435.20 x 1,069.74                           .
+loop column                (2,930.56, 7.56) to (3,676.48, 1,130.22)      .
+loop column SRAMs          lower left (2,960.775, 906.67) and            N
+                           (2,960.775, 344.71)
+                           lower left (2,960.775, 569.52) and            FS
+                           (2,960.775, 7.56)
+north band                 above y = 1,130.22, over all five columns     .
 =========================  ============================================  ======
 
-The columns are 1,455.84 um wide at a pitch of 1,475.84 um, with 20 um
-channels between them. From west to east they hold ``u_tone0``,
-``u_tone1``, the loop column, ``u_tone2`` and ``u_tone3``. The clock mux
-sits in the north band above the east end of ``u_tone0``, next to the clock
-pins.
+The partition columns are 1,435.20 um wide and the loop column 745.92 um,
+with 20 um channels between them. From west to east they hold
+``u_tone0``, ``u_tone1``, the loop column, ``u_tone2`` and ``u_tone3``.
+The clock mux sits in the north band above ``u_tone0``, next to the clock
+pins, and the south pins lie below the loop column.
 
 2 Views
 =======

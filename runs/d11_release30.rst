@@ -53,3 +53,57 @@ other (D7) cleared it, and the one edge left then lay in the band's lowest
 rows right above the east corridor, whose capacity a TopMetal1 strap's via
 stacks hold at 20 tracks whatever the adjustments (D8 to D10). With cells
 kept out of the band's lowest four rows (D11) the routes had no overflow.
+
+Run D12 kept the shared ties (section 3), and D13 renamed the reset
+tree's nets, whose names equalled their buffers' names, which broke the
+sign-off's netlist reader and its parasitic annotation of those 293 nets.
+Both runs routed without overflow.
+
+2 Ring reset in shift
+=====================
+
+In release 2.0 the worst path in mode ``shift`` at the slow corner
+(+1.489 ns) ran from the ring reset pin through the bypass mux of its
+synchronizer to the enable of a clock-gate copy of the held bank
+(``u_ring/u_gate_held/u_cell_leaf27/GATE``), against the 8 ns budget of
+the constraints' ``set_max_delay`` on the reset pins. The mux output drives
+1,584 reset pins and three enable gates. Timing-driven global placement,
+which times mode ``hr`` where the net has a whole ``ring_clk`` period,
+had buffered it as a ladder of 290 buffers up to 23 deep (249 of them
+``sg13g2_buf_1``), and the 3.69 ns spent on 1.67 mm of ladder before the
+enable gate 27 um from the mux set the path. The shift-mode repair ran only
+on a miss, so nothing rebuilt it.
+
+``flow/deneb_bfa/reset_tree.tcl`` now runs before the placement repair. It
+takes the old buffers out, groups the reset pins by median cuts into
+groups of at most 8, sizes each buffer (``sg13g2_buf_2`` to ``_16``) by its
+group's wire and pins, repeats up to an ``sg13g2_buf_16`` root beside the
+mux, keeps the enable gates on the mux ahead of the root and marks the
+tree dont_touch. In release 3.0 it built 293 buffers in four levels. On
+release 2.0's placement the same tree took that path from +0.98 to
++4.51 ns on the flow's estimate. Shift's worst path then moves elsewhere,
+as section 4 gives.
+
+3 Tie cells
+===========
+
+Release 2.0's top held 1,593 tie cells, 46 of them in the spare groups.
+Of the other 1,547, 523 tied 3,189 pins of registers without a reset
+(their ``RESET_B`` high) and 3 data pins, shared up to 8 pins a tie by the
+placement repair, and 1,024 tied the SRAMs' pins, one each: ``A_BM``,
+``B_BM``, ``A_DLY`` and ``B_DLY`` high, every BIST pin, ``B_DIN``,
+``A_REN`` and ``B_WEN`` low (256 a SRAM). The floorplan's
+``repair_tie_fanout`` gives every pin a tie, and the repair shares those of
+standard cells but not those at macro pins. The kit's tie cells carry no
+fanout or capacitance limit of their own, so the library's default fanout
+of 8 holds, and one tie a pin is not needed.
+
+``flow/deneb_bfa/share_ties.tcl`` groups each SRAM's tied pins by median
+cuts into groups of at most 8 pins within 40 um and keeps the tie nearest
+each group's centre, which took the top's 1,024 SRAM ties to 208. The
+repair after the tree then judged the shared nets too long or too loaded
+and gave 816 ties back (D11), so the kept ties and their nets are
+dont_touch since D12. Release 3.0's top holds 759 ties, 64 of them in its
+32 spare groups, against 1,547 and 46. The partition keeps its one tie a
+SRAM pin (1,024 of its 1,222 ties), because it was not laid out again for
+this.

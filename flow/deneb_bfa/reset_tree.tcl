@@ -133,7 +133,7 @@ foreach pattern $::env(RESET_TREE_REGISTERS) {
       set inst [odb::dbInst_create $block [$db findMaster $master] reset_tree_$count]
       $inst setLocation {*}$spot
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block reset_tree_$count]
+      set net [odb::dbNet_create $block reset_tree_net_$count]
       [$inst findITerm X] connect $net
       foreach item $group {
         [lindex $item 2] connect $net
@@ -152,7 +152,7 @@ foreach pattern $::env(RESET_TREE_REGISTERS) {
   set root [odb::dbInst_create $block [$db findMaster $::env(RESET_TREE_ROOT)] reset_tree_$count]
   $root setLocation [$source_box xMax] [$source_box yMin]
   $root setPlacementStatus PLACED
-  set root_net [odb::dbNet_create $block reset_tree_$count]
+  set root_net [odb::dbNet_create $block reset_tree_net_$count]
   [$root findITerm X] connect $root_net
   [$root findITerm A] connect $driver
   foreach item $items {
