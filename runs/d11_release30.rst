@@ -107,3 +107,31 @@ dont_touch since D12. Release 3.0's top holds 759 ties, 64 of them in its
 32 spare groups, against 1,547 and 46. The partition keeps its one tie a
 SRAM pin (1,024 of its 1,222 ties), because it was not laid out again for
 this.
+
+4 Result of D13
+===============
+
+The block's record run on D13 (``signoff run signoff/deneb_bfa.toml
+--record``) gave the worst path of each mode at the slow corner below. Its
+figures are in ``runs/signoff.csv``.
+
+=====  ======  ==========================================  ================================================
+Mode   Setup   Start                                       End
+=====  ======  ==========================================  ================================================
+hr     +0.963  ``u_fll_state/u_state0/u_mem`` (SRAM read)  ``u_fll_state/u_state0/rd_data_q[28]``
+lr     +2.122  ``res_tready``                              ``u_axis/res_tdata[12]``
+shift  +0.789  ``ring_rst_n``                              ``u_ring/u_gate_held/u_cell_leaf123/GATE``
+=====  ======  ==========================================  ================================================
+
+Worst hold is +0.075 ns at the fast corner in every mode
+(``u_ring/cfg_held[15]`` to ``u_ring/chain[15]``). The reset tree moved
+the ring reset's ``RESET_B`` paths off the worst list, but the shift path
+to the held bank's clock-gate enables got worse: +0.789 ns against release
+2.0's +1.489 ns and release 1.1's +2.867 ns. The reset reaches the bypass
+mux at 1.08 ns after an input buffer and four repair buffers from the
+south pin, and the enable gate (``_09175_``, ``sg13g2_o21ai_1``) at
+2.25 ns. From there a chain of ten buffers and inverters, four of them of
+drive 1, carries the enable to the 119 copies of the held bank's gate over
+the band in 4.69 ns. That chain is the placer's, as the reset net's was,
+and the enable net needs the same kind of tree. It was not built in this
+release, so the finding stays open with +0.789 ns.

@@ -10,7 +10,7 @@ deneb_bfa,exceptions,22
 deneb_bfa,hold_slack_ns,0.075015
 deneb_bfa,max_delays_ns,8
 deneb_bfa,period_ns,8.68
-deneb_bfa,power_mw,125.068
+deneb_bfa,power_mw,125.284
 deneb_bfa,setup_slack_ns,0.789166
 deneb_bfa,synth_cells,14245
 deneb_bfa,timed_endpoints,46411
