@@ -320,7 +320,7 @@ def check_keepouts(design, lef, boxes, settings, failures):
         failures.append(f"keep-out: {intruders} cells in keep-outs in all")
 
 
-def check_columns(design, boxes, target, failures, notes):
+def check_columns(design, boxes, target, settings, failures, notes):
     if "channel" not in target:
         return
     blocks = sorted((box for name, box in boxes.items()
@@ -332,6 +332,11 @@ def check_columns(design, boxes, target, failures, notes):
     width = blocks[0][2] - blocks[0][0]
     loop_low = min(box[0] for box in srams)
     loop_high = max(box[2] for box in srams)
+    # The loop column may be wider than its SRAMs, which then sit in its
+    # middle with a corridor of cells and wires at each side.
+    if "LOOP_COLUMN_WIDTH" in settings:
+        corridor = (float(settings["LOOP_COLUMN_WIDTH"]) - (loop_high - loop_low)) / 2
+        loop_low, loop_high = loop_low - corridor, loop_high + corridor
     edges = [blocks[0], blocks[1], (loop_low, 0, loop_high, 0), blocks[2], blocks[3]]
     expected = [target["channel"], None, None, target["channel"]]
     for index in range(4):
@@ -549,7 +554,7 @@ def main():
         if "keepouts" in groups:
             check_keepouts(design, lef, boxes, settings, failures)
         if "columns" in groups:
-            check_columns(design, boxes, target, failures, notes)
+            check_columns(design, boxes, target, settings, failures, notes)
         if "pins" in groups:
             check_pins(design, boxes, args.level, target, failures)
         if "layers" in groups:
