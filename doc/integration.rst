@@ -18,8 +18,9 @@ in the top's loop column. Its function, ports and registers are given in
 *Deneb-BFA Specification* and *Deneb-BFA Interface*, and its constraints in
 *Deneb-BFA Timing Constraints*.
 
-The hand-off is the build of both levels from the repository's RTL,
-release 2.0 (*Deneb-BFA Specification*, section 11). It carries the loop
+The hand-off is the build of both levels from the repository's RTL in
+release 3.0's outline (*Deneb-BFA Specification*, section 12), with the
+RTL of release 2.0 (section 11). It carries the loop
 freeze of ECO 1 in its RTL and loads the ring's banks and the result
 FIFO's entries through clock gates. ``make handoff`` takes each level's
 views, GDS and netlist from its own build (``build/tone_chan`` and

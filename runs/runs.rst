@@ -77,6 +77,10 @@ L9     deneb_bfa  final          +0.999    0.000   +0.087  0         0      .
 L11    deneb_bfa  clock tree     +0.558    0.000   +0.062  .         .      .
 L11    deneb_bfa  global route   +0.941    0.000   +0.084  0         .      .
 L11    deneb_bfa  final          +0.983    0.000   +0.080  0         0      .
+D1     tone_chan  final          +0.756    0.000   +0.050  0         0      .
+D13    deneb_bfa  clock tree     +1.018    .       .       .         .      .
+D13    deneb_bfa  global route   +0.620    .       .       0         .      .
+D13    deneb_bfa  final          +0.963    0.000   +0.075  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -92,7 +96,11 @@ slow corner's capacitance scale on placement estimates, which global
 routing and extraction do not bear out. From L6 (release 2.0) the global
 route rows give the placement estimate that the flow checks before
 detailed routing; the estimate on the global routes is in the record of
-L11, with runs L1 to L10. L11 is release 2.0's layout.
+L11, with runs L1 to L10. L11 is release 2.0's layout. Release 3.0's
+outline (specification, section 12) was laid out in runs D1 to D13, whose
+record is that of D11. D1 is the partition's layout and D13 the block's.
+Their clock-tree and global-route figures are the flow's own after the
+shift-mode pass, and their final figures the ECO stage's extracted ones.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
@@ -144,11 +152,11 @@ clean checkout: it rebuilt release 1.0's final DEFs with the sha256 of
 E1), and passed the sign-off of the partition, of release 1.0's block and
 of the block with ECO 1, and every own check (record of E1).
 
-On main, ``make signoff`` builds both levels of release 2.0, writes the
+On main, ``make signoff`` builds both levels of release 3.0, writes the
 sha256 of both final DEFs to ``build/signoff/final_defs.sha256`` without
 comparing them, and runs the sign-off of the partition and of the block.
-Release 1.1 is rebuilt by ``make signoff`` in a clean clone of its own
-commit (README, section 2).
+Releases 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean clone of
+their own commits (README, section 2).
 
 5 ECO runs
 ==========
