@@ -135,3 +135,38 @@ drive 1, carries the enable to the 119 copies of the held bank's gate over
 the band in 4.69 ns. That chain is the placer's, as the reset net's was,
 and the enable net needs the same kind of tree. It was not built in this
 release, so the finding stays open with +0.789 ns.
+
+5 Sign-off and own checks of D13
+================================
+
+Both levels ran ``signoff run ... --release`` on D13's build, the
+partition first: ``SIGNOFF PASS tone_chan: 31 passed`` and ``SIGNOFF PASS
+deneb_bfa: 31 passed``, each record check against ``runs/signoff.csv`` as
+re-recorded from the same layouts (14 of 14 and 18 of 18 items). The
+final DEFs' sha256 are::
+
+   f938afc94f38b37b3af40f1b9bfc170412e0af6625a3f3a95dd69b0015f2b16a  build/tone_chan/final/tone_chan.def
+   0a7df07346d63235cfe2b926cebd16f41bfd66585da7742fa7ce57888f77b76c  build/deneb_bfa/final/deneb_bfa.def
+
+The project's own checks ran on the same build. The table gives their
+results.
+
+=======================  ======  ==================================================================
+Check                    Result  Figures
+=======================  ======  ==================================================================
+four-state               pass    32 results, no unknown control output after reset
+floorplan and scan       pass    both levels; north band 181.4 um to the die edge, chains of 374
+                                 to 375 flops (partition) and 63 to 685 (block)
+scan shift               pass    4 and 26 chains
+clock switch             pass    shortest phase 4.328 ns, longest switch 68.05 ns
+clock report             pass    hr 4.453 to 4.874 ns, lr 4.368 to 4.789 ns, skew 0.421 ns,
+                                 partition 0.076 ns, port registers 0.116 ns
+flat timing              pass    setup +0.706 ns, hold +0.038 ns; port hold +0.007 ns (shift, fast)
+ECO stage's hold case    pass    ``u_accum/u_sum3/u_mem/A_ADDR[1]`` mended with 2 changed cells
+views check              pass    within 0.009 ns of the block's sign-off in every mode and corner
+=======================  ======  ==================================================================
+
+The floorplan check now also judges the die's area and aspect and the
+channels' widths, with the loop column's corridors counted as column; it
+was seen to fail on a loop column without corridors. The clean
+``make signoff`` of the release commit was not run in this release.
