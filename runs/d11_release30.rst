@@ -170,3 +170,64 @@ The floorplan check now also judges the die's area and aspect and the
 channels' widths, with the loop column's corridors counted as column; it
 was seen to fail on a loop column without corridors. The clean
 ``make signoff`` of the release commit was not run in this release.
+
+6 Release 3.0 against release 2.0
+=================================
+
+The table compares the final layouts of D13 and of release 2.0 (rebuilt
+with run F6's DEF digests). Wire lengths were summed from each final DEF's
+routed segments and equal sign-off's totals. Cells and power come from
+``make area-power`` on D13's build and sign-off runs and, for release 2.0,
+from the record of B2.
+
+=====================================  ======================  ======================
+Item                                   Release 2.0             Release 3.0
+=====================================  ======================  ======================
+die                                    7,400.16 x 1,481.76 um  6,607.68 x 1,311.66 um
+die area                               10,965,000 um2          8,667,030 um2
+partition                              1,455.84 x 1,054.62 um  1,435.20 x 1,069.74 um
+block wire, Metal2                     329,484 um              306,293 um
+block wire, Metal3                     626,504 um              660,798 um
+block wire, Metal4                     333,374 um              261,658 um
+block wire, Metal5                     841,739 um              825,930 um
+block wire, TopMetal1                  68,719 um               72,022 um
+partition wire, Metal2 to Metal5       642,319 um              673,340 um
+top placed cells                       22,238                  21,032
+top tie cells (spares' included)       1,593                   759
+top timing repair buffers              3,383                   2,925
+top clock tree buffers                 911                     612
+partition placed cells                 15,729                  15,992
+block power                            125.07 mW               125.28 mW
+top's own power                        24.31 mW                24.22 mW
+top's clock networks                   .                       8.04 mW
+clk_core insertion, hr, slow           4.687 to 4.956 ns       4.453 to 4.874 ns
+clk_core insertion, lr, slow           4.698 to 4.968 ns       4.368 to 4.789 ns
+skew, block / partition / ports        0.270 / 0.096 / 0.169   0.421 / 0.076 / 0.116
+worst setup, partition / block         +0.882 / +0.983 ns      +0.755 / +0.789 ns
+worst hold, partition / block          +0.059 / +0.084 ns      +0.050 / +0.075 ns
+setup in shift, slow                   +1.489 ns               +0.789 ns
+static drop, partition / block         0.070% / 0.105%         0.077% / 0.074%
+=====================================  ======================  ======================
+
+The block's worst setup and hold of every mode and corner in D13, as the
+block's sign-off gives them, are below. Release 2.0's per mode and corner
+were not read again for this record.
+
+=====  ======  ======  ======
+Mode   Corner  Setup   Hold
+=====  ======  ======  ======
+hr     slow    +0.963  +0.254
+hr     typ     +2.751  +0.142
+hr     fast    +3.105  +0.075
+lr     slow    +2.122  +0.254
+lr     typ     +2.751  +0.142
+lr     fast    +3.105  +0.075
+shift  slow    +0.789  +0.254
+shift  typ     +3.684  +0.142
+shift  fast    +3.835  +0.075
+=====  ======  ======  ======
+
+The top's clock tree lost a third of its buffers on the shorter strip, and
+the block-wide skew grew from 0.270 to 0.421 ns (limit 0.8 ns), because the
+band and the loop column's corridors spread the top's registers over a
+longer, thinner region than release 2.0's loop column.
