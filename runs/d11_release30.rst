@@ -184,7 +184,7 @@ from the record of B2.
 Item                                   Release 2.0             Release 3.0
 =====================================  ======================  ======================
 die                                    7,400.16 x 1,481.76 um  6,607.68 x 1,311.66 um
-die area                               10,965,000 um2          8,667,030 um2
+die area                               10,965,261 um2          8,667,030 um2
 partition                              1,455.84 x 1,054.62 um  1,435.20 x 1,069.74 um
 block wire, Metal2                     329,484 um              306,293 um
 block wire, Metal3                     626,504 um              660,798 um
