@@ -164,6 +164,7 @@ clock report             pass    hr 4.453 to 4.874 ns, lr 4.368 to 4.789 ns, ske
 flat timing              pass    setup +0.706 ns, hold +0.038 ns; port hold +0.007 ns (shift, fast)
 ECO stage's hold case    pass    ``u_accum/u_sum3/u_mem/A_ADDR[1]`` mended with 2 changed cells
 views check              pass    within 0.009 ns of the block's sign-off in every mode and corner
+strict antenna           pass    no marker at either level (31 rules); bad-input cases caught
 =======================  ======  ==================================================================
 
 The floorplan check now also judges the die's area and aspect and the
