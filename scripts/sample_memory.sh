@@ -15,7 +15,7 @@ period=${2:-30}
 while true; do
   now=$(date +%FT%T)
   ps -eo pid=,rss=,etimes=,args= | awk -v now="$now" '
-    $4 ~ /klayout$/ && / -r / {
+    $4 ~ /klayout(\.bin)?$/ && / -r / {
       deck = "?"
       for (i = 1; i <= NF; i++) if ($i == "-r") deck = $(i + 1)
       sub(".*/", "", deck)
