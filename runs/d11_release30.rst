@@ -232,3 +232,44 @@ The top's clock tree lost a third of its buffers on the shorter strip, and
 the block-wide skew grew from 0.270 to 0.421 ns (limit 0.8 ns), because the
 band and the loop column's corridors spread the top's registers over a
 longer, thinner region than release 2.0's loop column.
+
+7 Extra DRC rules on D13
+========================
+
+The block's extra rules ran on D13's final GDS with ``signoff run
+signoff/deneb_bfa_extra.toml --only drc -j 4`` and an ``--out`` of their
+own, after every other run of the release had ended and with nothing else
+heavy on the machine (47 GB, 15 cores). The command wrote its reduced
+layout (``checked.gds``, 161 MB against X1's 218 MB) from 16:11 to 16:17
+and then ran four rule groups side by side, each a KLayout process on one
+thread. ``scripts/sample_memory.sh`` sampled each process's resident
+memory every 30 s from 16:20, three minutes after the groups started; its
+first two forms matched no KLayout process and were fixed. ``front`` and
+``back`` run the same tiled deck one after the other, so their peak is
+given once. A group's markers were counted in its report database. The
+table gives each group's state at 17:27.
+
+======  ============  ===================  ==========================================
+Group   Time          Peak memory          State
+======  ============  ===================  ==========================================
+extra0  over 70 min   3.2 GB               running, no rule reported yet
+extra1  19 min        2.0 GB               finished, no marker
+extra2  11 min        1.6 GB               finished, no marker
+extra3  9 min         1.6 GB               finished, no marker
+extra4  over 70 min   1.5 GB               running, no rule reported yet
+extra5  5 min         2.1 GB               finished, no marker
+wells   5 min         1.7 GB               finished, no marker
+front   5 min         2.1 GB (one deck)    finished, no marker
+back    4 min         2.1 GB (one deck)    finished, no marker
+======  ============  ===================  ==========================================
+
+Seven of the nine groups finished without a marker, among them
+``extra5``, which holds ``M2.d``: release 2.0's two markers (record of X2)
+do not recur in release 3.0's reduced layout, whose partition routes and
+top wires differ; no flow change was made for them, so this shows only
+that this layout is clean of them. ``extra0`` and ``extra4`` were still
+running when the session's runs had to end, so they have no verdict and
+stay open. Release 2.0's same two groups ran over 2 h 24 min in X1 without
+finishing. The partition's extra rules were not run on release 3.0's
+partition.
+
