@@ -268,8 +268,8 @@ Seven of the nine groups finished without a marker, among them
 do not recur in release 3.0's reduced layout, whose partition routes and
 top wires differ; no flow change was made for them, so this shows only
 that this layout is clean of them. ``extra0`` and ``extra4`` were still
-running when the session's runs had to end, so they have no verdict and
-stay open. Release 2.0's same two groups ran over 2 h 24 min in X1 without
+running at 17:50, after 93 minutes, when the session's runs had to end, so
+they have no verdict and stay open. Release 2.0's same two groups ran over 2 h 24 min in X1 without
 finishing. The partition's extra rules were not run on release 3.0's
 partition.
 
