@@ -126,8 +126,10 @@ inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/spares.tcl \
                                $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
-inputs_3_4_place_resized     = $(wildcard $(FLOW_ROOT)/$(1)/reset_tree.tcl $(FLOW_ROOT)/$(1)/share_ties.tcl)
+inputs_3_4_place_resized     = $(FLOW_ROOT)/common/share_ties.tcl \
+                               $(if $(wildcard $(FLOW_ROOT)/$(1)/reset_tree.tcl),$(FLOW_ROOT)/$(1)/reset_tree.tcl $(FLOW_ROOT)/common/buffer_tree.tcl)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
+                               $(if $(wildcard $(FLOW_ROOT)/$(1)/clock_gates.tcl),$(FLOW_ROOT)/common/buffer_tree.tcl) \
                                $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/clock_gates.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
                                  $(FLOW_ROOT)/$(1)/shift_repair.tcl)
 inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \

@@ -82,6 +82,12 @@ export SPARE_CELLS            = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2
                                 sg13g2_mux2_1 sg13g2_dfrbp_1
 export SPARE_TIE_LOW          = sg13g2_tielo
 export SPARE_TIE_HIGH         = sg13g2_tiehi
+
+# Shared ties at macro pins (share_ties.tcl), where a level sets
+# POST_RESIZE_TCL. The kit's ties carry the library's default fanout of 8.
+export TIE_SHARE_CELLS        = sg13g2_tielo sg13g2_tiehi
+export TIE_SHARE_FANOUT       = 8
+export TIE_SHARE_SPAN         = 40
 export SPARE_HIGH_PINS        = A RESET_B
 
 # Every clock domain of this many registers or more gets a spare flop.

@@ -142,3 +142,37 @@ foreach gate $gates {
   utl::info FLW 970 "clock gates: [$gate getName] drives [llength $sinks] registers in [llength $parts] copies"
 }
 utl::info FLW 971 "clock gates: [llength $gates] gates, $copies copies and [expr {$copies + [llength $gates]}] buffers added"
+
+# ----------------------------------------------------------------------------
+# Enable trees
+# ----------------------------------------------------------------------------
+
+# The copies of a gate share its enable and its scan enable. Left to the
+# repair after the tree, which times mode hr, the held bank's enable became
+# a ladder of 30 buffers and inverters in 9 levels (release 3.0, run D13),
+# and set shift's worst path from the ring reset. A net that reaches more
+# than ENABLE_TREE_MIN gate pins gets a balanced tree here instead.
+source $::env(FLOW_ROOT)/common/buffer_tree.tcl
+
+proc gate_pin_leaf {pin iterm} {
+  expr {[[$iterm getMTerm] getName] eq $pin && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]}
+}
+
+foreach pin {GATE SCE} {
+  set enables {}
+  foreach gate $gates {
+    set enable [[$gate findITerm $pin] getNet]
+    if {$enable eq "NULL" || [lsearch -exact $enables $enable] >= 0} {
+      continue
+    }
+    lappend enables $enable
+    set source [$enable getFirstOutput]
+    if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    set count [llength [lmap iterm [$enable getITerms] {expr {[gate_pin_leaf $pin $iterm] ? $iterm : [continue]}}]]
+    if {$count > $::env(ENABLE_TREE_MIN)} {
+      build_buffer_tree $enable [list gate_pin_leaf $pin] enable_tree $::env(RESET_TREE_FANOUT) $::env(RESET_TREE_ROOT)
+    }
+  }
+}

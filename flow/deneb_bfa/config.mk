@@ -118,22 +118,25 @@ export SPARE_GRID_OFFSET      = 100.0 78.44
 # only when they load, so the block's spares take the clock ahead of them.
 export SPARE_UNGATED         = 1
 
-# The ring reset's bypassed net gets a balanced tree before the placement
-# repair (reset_tree.tcl). Timing-driven placement buffered it in mode hr,
-# where it has a whole ring_clk period, as a ladder of up to 23 buffers,
-# and shift's 8 ns budget ended 1.489 ns short of release 1.1's margin
-# (release 2.0). One register of the tree names its net.
+# The bypassed reset nets and the wide ring and scan inputs get balanced
+# trees before the placement repair (reset_tree.tcl). Timing-driven
+# placement buffered them in mode hr, where they have a whole period, as
+# ladders of up to 23 buffers, and shift's 8 ns budget on the ring reset
+# ended 1.489 ns short of release 1.1's margin (release 2.0). One register
+# of each reset names its net.
 export PRE_RESIZE_TCL       = $(FLOW_ROOT)/deneb_bfa/reset_tree.tcl
-export RESET_TREE_REGISTERS = u_ring/cfg_held*
+export RESET_TREE_REGISTERS = u_ring/cfg_held* u_ring/cfg_work* u_axis/res_tdata*
 export RESET_TREE_FANOUT    = 8
 export RESET_TREE_ROOT      = sg13g2_buf_16
+export PORT_TREE_PORTS      = scan_en ring_capture
+
+# Enables shared by more copies of a clock gate than this get a tree after
+# the cloning (clock_gates.tcl).
+export ENABLE_TREE_MIN      = 32
 
 # Ties at the SRAMs' pins are shared after the placement repair
 # (share_ties.tcl), which left one tie a pin: 1,024 of the top's 1,547.
-export POST_RESIZE_TCL      = $(FLOW_ROOT)/deneb_bfa/share_ties.tcl
-export TIE_SHARE_CELLS      = sg13g2_tielo sg13g2_tiehi
-export TIE_SHARE_FANOUT     = 8
-export TIE_SHARE_SPAN       = 40
+export POST_RESIZE_TCL      = $(FLOW_ROOT)/common/share_ties.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

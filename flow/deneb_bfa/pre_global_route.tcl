@@ -29,7 +29,11 @@ set loads 0
 
 proc place_diode {block master net x y name} {
   set diode [odb::dbInst_create $block $master $name]
+  # The buffer trees' nets are dont_touch, which refuses any new pin.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }

@@ -52,6 +52,10 @@ export PLACE_DENSITY = 0.60
 # check_setup, so the spares hang on the gated clock like every register.
 export SPARE_CLOCK_PIN = u_clock_ctl/u_cg/u_cell/GCLK
 
+# Ties at the SRAMs' pins are shared after the placement repair, as the
+# top's: release 3.0 kept one a pin, 1,024 of the partition's 1,222 ties.
+export POST_RESIZE_TCL = $(FLOW_ROOT)/common/share_ties.tcl
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
