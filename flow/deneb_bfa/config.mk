@@ -228,6 +228,17 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/deneb_bfa/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/deneb_bfa/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every fill cell draws an Activ stub on its substrate tie, so a filled row
+# merges into one comb of Activ as long as the die. Two rule groups of the
+# kit's extra deck test each small shape against that comb and ran for
+# hours on release 3.0 (run X4). The widest fill cells come first, which
+# leaves one stub in 3.84 um where sg13g2_fill_2 left four.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
 # ECO after routing
 # ----------------------------------------------------------------------------
 
