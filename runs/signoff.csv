@@ -2,28 +2,28 @@ name,figure,value
 deneb_bfa,bench_latency_ns,274.34
 deneb_bfa,bench_msps_hr,460.829
 deneb_bfa,bench_msps_lr,250
-deneb_bfa,cell_area_um2,525848
+deneb_bfa,cell_area_um2,536050
 deneb_bfa,core_area_um2,8.55467e+06
 deneb_bfa,die_area_um2,8.66703e+06
-deneb_bfa,excepted_endpoints,10976
+deneb_bfa,excepted_endpoints,10988
 deneb_bfa,exceptions,22
-deneb_bfa,hold_slack_ns,0.075015
+deneb_bfa,hold_slack_ns,0.083682
 deneb_bfa,max_delays_ns,8
 deneb_bfa,period_ns,8.68
-deneb_bfa,power_mw,125.284
-deneb_bfa,setup_slack_ns,0.789166
-deneb_bfa,synth_cells,14245
-deneb_bfa,timed_endpoints,46411
-deneb_bfa,wire_length_um,2.1267e+06
-tone_chan,cell_area_um2,230516
+deneb_bfa,power_mw,124.921
+deneb_bfa,setup_slack_ns,1.01937
+deneb_bfa,synth_cells,14267
+deneb_bfa,timed_endpoints,46366
+deneb_bfa,wire_length_um,2.21284e+06
+tone_chan,cell_area_um2,223951
 tone_chan,core_area_um2,1.51934e+06
 tone_chan,die_area_um2,1.53529e+06
 tone_chan,excepted_endpoints,0
 tone_chan,exceptions,2
-tone_chan,hold_slack_ns,0.050089
+tone_chan,hold_slack_ns,0.048143
 tone_chan,period_ns,8.68
-tone_chan,power_mw,25.266
-tone_chan,setup_slack_ns,0.755479
+tone_chan,power_mw,25.1891
+tone_chan,setup_slack_ns,0.764547
 tone_chan,synth_cells,12852
 tone_chan,timed_endpoints,10560
-tone_chan,wire_length_um,673340
+tone_chan,wire_length_um,667724
