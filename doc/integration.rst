@@ -19,7 +19,7 @@ in the top's loop column. Its function, ports and registers are given in
 *Deneb-BFA Timing Constraints*.
 
 The hand-off is the build of both levels from the repository's RTL in
-release 3.0's outline (*Deneb-BFA Specification*, section 12), with the
+release 3.0's outline, as release 3.1 lays it out (*Deneb-BFA Specification*, section 12), with the
 RTL of release 2.0 (section 11). It carries the loop
 freeze of ECO 1 in its RTL and loads the ring's banks and the result
 FIFO's entries through clock gates. ``make handoff`` takes each level's
@@ -56,6 +56,15 @@ Release 3.0 lays release 2.0's netlist out in a smaller outline
 record of D11). Its function at every port is release 2.0's. The figures
 of the sections below that name release 2.0 or its runs were measured on
 release 2.0 and not again on release 3.0, unless a section says so.
+
+Release 3.1 keeps release 3.0's outline, pins and function, and lays both
+levels out again in runs G1 and G7 (*Deneb-BFA Runs*, record of G1). The
+partition shares its SRAM tie cells, the top builds balanced buffer trees
+for its bypassed resets, its wide ring and scan inputs and its clock gates'
+enables, and the top fills its rows with the widest fill cells first. The
+partition's abstract keeps its outline, pins and obstructions, and only its
+pins' antenna areas changed. The figures of the sections below were not
+measured again on release 3.1, unless a section says so.
 
 The table gives the outline of release 3.0. Coordinates are in um from
 the lower-left corner of the die.
@@ -592,9 +601,13 @@ at either level. The chip's fill must cover the block, over the partitions
 as well as the top, on every layer that the density rules count, and
 density is then checked at chip level.
 
-Rows are filled with the kit's plain fill cells (``sg13g2_fill_1`` and
-``sg13g2_fill_2``), and the final DEFs of run L11 hold no decap cells,
-because they break rule M1.b of the kit.
+Rows are filled with the kit's plain fill cells and hold no decap cells,
+because those break rule M1.b of the kit. The partition uses
+``sg13g2_fill_1`` and ``sg13g2_fill_2``. From release 3.1 the top places
+the widest first (``sg13g2_fill_8``, then ``_4``, ``_2`` and ``_1``): each
+fill cell draws an Activ stub on its substrate tie, and with a stub every
+0.96 um two groups of the kit's extra DRC rules ran for hours on the
+block's GDS (*Deneb-BFA Runs*, record of G1).
 
 12 Spare cells and changes
 ==========================

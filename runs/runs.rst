@@ -81,6 +81,10 @@ D1     tone_chan  final          +0.756    0.000   +0.050  0         0      .
 D13    deneb_bfa  clock tree     +1.018    .       .       .         .      .
 D13    deneb_bfa  global route   +0.620    .       .       0         .      .
 D13    deneb_bfa  final          +0.963    0.000   +0.075  0         0      .
+G1     tone_chan  final          +0.764    0.000   +0.048  0         0      .
+G7     deneb_bfa  clock tree     +1.041    .       .       .         .      .
+G7     deneb_bfa  global route   +0.576    .       .       0         .      .
+G7     deneb_bfa  final          +1.019    0.000   +0.073  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -101,6 +105,8 @@ outline (specification, section 12) was laid out in runs D1 to D13, whose
 record is that of D11. D1 is the partition's layout and D13 the block's.
 Their clock-tree and global-route figures are the flow's own after the
 shift-mode pass, and their final figures the ECO stage's extracted ones.
+Release 3.1 was laid out in runs G1 to G7, whose record is that of G1, in
+the same way: G1 is the partition's layout and G7 the block's.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
@@ -129,9 +135,8 @@ is 54% over the plan.
 ``runs/signoff.csv`` holds the main figures of the last sign-off runs of
 both levels. It is written by the sign-off command with ``--record``, and the
 command's record check compares each later run with it. Its rows
-``tone_chan`` and ``deneb_bfa`` were recorded on the layouts of run R12,
-and the rows ``deneb_bfa-eco1`` on the block with ECO 1, whose sign-off
-configuration main no longer has. Release 2.0 has not been recorded.
+``tone_chan`` and ``deneb_bfa`` hold release 3.1's figures, recorded on
+the layouts of runs G1 and G7.
 
 4 Clean rebuilds
 ================
@@ -152,11 +157,15 @@ clean checkout: it rebuilt release 1.0's final DEFs with the sha256 of
 E1), and passed the sign-off of the partition, of release 1.0's block and
 of the block with ECO 1, and every own check (record of E1).
 
-On main, ``make signoff`` builds both levels of release 3.0, writes the
+Run F7 is release 3.1. It ran ``make signoff`` from a clean clone of its
+commit with an empty ``HOME`` and rebuilt the final DEFs of runs G1 and G7
+with the same sha256 at both levels (record of G1).
+
+On main, ``make signoff`` builds both levels of release 3.1, writes the
 sha256 of both final DEFs to ``build/signoff/final_defs.sha256`` without
 comparing them, and runs the sign-off of the partition and of the block.
-Releases 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean clone of
-their own commits (README, section 2).
+Releases 3.0, 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean clone
+of their own commits (README, section 2).
 
 5 ECO runs
 ==========
