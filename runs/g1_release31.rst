@@ -216,7 +216,7 @@ Run    Level        Layout                              Jobs   Result
 X3     deneb_bfa    release 3.0 (D13), from a copy of   4      stopped after 37 min, see below
                     its final files
 X4     deneb_bfa    the same, with the partition's      4      seven groups passed; two had no
-                    release run beside it                      verdict at 23:05
+                    release run beside it                      verdict at 00:25
 X5     deneb_bfa    release 3.1 (G7)                    4      passed, 862 rules, no marker
 X6     tone_chan    release 3.1 (G1)                    2      passed, 862 rules, no marker
 =====  ===========  ==================================  =====  ==============================
@@ -241,16 +241,21 @@ beside it on the 15 cores. The machine's one-minute load ranged from 1 to
 ======  ==================  =================  ======  ==================  =================  ======
 Group   X4 time             X4 memory          X4      X5 time             X5 memory          X5
 ======  ==================  =================  ======  ==================  =================  ======
-extra0  over 3 h 31 min     3.4 GB             .       59 min              2.7 GB             none
+extra0  over 4 h 51 min     3.4 GB             .       59 min              2.7 GB             none
 extra1  19 min              1.3 GB             none    5 min               1.0 GB             none
 extra2  10 min              1.8 GB             none    7 min               1.3 GB             none
 extra3  9 min               2.0 GB             none    7 min               1.4 GB             none
-extra4  over 3 h 31 min     1.5 GB             .       32 min              1.5 GB             none
+extra4  over 4 h 51 min     1.5 GB             .       32 min              1.5 GB             none
 extra5  6 min               2.2 GB             none    5 min               1.9 GB             none
 wells   6 min               1.8 GB             none    3 min               1.0 GB             none
 front   5 min               2.4 GB             none    4 min               2.1 GB             none
 back    9 min               1.8 GB             none    5 min               1.4 GB             none
 ======  ==================  =================  ======  ==================  =================  ======
+
+``extra0`` and ``extra4`` of X4 had no verdict after 4 h 51 min at 00:25,
+within the 3.8 to 6.0 h that the clips below give them, and were left
+running when the work was landed; a run that ends with the machine's runs
+gives no verdict, so release 3.0's extra rules stay open.
 
 The command writes no log of a group's rules (its log is ``/dev/null``),
 so the rule that X4's two long groups were on was read from their call
