@@ -20,9 +20,31 @@ export FLOW_ROOT BUILD_ROOT PDK_ROOT
 # nowhere, as in CI, it is replaced by a plain folder.
 $(shell if [ -L build ] && [ ! -d build ]; then rm build; fi; mkdir -p build)
 
+# Memory option. The default is the released build on 512x32 SRAMs. The
+# 1024x32 option reads its own sources, settings and sign-off
+# configurations, and builds under build/sram1024.
+MEMORY ?= 512x32
+ifeq ($(MEMORY),1024x32)
+include flow/sram1024/option.mk
+else ifneq ($(MEMORY),512x32)
+$(error MEMORY is 512x32 or 1024x32, not '$(MEMORY)')
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/common/synth.mk
+ifdef OPTION_MEMORY
+include $(OPTION_MEMORY)
+endif
+
+SRAM_MACRO ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# A level's flow file, from the option's folder where it has one
+level_file = $(firstword $(wildcard $(addsuffix /$(2),$(LEVEL_FLOW_$(1)))) $(FLOW_ROOT)/$(1)/$(2))
+
+# Sign-off configuration of each level
+SIGNOFF_CONFIG_tone_chan ?= signoff/tone_chan.toml
+SIGNOFF_CONFIG_deneb_bfa ?= signoff/deneb_bfa.toml
 
 LEVELS = tone_chan deneb_bfa
 MODES  = hr lr shift
@@ -115,32 +137,33 @@ orfs_6_1_fill                = RUN_SCRIPT=$(FLOW_ROOT)/common/eco.tcl RUN_LOG_NA
 orfs_6_final                 = do-6_final.sdc do-6_report do-gds
 orfs_targets                 = $(or $(orfs_$(1)),do-$(1))
 
-COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(FLOW_ROOT)/$(1)/config.mk $(TOOLS_ROOT)/tools.mk \
-              $(FLOW_ROOT)/common/layer_rc.tcl
+COMMON_FLOW = $(FLOW_ROOT)/common/settings.mk $(call level_file,$(1),config.mk) $(TOOLS_ROOT)/tools.mk \
+              $(FLOW_ROOT)/common/layer_rc.tcl $(OPTION_SETTINGS)
 inputs_1_synth               = $(BUILD_ROOT)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_DEPENDS_$(1))
-inputs_2_1_floorplan         = $(FLOW_ROOT)/$(1)/pins.tcl $(FLOW_ROOT)/common/scan_swap.tcl \
-                               $(FLOW_ROOT)/common/scan_util.tcl $(wildcard $(FLOW_ROOT)/$(1)/columns.tcl)
-inputs_2_2_floorplan_macro   = $(FLOW_ROOT)/$(1)/floorplan.tcl $(FLOW_ROOT)/common/macro_util.tcl \
-                               $(wildcard $(FLOW_ROOT)/$(1)/columns.tcl)
-inputs_2_4_floorplan_pdn     = $(FLOW_ROOT)/$(1)/pdn.tcl
+inputs_2_1_floorplan         = $(call level_file,$(1),pins.tcl) $(FLOW_ROOT)/common/scan_swap.tcl \
+                               $(FLOW_ROOT)/common/scan_util.tcl $(wildcard $(call level_file,$(1),columns.tcl))
+inputs_2_2_floorplan_macro   = $(call level_file,$(1),floorplan.tcl) $(FLOW_ROOT)/common/macro_util.tcl \
+                               $(wildcard $(call level_file,$(1),columns.tcl))
+inputs_2_4_floorplan_pdn     = $(call level_file,$(1),pdn.tcl)
 inputs_3_3_place_gp          = $(FLOW_ROOT)/common/post_global_place.tcl $(FLOW_ROOT)/common/scan_stitch.tcl \
                                $(FLOW_ROOT)/common/scan_util.tcl $(FLOW_ROOT)/common/spares.tcl \
                                $(FLOW_ROOT)/common/check_place.tcl $(TOOL_SDC_MESSAGES)
 inputs_3_4_place_resized     = $(FLOW_ROOT)/common/share_ties.tcl \
-                               $(if $(wildcard $(FLOW_ROOT)/$(1)/reset_tree.tcl),$(FLOW_ROOT)/$(1)/reset_tree.tcl $(FLOW_ROOT)/common/buffer_tree.tcl)
+                               $(if $(wildcard $(call level_file,$(1),reset_tree.tcl)),$(call level_file,$(1),reset_tree.tcl) $(FLOW_ROOT)/common/buffer_tree.tcl)
 inputs_4_1_cts               = $(FLOW_ROOT)/common/pre_cts.tcl $(FLOW_ROOT)/common/post_cts.tcl $(FLOW_ROOT)/common/sram_hold.tcl \
-                               $(if $(wildcard $(FLOW_ROOT)/$(1)/clock_gates.tcl),$(FLOW_ROOT)/common/buffer_tree.tcl) \
-                               $(wildcard $(FLOW_ROOT)/$(1)/clock_trunk.tcl $(FLOW_ROOT)/$(1)/clock_gates.tcl $(FLOW_ROOT)/$(1)/post_cts.tcl \
-                                 $(FLOW_ROOT)/$(1)/shift_repair.tcl)
+                               $(if $(wildcard $(call level_file,$(1),clock_gates.tcl)),$(FLOW_ROOT)/common/buffer_tree.tcl) \
+                               $(wildcard $(foreach file,clock_trunk.tcl clock_gates.tcl post_cts.tcl shift_repair.tcl,\
+                                 $(call level_file,$(1),$(file)))) $(OPTION_INPUTS_4_1_cts)
 inputs_5_1_grt               = $(FLOW_ROOT)/common/pre_global_route.tcl $(FLOW_ROOT)/common/post_global_route.tcl \
-                               $(wildcard $(FLOW_ROOT)/$(1)/pre_global_route.tcl $(FLOW_ROOT)/$(1)/post_global_route.tcl)
+                               $(wildcard $(foreach file,pre_global_route.tcl post_global_route.tcl,$(call level_file,$(1),$(file)))) \
+                               $(OPTION_INPUTS_5_1_grt)
 inputs_6_1_fill              = $(FLOW_ROOT)/common/eco.tcl $(FLOW_ROOT)/common/eco_util.tcl \
                                $(FLOW_ROOT)/common/extract.tcl
 
 # FLOW_SDC keeps the project's constraints in reach of the hooks, because
 # the stock flow drops SDC_FILE after the floorplan.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk WORK_HOME=$(BUILD_ROOT)/$(1)/orfs \
+       DESIGN_CONFIG=$(call level_file,$(1),config.mk) WORK_HOME=$(BUILD_ROOT)/$(1)/orfs \
        SDC_FILE=$(SDC_$(1)) FLOW_SDC=$(SDC_$(1))
 results = $(BUILD_ROOT)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
@@ -244,7 +267,7 @@ $(1)-synth: $(BUILD_ROOT)/$(1)/synth/$(1).v
 
 $(BUILD_ROOT)/$(1)/sig/synth.sig: FORCE $(SYNTH_DEPENDS_$(1))
 	$$(call write_signature,$$@,$(RTL_SOURCES) $(SDC_$(1)) $(SYNTH_SCRIPT) \
-	  $(TOOLS_ROOT)/tools.mk $(FLOW_ROOT)/common/synth.mk $(SYNTH_DEPENDS_$(1)))
+	  $(TOOLS_ROOT)/tools.mk $(FLOW_ROOT)/common/synth.mk $(SYNTH_DEPENDS_$(1)) $(OPTION_SYNTH_INPUTS))
 
 $(BUILD_ROOT)/$(1)/synth/$(1).v: $(BUILD_ROOT)/$(1)/sig/synth.sig | $(SYNTH_DEPENDS_$(1))
 	@mkdir -p $$(@D)
@@ -322,7 +345,7 @@ $(BUILD_ROOT)/$(1)/reports/check_place_gp_%.rpt: $(call results,$(1))/3_3_place_
 	@cat $$@
 
 $(1)-check: $(BUILD_ROOT)/$(1)/place/$(1).def
-	python3 $(ROOT)/scripts/check_floorplan.py --level $(1) --def $$< --config $(FLOW_ROOT)/$(1)/config.mk \
+	python3 $(ROOT)/scripts/check_floorplan.py --level $(1) --def $$< --config $(call level_file,$(1),config.mk) $(CHECK_FLOORPLAN_OPTION) \
 	  $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PICTURE_LEFS_$(1)),--lef $(lef)) --chains $(BUILD_ROOT)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
 endef
 
@@ -345,7 +368,7 @@ ci-flow: tone_chan-gp tone_chan-gp-checks check-cases
 
 # The floorplan checker must pass the pins of a placed partition and must
 # fail the same pins with one moved to a short edge.
-CHECK_PINS = python3 $(ROOT)/scripts/check_floorplan.py --level tone_chan --config $(FLOW_ROOT)/tone_chan/config.mk \
+CHECK_PINS = python3 $(ROOT)/scripts/check_floorplan.py --level tone_chan --config $(call level_file,tone_chan,config.mk) $(CHECK_FLOORPLAN_OPTION) \
              $(foreach lef,$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF),--lef $(lef)) --only size,macros,pins,layers
 
 # Each bad input runs the partition's flow through global placement in a
@@ -384,7 +407,7 @@ check-case-$(1): $(BUILD_ROOT)/tone_chan/synth/tone_chan.v
 	@mkdir -p $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base
 	@cp $$< $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base/1_2_yosys.v
 	@echo 'source $(or $(case_sdc_$(1)),$(SDC_tone_chan))' > $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/base/1_2_yosys.sdc
-	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call level_file,tone_chan,config.mk) \
 	  WORK_HOME=$(CASE_ROOT)/$(1) SDC_FILE=$(or $(case_sdc_$(1)),$(SDC_tone_chan)) \
 	  FLOW_SDC=$(or $(case_sdc_$(1)),$(SDC_tone_chan)) $(case_flow_$(1)) \
 	  $(foreach step,$(CASE_STEPS),$(call orfs_targets,$(step))) > $(CASE_ROOT)/$(1)/flow.log 2>&1 || status=$$$$?; \
@@ -428,7 +451,7 @@ check-case-$(1): $(call results,tone_chan)/4_1_cts.odb
 	@rm -rf $(CASE_ROOT)/$(1)
 	@mkdir -p $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan
 	@cp -r $(call results,tone_chan) $(CASE_ROOT)/$(1)/results/ihp-sg13g2/tone_chan/
-	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call level_file,tone_chan,config.mk) \
 	  WORK_HOME=$(CASE_ROOT)/$(1) SDC_FILE=$(SDC_tone_chan) FLOW_SDC=$(SDC_tone_chan) \
 	  $(route_case_$(1)) do-5_1_grt > $(CASE_ROOT)/$(1)/flow.log 2>&1 || status=$$$$?; \
 	  log=$(CASE_ROOT)/$(1)/logs/ihp-sg13g2/tone_chan/base/5_1_grt.log; \
@@ -447,7 +470,7 @@ check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
 	@rm -rf $(CASE_ROOT)/insertion
 	@mkdir -p $(CASE_ROOT)/insertion/results/ihp-sg13g2/deneb_bfa
 	@cp -r $(call results,deneb_bfa) $(CASE_ROOT)/insertion/results/ihp-sg13g2/deneb_bfa/
-	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/deneb_bfa/config.mk \
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call level_file,deneb_bfa,config.mk) \
 	  WORK_HOME=$(CASE_ROOT)/insertion SDC_FILE=$(SDC_deneb_bfa) FLOW_SDC=$(SDC_deneb_bfa) \
 	  CLOCK_INSERTION_TARGET=2.0 do-4_1_cts > $(CASE_ROOT)/insertion/flow.log 2>&1 || status=$$?; \
 	  log=$(CASE_ROOT)/insertion/logs/ihp-sg13g2/deneb_bfa/base/4_1_cts.log; \
@@ -468,7 +491,7 @@ check-case-eco: $(call results,tone_chan)/5_3_fillcell.odb
 	@rm -rf $(CASE_ROOT)/eco
 	@mkdir -p $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan
 	@cp -r $(call results,tone_chan) $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan/
-	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/tone_chan/config.mk \
+	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call level_file,tone_chan,config.mk) \
 	  WORK_HOME=$(CASE_ROOT)/eco SDC_FILE=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc \
 	  FLOW_SDC=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc ECO_REPORT_PINS='$(ECO_CASE_PIN)' \
 	  $(orfs_6_1_fill) > $(CASE_ROOT)/eco/flow.log 2>&1 || status=$$?; \
@@ -539,6 +562,7 @@ FINAL_SPEF   = $(call results,deneb_bfa)/6_final.spef
 signoff: signoff-home signoff-clean
 	$(MAKE) --no-print-directory signoff-build
 	@status=0; \
+	  $(MAKE) --no-print-directory check-defs || status=1; \
 	  $(MAKE) --no-print-directory signoff-runs || status=1; \
 	  $(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	  exit $$status
@@ -559,9 +583,22 @@ signoff-build:
 # Digests of both final DEFs, for the run's record
 signoff-defs:
 	@mkdir -p $(SIGNOFF_ROOT)
-	cd $(ROOT) && sha256sum build/tone_chan/final/tone_chan.def build/deneb_bfa/final/deneb_bfa.def \
+	cd $(ROOT) && sha256sum build/$(OPTION_DIR)tone_chan/final/tone_chan.def build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def \
 	  > $(SIGNOFF_ROOT)/final_defs.sha256
 	@cat $(SIGNOFF_ROOT)/final_defs.sha256
+
+# The final DEFs against the digests of the option's release build. The
+# default build must rebuild release 3.1's layouts (run F7), and the
+# 1024x32 option those that its extra DRC rules checked.
+RELEASE_DEFS ?= $(ROOT)/runs/final_defs_512x32.sha256
+
+.PHONY: check-defs
+check-defs:
+	cd $(ROOT) && sha256sum build/$(OPTION_DIR)tone_chan/final/tone_chan.def build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def \
+	  > $(BUILD_ROOT)/final_defs.sha256
+	@if diff $(RELEASE_DEFS) $(BUILD_ROOT)/final_defs.sha256; then \
+	  echo "check-defs: both final DEFs equal $(notdir $(RELEASE_DEFS))"; \
+	else echo "check-defs: the final DEFs differ from $(notdir $(RELEASE_DEFS))"; exit 1; fi
 
 # The runs apply the release bars, so an open item fails them. They go one
 # after another: the block's DRC takes up to 12 GB in each of its two
@@ -569,8 +606,8 @@ signoff-defs:
 # for want of memory.
 signoff-runs:
 	@status=0; \
-	  signoff run signoff/tone_chan.toml --release --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
-	  signoff run signoff/deneb_bfa.toml --release --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
+	  signoff run $(SIGNOFF_CONFIG_tone_chan) --release --out $(SIGNOFF_ROOT)/tone_chan || status=1; \
+	  signoff run $(SIGNOFF_CONFIG_deneb_bfa) --release --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
 	  exit $$status
 
 signoff-checks: xcheck tone_chan-check deneb_bfa-check

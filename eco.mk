@@ -13,7 +13,7 @@ ECO_PLAN_FILE = $(abspath $(ECO_PLAN))
 ECO_SCRIPTS   = $(FLOW_ROOT)/common/eco_metal_run.tcl $(FLOW_ROOT)/common/eco_metal.tcl \
                 $(FLOW_ROOT)/common/eco_util.tcl $(FLOW_ROOT)/common/extract.tcl
 ECO_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(FLOW_ROOT)/deneb_bfa/config.mk WORK_HOME=$(ECO_ROOT)/orfs \
+                DESIGN_CONFIG=$(call level_file,deneb_bfa,config.mk) WORK_HOME=$(ECO_ROOT)/orfs \
                 SDC_FILE=$(SDC_deneb_bfa) FLOW_SDC=$(SDC_deneb_bfa)
 
 # The grid's layers keep their shapes, and the nets of the change are

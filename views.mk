@@ -36,7 +36,7 @@ views_spef     = $(HANDOFF_ROOT)/deneb_bfa/spef/$(signoff_corner_$(1)).spef
 # one that sign-off allows between a recorded and a measured slack, 2% of
 # the clk_hr period.
 VIEWS_TOLERANCE = 0.174
-VIEWS_WAIVE     = $(shell sed -n 's/^export CHECK_WAIVE *= *//p' $(FLOW_ROOT)/deneb_bfa/config.mk)
+VIEWS_WAIVE     = $(shell sed -n 's/^export CHECK_WAIVE *= *//p' $(call level_file,deneb_bfa,config.mk))
 VIEWS_LAYOUT    = build/deneb_bfa/final/deneb_bfa.def $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.def
 
 $(VIEWS_SIG): check-inputs-changed
@@ -54,7 +54,7 @@ $(VIEWS_SIG): check-inputs-changed
 
 # $(1): level, $(2): hand-off folder, $(3): DEF, $(4): report
 views_pins_run = $(VIEWS_PYTHON) $(ROOT)/scripts/check_views.py pins --level $(1) --handoff $(2)/$(1) --def $(3) \
-  --config $(FLOW_ROOT)/$(1)/config.mk --tech-lef $(FLOW_TECH_LEF) --layer-map $(VIEWS_LAYERS) \
+  --config $(call level_file,$(1),config.mk) --tech-lef $(FLOW_TECH_LEF) --layer-map $(VIEWS_LAYERS) \
   --modes $(MODES) --corners $(VIEW_CORNERS) --spef-corners $(foreach corner,$(VIEW_CORNERS),$(signoff_corner_$(corner))) \
   $(if $(filter deneb_bfa,$(1)),--partition tone_chan --partition-lef $(2)/tone_chan/tone_chan.lef) --report $(4)
 
