@@ -40,6 +40,14 @@ TARGETS = {
         "chains": 10,
     },
 }
+# The 1024x32 memory option: two SRAMs a partition and two in the loop, on
+# an outline of at most 8,200,000 um2
+OPTION_TARGETS = {
+    "1024x32": {
+        "tone_chan": dict(TARGETS["tone_chan"], core=(1354.56, 1013.04), macro_count=2),
+        "deneb_bfa": dict(TARGETS["deneb_bfa"], die=(6304.32, 1262.52), die_area_max=8.2e6, macro_count=6),
+    },
+}
 SCAN_MAX_LENGTH = 700
 SRAM_PIN_CLEARANCE = 60.0
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -378,8 +386,11 @@ def check_pins(design, boxes, level, target, failures):
             continue
         if level == "tone_chan":
             srams = sorted(boxes.values(), key=lambda box: box[0])
-            window = (max(box[2] for box in srams if box[0] < (die[0] + die[2]) / 2),
-                      min(box[0] for box in srams if box[0] > (die[0] + die[2]) / 2))
+            # The window lies between the western and the eastern SRAMs, or
+            # east of a stack that holds all of them.
+            middle = (die[0] + die[2]) / 2
+            window = (max([box[2] for box in srams if box[0] < middle], default=die[0]),
+                      min([box[0] for box in srams if box[0] > middle], default=die[2]))
             want = "south" if re.match(r"^(scan_|test_mode)", name) else "north"
             if edge != want:
                 failures.append(f"pins: {name} on the {edge} edge, {want} planned")
@@ -530,13 +541,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--only", help="comma-separated groups: " + ",".join(GROUPS))
+    parser.add_argument("--option", default="512x32", choices=["512x32"] + sorted(OPTION_TARGETS))
     args = parser.parse_args()
 
     groups = args.only.split(",") if args.only else GROUPS
     for group in groups:
         if group not in GROUPS:
             parser.error(f"unknown group {group}")
-    target = TARGETS[args.level]
+    target = OPTION_TARGETS[args.option][args.level] if args.option in OPTION_TARGETS else TARGETS[args.level]
     failures = []
     notes = []
     try:
