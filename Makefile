@@ -484,7 +484,8 @@ check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
 # corner. It runs on a copy of the partition's results, and the report must
 # show the pin met in every mode and corner after at least one change.
 # With ECO_REPAIR=0 the stage only times the layout, and the case fails.
-ECO_CASE_PIN = u_accum/u_sum3/u_mem/A_ADDR[1]
+ECO_CASE_PIN ?= u_accum/u_sum3/u_mem/A_ADDR[1]
+ECO_CASE_SDC ?= $(ROOT)/tests/cases/tone_chan_eco_hold.sdc
 
 .PHONY: check-case-eco
 check-case-eco: $(call results,tone_chan)/5_3_fillcell.odb
@@ -492,8 +493,8 @@ check-case-eco: $(call results,tone_chan)/5_3_fillcell.odb
 	@mkdir -p $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan
 	@cp -r $(call results,tone_chan) $(CASE_ROOT)/eco/results/ihp-sg13g2/tone_chan/
 	@status=0; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call level_file,tone_chan,config.mk) \
-	  WORK_HOME=$(CASE_ROOT)/eco SDC_FILE=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc \
-	  FLOW_SDC=$(ROOT)/tests/cases/tone_chan_eco_hold.sdc ECO_REPORT_PINS='$(ECO_CASE_PIN)' \
+	  WORK_HOME=$(CASE_ROOT)/eco SDC_FILE=$(ECO_CASE_SDC) \
+	  FLOW_SDC=$(ECO_CASE_SDC) ECO_REPORT_PINS='$(ECO_CASE_PIN)' \
 	  $(orfs_6_1_fill) > $(CASE_ROOT)/eco/flow.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -5 $(CASE_ROOT)/eco/flow.log; echo "check-cases: the ECO stage failed"; exit 1; fi; \
 	  python3 $(ROOT)/scripts/check_eco.py --report $(CASE_ROOT)/eco/reports/ihp-sg13g2/tone_chan/base/eco.rpt \

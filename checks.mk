@@ -71,8 +71,8 @@ CELL_LIB_slow = $(CELL_LIB_SLOW)
 CELL_LIB_typ  = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_slow = $(SRAM_LIB_SLOW)
-SRAM_LIB_typ  = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-SRAM_LIB_fast = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_LIB_typ  = $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
+SRAM_LIB_fast = $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 
 # ----------------------------------------------------------------------------
 # Parasitics and delays
@@ -109,7 +109,7 @@ $(CHECK_ROOT)/sdf/deneb_bfa_%.sdf: $(BLOCK_SIG) $(ROOT)/scripts/write_sdf.tcl $(
 SCAN_CORNER ?= typ
 SCAN_DIR     = $(CHECK_ROOT)/scan
 SCAN_MODELS  = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+               $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_MACRO).v
 
 scan_netlists_tone_chan  = $(PART_NETLIST)
 scan_netlists_deneb_bfa  = $(PART_NETLIST) $(BLOCK_NETLIST)
@@ -308,8 +308,8 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Each check must fail its bad input with the named failure.
 CASE_DIR = $(CHECK_ROOT)/cases
 
-check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails sdf-stages-fails \
-                     views-check-fails antenna-strict-fails
+check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails flat-port-fails \
+                     sdf-stages-fails views-check-fails antenna-strict-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist
@@ -387,6 +387,28 @@ flat-timing-fails: $(FLAT_NETLISTS) $(FLAT_CASE_DIR)/tone_chan.spef $(ROOT)/scri
 	  grep -m1 '^FAIL hr/slow: setup worst' $$report; \
 	  echo "flat-timing-fails: the loaded partition wires were caught as expected"
 
+# The delay cell that holds scan_in[17] against its first flop, swapped for
+# a plain buffer in the block's netlist, in shift at the fast corner
+FLAT_PORT_CASE_DIR = $(CASE_DIR)/flat_port
+
+$(FLAT_PORT_CASE_DIR)/deneb_bfa.v: $(BUILD_ROOT)/deneb_bfa/netlist/timing/6_final.v \
+  $(ROOT)/tests/cases/deneb_bfa_scan_hold_buffer.sed
+	@mkdir -p $(@D)
+	sed -f $(ROOT)/tests/cases/deneb_bfa_scan_hold_buffer.sed $< > $@
+	@grep -q 'sg13g2_buf_1 hold8978 (.A(scan_in\[17\])' $@ || { echo "flat-port-fails: the edit matched nothing"; exit 1; }
+
+.PHONY: flat-port-fails
+flat-port-fails: FLAT_NETLISTS = $(BUILD_ROOT)/tone_chan/netlist/timing/6_final.v $(FLAT_PORT_CASE_DIR)/deneb_bfa.v
+flat-port-fails: $(FLAT_PORT_CASE_DIR)/deneb_bfa.v $(FLAT_DIR)/sig/fast.sig $(ROOT)/scripts/flat_timing.tcl \
+  $(ROOT)/scripts/check_flat_timing.py
+	$(call flat_run,shift,fast,$(FLAT_PORT_CASE_DIR),$(call flat_spef,tone_chan,fast))
+	@report=$(FLAT_PORT_CASE_DIR)/report.txt; \
+	  if python3 $(ROOT)/scripts/check_flat_timing.py $(FLAT_PORT_CASE_DIR)/shift_fast.txt --report $$report > /dev/null \
+	      || ! grep -q '^FAIL shift/fast: port hold scan_in\[17\] -' $$report; then \
+	    cat $$report; echo "flat-port-fails: the short scan_in path was not caught"; exit 1; fi; \
+	  grep -m1 '^FAIL shift/fast: port hold scan_in\[17\]' $$report; \
+	  echo "flat-port-fails: the short scan_in path was caught as expected"
+
 # The partition has no synchronizer, so the block's count of first stages
 # must stop the SDF filter there.
 .PHONY: sdf-stages-fails
@@ -450,7 +472,7 @@ AREA_DIR   ?= $(BUILD_ROOT)/area_power
 .PHONY: area-power
 area-power:
 	mkdir -p $(AREA_DIR)
-	python3 $(ROOT)/scripts/area_power.py $(AREA_BUILD) $(AREA_RUN) --layout-tool $(PNR_EXE) \
+	python3 $(ROOT)/scripts/area_power.py $(AREA_BUILD) $(AREA_RUN) --layout-tool $(PNR_EXE) --sram $(SRAM_MACRO) \
 	  --threads $(CHECK_THREADS) --work $(AREA_DIR)/work > $(AREA_DIR)/area_power.txt
 	@echo "area-power: tables in $(AREA_DIR)/area_power.txt"
 

@@ -949,7 +949,11 @@ def main():
     parser.add_argument("--timer", default="openroad", help="tool that times the sign-off database")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the tools' dumps and logs (a temporary one)")
+    parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist",
+                        help="SRAM macro of the build's memory option")
     arguments = parser.parse_args()
+    global SRAM
+    SRAM = arguments.sram
     build = os.path.abspath(arguments.build)
     run = os.path.abspath(arguments.run)
     partition_run = os.path.abspath(arguments.partition_run or os.path.join(run, "..", PARTITION))

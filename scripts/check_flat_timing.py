@@ -25,7 +25,8 @@ def read_summary(path):
     header = re.fullmatch(r"mode (\w+) corner (\w+)", lines[0])
     if not header:
         raise Unreadable(f"{path}: no mode and corner")
-    result = {"mode": header.group(1), "corner": header.group(2), "partitions": {}}
+    result = {"mode": header.group(1), "corner": header.group(2), "partitions": {}, "references": {},
+              "ports": {}}
     for line in lines[1:-1]:
         match = re.fullmatch(r"annotation unannotated (\d+) floating (\d+) partial (\d+)", line)
         if match:
@@ -34,6 +35,15 @@ def read_summary(path):
         match = re.fullmatch(r"registers partitions (\d+) top (\d+)", line)
         if match:
             result["registers"] = (int(match.group(1)), int(match.group(2)))
+            continue
+        match = re.fullmatch(r"reference (\S+) mean (-?[\d.]+) registers (\d+) source (-?[\d.]+) (-?[\d.]+)", line)
+        if match:
+            result["references"][match.group(1)] = (float(match.group(2)), int(match.group(3)))
+            continue
+        match = re.fullmatch(r"port (setup|hold) (\S+) (?:(-?[\d.]+) (\S+)|none)", line)
+        if match:
+            value = None if match.group(3) is None else (float(match.group(3)), match.group(4))
+            result["ports"][(match.group(1), match.group(2))] = value
             continue
         match = re.fullmatch(r"(setup|hold) (internal|port) worst (-?[\d.]+) tns (-?[\d.]+) failing (\d+)", line)
         if match:
@@ -50,6 +60,10 @@ def read_summary(path):
                 ("setup", "port"), ("hold", "port")):
         if key not in result:
             raise Unreadable(f"{path}: no {' '.join(key) if isinstance(key, tuple) else key} line")
+    if not result["references"]:
+        raise Unreadable(f"{path}: no port reference")
+    if not any(value is not None for value in result["ports"].values()):
+        raise Unreadable(f"{path}: no timed port")
     return result
 
 
@@ -70,6 +84,13 @@ def judge(result):
             slack = result["partitions"].get((kind, partition))
             if slack is None:
                 failures.append(f"{name}: no {kind} path into {partition}")
+    for clock, (mean, count) in sorted(result["references"].items()):
+        if count == 0:
+            failures.append(f"{name}: no register of the block on {clock}")
+    for (kind, port), value in sorted(result["ports"].items()):
+        if value is not None and value[0] < 0:
+            failures.append(f"{name}: port {kind} {port} {value[0]:.3f} ns to {value[1]}, "
+                            f"against the block's mean clock arrival")
     return failures
 
 
@@ -102,9 +123,9 @@ def main():
         for failure in judge(result):
             lines.append(f"FAIL {failure}")
             failed = True
-        if port_setup[0] < 0 or port_hold[0] < 0:
-            notes.append(f"note {result['mode']}/{result['corner']}: port paths miss "
-                         f"(setup {port_setup[0]:.3f}, hold {port_hold[0]:.3f} ns) against the flat mean arrival")
+        for clock, (mean, count) in sorted(result["references"].items()):
+            notes.append(f"reference {result['mode']}/{result['corner']} {clock}: "
+                         f"mean {mean:.3f} ns over {count} registers of the block")
     lines.extend(notes)
     lines.append("flat timing: FAIL" if failed else "flat timing: PASS")
 
