@@ -14,7 +14,10 @@ OPTION_MEMORY = $(FLOW_ROOT)/sram1024/memory.mk
 # option has none of its own
 LEVEL_FLOW_tone_chan = $(FLOW_ROOT)/sram1024/tone_chan
 LEVEL_FLOW_deneb_bfa = $(FLOW_ROOT)/sram1024/deneb_bfa
-OPTION_SETTINGS      = $(FLOW_ROOT)/sram1024/settings.mk
+OPTION_SETTINGS      = $(FLOW_ROOT)/sram1024/settings.mk $(TOOL_GRT_RULES)
+
+# Global-route estimates on the kit's extraction rules (tools/README.rst)
+export TOOL_GRT_RULES = $(TOOLS_ROOT)/hooks/grt_rules.tcl
 OPTION_SYNTH_INPUTS  = $(FLOW_ROOT)/sram1024/memory.mk
 
 SIGNOFF_CONFIG_tone_chan = signoff/sram1024/tone_chan.toml
@@ -30,3 +33,7 @@ CHECK_FLOORPLAN_OPTION = --option 1024x32
 # release layouts
 OPTION_DIR   = sram1024/
 RELEASE_DEFS = $(ROOT)/runs/final_defs_1024x32.sha256
+
+# The ECO stage's hold case at the option's lower SRAM
+ECO_CASE_PIN = u_accum/u_sum1/u_mem/A_ADDR[1]
+ECO_CASE_SDC = $(ROOT)/tests/cases/sram1024/tone_chan_eco_hold.sdc
