@@ -1173,3 +1173,148 @@ at 1,286 um through the band, 156 um above the partitions. Since the top's
 logic no longer fills one column, every grid point of the block takes a
 group only where its grid cell holds a register of the top. The
 partition's spares are placed as in section 7.6.
+
+13 Release 4.0: the 1024x32 memory option
+=========================================
+
+Release 4.0 adds a memory option to release 3.1. The option builds the
+same analyzer on the kit's ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, two in
+each partition and two in the loop, where the released build uses four
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` in each. Its function at every port is
+the released build's, bit for bit, and it is laid out in a smaller outline
+of its own. The released build stays the default and keeps release 3.1's
+layouts. The option is built with ``make MEMORY=1024x32`` and builds under
+``build/sram1024``. Its sources, settings and sign-off configurations lie
+in folders named ``sram1024``, which the default build does not read.
+
+13.1 Memories and bank select
+-----------------------------
+
+The table gives the option's memories. The wrapper
+``bfa_sram_2p1024x32`` is written as the 512x32 wrapper is: port A
+writes, port B reads, the read data is registered at the macro pins, and
+``A_DLY`` and ``B_DLY`` are tied high.
+
+======================================  ============  ================  ==================
+Instance                                Words         Bank select       Word address
+======================================  ============  ================  ==================
+``u_accum/u_sum0``, ``u_sum1``          2 x 1,024     position bit 10   position bits 9:0
+``u_fll_state/u_state0``, ``u_state1``  2 x 1,024     position bit 10   position bits 9:0
+======================================  ============  ================  ==================
+
+Only ``tc_accum``, ``fll_state`` and the wrapper differ from the released
+RTL. The accumulator's read and write pipeline, its collision assertion
+and the loop state's read pipeline are unchanged, so the latency stays at
+27 cycles.
+
+13.2 Read path and SRAM clocks
+------------------------------
+
+At the slow corner the 1024x32's clock-to-output is 7.41 ns at the
+lightest load and slew, against 6.56 ns for the 512x32. With 5% derate,
+0.261 ns of setup uncertainty and the capture scan flop's 0.32 ns setup,
+about 0.32 ns of the 8.68 ns ``clk_core`` period is left when the SRAM and
+its capture registers are clocked together, before any wire or clock
+skew. The read therefore closes by its clock and by the capture
+registers' place.
+
+1. **Capture registers.** The 32 capture registers of each SRAM sit in the
+   channel that the SRAM's pin edge faces, so that each ``B_DOUT`` pin
+   drives one register input a few microns away (about 4 fF).
+2. **Read clock.** Hung on a register leaf like the write clock, the read
+   clock pin came 0.18 ns after its capture registers' clock (run H1). The
+   pin's 3.8 fF adds little. The delay is the wire from the leaf's buffer
+   to the clock pin in the middle of the 685 um pin edge, 38 to 161 um
+   long when routed. After the tree's repair each read clock pin moves to
+   the net that drives its leaf's buffer, which takes one buffer out of
+   the read launch and keeps the polarity. The write clock stays on its
+   leaf. In the block the loop SRAMs and their capture registers part at
+   the clock hub, so on-chip variation takes most of the advance there.
+3. **Insertion window.** Every ``clk_core`` sink, the SRAM clock pins
+   included, must stay at or above the window's 4.3 ns floor in modes
+   ``hr`` and ``lr`` at the slow corner and within the skew targets. The
+   clock report judges the earliest and latest sink after the tree stage
+   and on the routed block. In the block the earliest sink is a write
+   clock pin of the loop column's upper SRAM, not a read clock pin.
+4. **Address and enable.** The address and enable inputs of port B lose the
+   same advance of their setup, which had about 5 ns to spare.
+
+13.3 Partition
+--------------
+
+Two 1024x32 side by side need 1,370.98 um before their keep-outs, more
+than a partition of a 5:1 strip can be wide, so the partition stacks them.
+Both stand at the west edge of the core, one on its top edge with its pin
+edge facing south and one on its bottom edge, mirrored, with its pin edge
+facing north. The 242.30 um channel between them holds the capture
+registers and the accumulator's adder, and the rest of the logic fills the
+669.07 um of core east of the stack. The signal pins enter on the north edge and the
+scan and test pins on the south edge, both over the logic, 20 um inside
+the stack's east edge and the core's east edge. No pins lie on the east
+and west edges.
+
+The table derives the core from the option's trial synthesis at 53%.
+
+==========================  =================================  ======================
+Item                        Derivation                         Value
+==========================  =================================  ======================
+SRAMs                       2 x 685.49 x 385.37                528,335 um2
+cells                       synthesis, without SRAMs           178,212 um2
+scan flops                  extra area of the scan twins       20,909 um2
+area at placement start     sum of the above                   727,456 um2
+core width                  2,822 sites of 0.48 um             1,354.56 um
+rows                        727,456 / 0.53 / 1,354.56 / 3.78   268
+core                        1,354.56 x 1,013.04 um             53.0% at start
+die                         core + 2.40, + 3.78                1,359.36 x 1,020.60 um
+==========================  =================================  ======================
+
+The table gives the SRAM slots.
+
+=======================  ============  ===================  ======
+Instance                 Slot          Lower left (um)      Orient
+=======================  ============  ===================  ======
+``u_accum/u_sum0``       north-west    (2.40, 631.45)       N
+``u_accum/u_sum1``       south-west    (2.40, 3.78)         FS
+=======================  ============  ===================  ======
+
+The keep-outs, the routing layers and the grid are those of section 7.1,
+with the Metal5 straps over each SRAM cut to the new macro. The rows are
+filled with the widest fill cells first, as at the top (section 12).
+
+13.4 Block
+----------
+
+The block keeps release 3.1's arrangement: four partition columns, the
+loop column one SRAM and two 30.215 um corridors wide between ``u_tone1``
+and ``u_tone2``, 20 um channels, the 173.88 um band and the 52.92 um
+strip below the partitions. The loop column's two SRAMs face each other
+across one channel, the upper one a row below the partitions' top edge and
+the lower one on the core's south edge, so that no pin edge faces the
+band. The table derives the outline.
+
+==============  ==================================================  ====================
+Item            Derivation                                          Size (um)
+==============  ==================================================  ====================
+partition die   1,354.56 + 2 x 2.40 by 268 rows + 2 x 3.78          1,359.36 x 1,020.60
+loop column     685.49 SRAM + 2 x 30.215 corridors                  745.92
+width           20.16 + 4 x 1,359.36 + 745.92 + 4 x 20 + 20.80      6,304.32
+height          60.48 + 1,020.60 + 173.88 + 7.56                    1,262.52
+core            die less 4.80 at the sides, 7.56 at top and bottom  6,294.72 x 1,247.40
+die area        6,304.32 x 1,262.52                                 7,959,330 um2
+aspect          6,304.32 / 1,262.52                                 4.99
+==============  ==================================================  ====================
+
+The table gives the loop column's SRAM slots.
+
+=================================  ========  =====================  ======
+Instance                           Slot      Lower left (um)        Orient
+=================================  ========  =====================  ======
+``u_fll_state/u_state0/u_mem``     upper     (2,809.095, 691.93)    N
+``u_fll_state/u_state1/u_mem``     lower     (2,809.095, 7.56)      FS
+=================================  ========  =====================  ======
+
+The channel between them is 299.00 um high. The block's pins, the band,
+the clock trunk and the power grid are those of section 12. The spare grid
+keeps its 200 um pitch, with rows of points through the middle of the loop
+column's channel (544 um) and through the band (1,144 um), 63 um above the
+partitions.
