@@ -181,3 +181,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement, so the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Goals of the option
+# ----------------------------------------------------------------------------
+
+# The option's outline (specification, section 13.4) and its power bar,
+# beside the specification's locked goals
+[[goal]]
+figure = "die_area_um2"
+max = 8200000
+
+[[goal]]
+figure = "power_mw"
+max = 134.0

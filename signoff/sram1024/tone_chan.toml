@@ -117,6 +117,12 @@ plusargs = ["+test=workload", "+test=lr_switch", "+test=averages", "+test=length
             "+test=overflow", "+test=resets", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
             "+test=early", "+test=update_mid", "+test=stalls", "+test=test_mode"]
 
+# The partition's testbench never builds a sum above 2^28 in the upper SRAM,
+# so this bench drives averages there up to saturation.
+[[extra_bench]]
+top = "tone_chan_upper_bank_sums_tb"
+files = ["tests/benches/sram1024/tone_chan_upper_bank_sums_tb.sv"]
+
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
