@@ -15,6 +15,22 @@ deneb_bfa,setup_slack_ns,1.01937
 deneb_bfa,synth_cells,14267
 deneb_bfa,timed_endpoints,46366
 deneb_bfa,wire_length_um,2.21284e+06
+deneb_bfa-sram1024,bench_latency_ns,274.34
+deneb_bfa-sram1024,bench_msps_hr,460.829
+deneb_bfa-sram1024,bench_msps_lr,250
+deneb_bfa-sram1024,cell_area_um2,532142
+deneb_bfa-sram1024,core_area_um2,7.85203e+06
+deneb_bfa-sram1024,die_area_um2,7.95933e+06
+deneb_bfa-sram1024,excepted_endpoints,10990
+deneb_bfa-sram1024,exceptions,22
+deneb_bfa-sram1024,hold_slack_ns,0.080486
+deneb_bfa-sram1024,max_delays_ns,8
+deneb_bfa-sram1024,period_ns,8.68
+deneb_bfa-sram1024,power_mw,128.826
+deneb_bfa-sram1024,setup_slack_ns,0.295408
+deneb_bfa-sram1024,synth_cells,14135
+deneb_bfa-sram1024,timed_endpoints,45580
+deneb_bfa-sram1024,wire_length_um,2.17141e+06
 tone_chan,cell_area_um2,223951
 tone_chan,core_area_um2,1.51934e+06
 tone_chan,die_area_um2,1.53529e+06
@@ -27,3 +43,15 @@ tone_chan,setup_slack_ns,0.764547
 tone_chan,synth_cells,12852
 tone_chan,timed_endpoints,10560
 tone_chan,wire_length_um,667724
+tone_chan-sram1024,cell_area_um2,214816
+tone_chan-sram1024,core_area_um2,1.37222e+06
+tone_chan-sram1024,die_area_um2,1.38736e+06
+tone_chan-sram1024,excepted_endpoints,0
+tone_chan-sram1024,exceptions,2
+tone_chan-sram1024,hold_slack_ns,0.056014
+tone_chan-sram1024,period_ns,8.68
+tone_chan-sram1024,power_mw,26.067
+tone_chan-sram1024,setup_slack_ns,0.359502
+tone_chan-sram1024,synth_cells,12674
+tone_chan-sram1024,timed_endpoints,9864
+tone_chan-sram1024,wire_length_um,479004
