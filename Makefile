@@ -302,14 +302,14 @@ $(1)-report: $(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/3_5_place_dp_$(m
 $(1)-reports: $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(MODES),$(BUILD_ROOT)/$(1)/reports/$(stage)_$(mode).rpt))
 $(foreach stage,$(REPORT_STAGES),$$(eval $$(call stage_report,$(1),$(stage))))
 
-$(1)-picture: $(ROOT)/doc/images/$(1)_placed.png
-$(1)-picture-routed: $(ROOT)/doc/images/$(1)_routed.png
-$(1)-picture-small: $(ROOT)/doc/images/$(1)_small.png
-$(ROOT)/doc/images/$(1)_placed.png: $(BUILD_ROOT)/$(1)/place/$(1).def $(FLOW_ROOT)/common/picture.tcl
-$(ROOT)/doc/images/$(1)_routed.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
-$(ROOT)/doc/images/$(1)_small.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
-$(ROOT)/doc/images/$(1)_small.png: PICTURE_RESOLUTION_$(1) = $(PICTURE_RESOLUTION_SMALL_$(1))
-$(ROOT)/doc/images/$(1)_%.png:
+$(1)-picture: $(ROOT)/doc/images/$(1)$(PICTURE_TAG)_placed.png
+$(1)-picture-routed: $(ROOT)/doc/images/$(1)$(PICTURE_TAG)_routed.png
+$(1)-picture-small: $(ROOT)/doc/images/$(1)$(PICTURE_TAG)_small.png
+$(ROOT)/doc/images/$(1)$(PICTURE_TAG)_placed.png: $(BUILD_ROOT)/$(1)/place/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)$(PICTURE_TAG)_routed.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)$(PICTURE_TAG)_small.png: $(BUILD_ROOT)/$(1)/final/$(1).def $(FLOW_ROOT)/common/picture.tcl
+$(ROOT)/doc/images/$(1)$(PICTURE_TAG)_small.png: PICTURE_RESOLUTION_$(1) = $(PICTURE_RESOLUTION_SMALL_$(1))
+$(ROOT)/doc/images/$(1)$(PICTURE_TAG)_%.png:
 	@mkdir -p $$(@D)
 	DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(FLOW_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PICTURE_LEFS_$(1))" \

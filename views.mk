@@ -37,7 +37,7 @@ views_spef     = $(HANDOFF_ROOT)/deneb_bfa/spef/$(signoff_corner_$(1)).spef
 # the clk_hr period.
 VIEWS_TOLERANCE = 0.174
 VIEWS_WAIVE     = $(shell sed -n 's/^export CHECK_WAIVE *= *//p' $(call level_file,deneb_bfa,config.mk))
-VIEWS_LAYOUT    = build/deneb_bfa/final/deneb_bfa.def $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.def
+VIEWS_LAYOUT    = build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def $(HANDOFF_FROM_deneb_bfa)/final/deneb_bfa.def
 
 $(VIEWS_SIG): check-inputs-changed
 	@mkdir -p $(@D)
@@ -192,7 +192,7 @@ views_case_expect_spef_net          = FAIL hr/slow: 1 loaded driver without para
 
 # A hand-off of another layout than the one the sign-off run timed
 views_case_def_signoff_layout       = awk -v pin=clk_hr -v shift=2000 -f $(ROOT)/tests/cases/def_move_pin.awk
-views_case_expect_signoff_layout    = FAIL the sign-off run timed another build/deneb_bfa/final/deneb_bfa.def
+views_case_expect_signoff_layout    = FAIL the sign-off run timed another build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def
 
 views-check-fails: $(foreach case,$(VIEWS_PIN_CASES) $(VIEWS_TIMING_CASES),views-check-fails-$(case))
 
@@ -241,7 +241,7 @@ views-check-fails-$(1): $(ROOT)/scripts/check_views.py $(ROOT)/scripts/check_vie
 	$$(call views_timing_run,hr,slow,$(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/deneb_bfa.sdc,\
 	  $(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/spef/slow_1p08V_125C.spef,$(VIEWS_CASE_DIR)/$(1)/handoff/deneb_bfa/deneb_bfa.v)
 	$$(call views_case_verdict,$(1),$(VIEWS_CASE_DIR)/$(1)/report.txt,$$(call views_judge,$(VIEWS_CASE_DIR)/$(1)/report.txt,\
-	  $(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(if $(views_case_def_$(1)),build/deneb_bfa/final/deneb_bfa.def \
+	  $(VIEWS_CASE_DIR)/$(1)/hr_slow.txt,$(if $(views_case_def_$(1)),build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def \
 	  $(VIEWS_CASE_DIR)/$(1)/deneb_bfa.def,$(VIEWS_LAYOUT))))
 endef
 

@@ -37,3 +37,6 @@ RELEASE_DEFS = $(ROOT)/runs/final_defs_1024x32.sha256
 # The ECO stage's hold case at the option's lower SRAM
 ECO_CASE_PIN = u_accum/u_sum1/u_mem/A_ADDR[1]
 ECO_CASE_SDC = $(ROOT)/tests/cases/sram1024/tone_chan_eco_hold.sdc
+
+# Layout pictures of the option beside the default's
+PICTURE_TAG = _sram1024
