@@ -36,8 +36,13 @@ copies. A seventh round read release 3.0's floorplan plan (specification
 section 12, in its first form with a loop column one SRAM wide) and
 measured release 2.0's routed layout against it: the sample path, port
 hold, insertion, the band's and channels' capacity, static drop, the SRAM
-arrangement, scan and spare cells (findings 50 to 55). No flow was run by
-the reviewers.
+arrangement, scan and spare cells (findings 50 to 55). An eighth round read
+the plan of the 1024x32 memory option (specification section 13, in its
+first form) against the option's targets and measured the option's first
+layouts, those of run H2: the SRAM read paths, the insertion window, the
+pins and channels that global routing needs, the clock tree's reach to the
+macros, the outline's arithmetic and the bank select (findings 56 to 61).
+No flow was run by the reviewers.
 
 2 Findings
 ==========
@@ -456,6 +461,54 @@ testbench, and flow runs by their record in ``runs/``.
      - note
      - Reworded (specification section 12.5).
      - sign-off's drop check
+   * - 56
+     - The plan called the read clock pins the earliest ``clk_core`` sinks.
+       In the block the earliest is the write clock of the loop's upper
+       SRAM, at 4.562 ns in ``hr`` against 4.716 ns at the read pins.
+     - minor
+     - Reworded: every sink, the SRAM clock pins included, must stay at or
+       above 4.3 ns, and the clock report judges the earliest of all
+       (specification section 13.2).
+     - clock report of the routed block
+   * - 57
+     - The plan blamed the read clock pin's load for its 0.18 ns lateness
+       in run H1. The pin is 3.8 fF, about 0.005 ns on its leaf, and the
+       delay is the wire to a pin in the middle of the 685 um edge (38 to
+       161 um routed).
+     - minor
+     - Reworded (section 13.2). The read clock still moves one tree level
+       ahead, and the read paths meet setup with that wire.
+     - sign-off setup of both levels
+   * - 58
+     - The read path leaves about 0.32 ns of the period, not 0.2 ns, and in
+       the block the loop SRAM and its capture registers part at the clock
+       hub, so on-chip variation takes most of the advance there.
+     - note
+     - Reworded (section 13.2). The block's tree is left as it is, since
+       its read path meets setup.
+     - sign-off setup of the block
+   * - 59
+     - The corridors are 30.215 um, not 30.22 um, the logic east of the
+       stack is 669.07 um of core, not 672 um, and the loop's second SRAM
+       is ``u_state1``.
+     - note
+     - Corrected (sections 13.1, 13.3 and 13.4).
+     - the sizing script's printout
+   * - 60
+     - No bench builds a large sum at positions 1,024 and up, so a mutant
+       that holds bit 28 of the second SRAM's read word at 0 survived the
+       partition's mutant check.
+     - minor
+     - A bench of the option's accumulator builds full-scale sums there,
+       counted for the option's mutants.
+     - the option's mutant check (record of H1)
+   * - 61
+     - The ADC pins and both sample clocks lie at 1,233 to 1,374 um of the
+       6,304 um north edge, at the east end of the window over ``u_tone0``.
+     - note
+     - Kept: the window is the one of section 12.4, over ``u_tone0``'s
+       column, and the partition's signal pins now lie over its east part.
+     - floorplan check
 
 3 Suspected, not shown
 ======================
@@ -480,3 +533,14 @@ netlist clean-up could remove them, and their inputs have no diodes for the
 long nets of a change. Spare cells are not logic of the RTL, whose cells
 all serve the function. They are added in the layout for metal-only
 changes.
+
+The eighth round raised these without a worked case. The block's power
+could pass 134.0 mW if the SRAMs' access energy is counted in full, since
+a 1024x32 read costs 34% and a write 39% more than a 512x32's, which the
+option's sign-off power and the SRAM power derivation of specification
+section 13 answer. The latest ``clk_core`` sink in ``lr`` was 0.107 ns
+under 5.1 ns on nominal wires, which sign-off's clock check and the clock
+report judge with the slow corner's capacitance. The global router rated
+the region over the loop's upper SRAM at 115% of what detailed routing
+can fill, and detailed routing closed there without a violation. The
+block's read clock nets have no room for a further load.

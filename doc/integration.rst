@@ -830,6 +830,7 @@ writing of results, views and checks ran in E1 as parts of the script of
 release 1.1. They have not run since they moved into these files, and
 ``make eco-metal`` has not been run.
 
+
 13 Known limits
 ===============
 
@@ -844,14 +845,11 @@ The following are not checked, or are checked only in part.
   nine rule groups unfinished. Their cause was not found.
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates.
-* Flat timing reports the port paths without judging them, since its mean
-  clock arrival takes in the partitions' registers. On the layouts of run
-  R9 the scan inputs read hold down to -0.056 ns in mode ``shift`` against
-  that mean (``scan_in[20]`` to ``u_adc_in/smp_data[138]``, fast corner),
-  where sign-off passes them. In run F4 on the layouts of R12 the port
-  paths' worst hold in flat timing was +0.035 ns and their worst setup
-  +1.819 ns, both positive in every mode and corner. Flat timing has not
-  been run on the layouts of L11.
+* Flat timing judges the port paths against the mean clock arrival at the
+  block's own registers, as sign-off's port budgets count them (*Deneb-BFA
+  Runs*, record of H1, section 5). On release 3.1's layouts every port
+  path passes in all nine mode-corner pairs, with hold at +0.125 ns or
+  more.
 * Hold across the partition boundary with the real clock skew is judged
   only by flat timing.
 * A capture cycle of the scan test is not timed (section 10).
@@ -870,3 +868,105 @@ The following are not checked, or are checked only in part.
   run of R12 one mutant survived that changes no output. The block's
   mutants of release 2.0 were not run in L11, so that figure is release
   1.1's.
+
+14 The 1024x32 memory option
+============================
+
+Release 4.0 also delivers the block in a 1024x32 memory option
+(*Deneb-BFA Specification*, section 13). Its ports, their function and
+their timing budgets are those of the sections above, and its views are
+built by ``make handoff MEMORY=1024x32`` into ``build/sram1024/handoff``,
+from the option's own builds and sign-off runs under ``build/sram1024``.
+The figures of this section were measured on the final layouts of run H3
+(*Deneb-BFA Runs*, record of H1) and the option's sign-off runs on them.
+
+14.1 Outline and macros
+-----------------------
+
+The table gives the option's outline. Coordinates are in um from the
+lower-left corner of the die.
+
+=========================  ============================================  ======
+Item                       Value                                         Orient
+=========================  ============================================  ======
+die                        6,304.32 x 1,262.52 (7,959,330 um2)           .
+core                       (4.80, 7.56) to (6,299.52, 1,254.96)          .
+sites                      0.48 x 3.78, 330 rows in the core             .
+``u_tone0``                lower left (20.16, 60.48)                     N
+``u_tone1``                lower left (1,399.52, 60.48)                  N
+``u_tone2``                lower left (3,544.80, 60.48)                  N
+``u_tone3``                lower left (4,924.16, 60.48)                  N
+each partition             1,359.36 x 1,020.60                           .
+loop column                (2,778.88, 7.56) to (3,524.80, 1,081.08)      .
+loop column SRAMs          lower left (2,809.095, 691.93)                N
+                           lower left (2,809.095, 7.56)                  FS
+north band                 above y = 1,081.08, over all five columns     .
+=========================  ============================================  ======
+
+The block holds 10 SRAMs ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49 x
+385.37 um), two in each partition at (2.40, 631.45) N and (2.40, 3.78) FS
+of the partition, and two in the loop column. The chip sees only the
+block's abstract. Each SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on
+Metal4 are joined inside the block by Metal5 straps of the SRAM grid to
+TopMetal1, as in section 5.2, so the SRAMs need no supply hookup of their
+own. Their BIST ports are tied inside the block and are not brought out.
+
+14.2 Pins
+---------
+
+The option keeps every port name, direction, layer and edge. The table
+gives where the pins lie on H3's DEF.
+
+======================================================  =====  ======================
+Pins                                                    Edge   x (um)
+======================================================  =====  ======================
+``adc_data``, ``adc_valid``, ``adc_start``,             north  1,262.10 to 1,373.82
+``clk_hr``, ``clk_lr``
+``scan_in``, ``scan_out``, ``ring_capture``,            south  2,784.18 to 3,516.66
+``scan_en``, ``scan_clk``, ``test_mode``
+``res_*``, ``clk_sys``, ``ring_*``, resets              south  3,495.66 to 3,519.18
+======================================================  =====  ======================
+
+14.3 Supply pins and drop
+-------------------------
+
+The supply pins are horizontal TopMetal2 straps 4 um wide, as in section
+5.1, cut to the option's outline.
+
+=====  ======  ===========================  ===============================
+Net    Straps  Centre y                     x
+=====  ======  ===========================  ===============================
+VDD    20      57.56 + 60 k, k = 0 to 19    4.80 to 6,299.52
+VDD    1       18.00                        4.80 to 2,778.90 and 3,532.70
+                                            to 6,299.52
+VSS    21      27.56 + 60 k, k = 0 to 20    4.80 to 6,299.52
+=====  ======  ===========================  ===============================
+
+With the block placed at (X, Y), the chip's ``VSS`` straps lie at
+Y + 27.56 + 60 k and its ``VDD`` straps at Y + 57.56 + 60 k, as for the
+released build. The table gives the option's drop and power from its
+sign-off runs on H3.
+
+================================  ========  ============
+Figure                            Limit     Result
+================================  ========  ============
+static drop, partition            1.5%      0.072%
+static drop, top's grid           1.5%      0.097%
+power, block with partitions      134.0 mW  128.83 mW
+power, one partition              .         26.07 mW
+================================  ========  ============
+
+The power is that of the workload testbench in mode ``hr`` at the typical
+corner. The sign-off power check prices the loop's SRAMs at 1.568 mW where
+their access energy gives 4.328 mW (record of H1, section 6), so the chip's
+budget should allow 131.6 mW for the block.
+
+14.4 Clocks and timing
+----------------------
+
+The clock pins, modes, resets and port budgets are those of sections 6 and
+9. In the option each SRAM's read clock pin is clocked one tree level
+ahead of its leaf, so the SRAM clock pins are the earliest ``clk_core``
+sinks inside each partition, and the write clock pin of the loop's upper
+SRAM the earliest of the top. The clock report of H3 gives the insertion
+and skew that the option's targets judge (README, section 1).
