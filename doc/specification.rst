@@ -1318,3 +1318,30 @@ the clock trunk and the power grid are those of section 12. The spare grid
 keeps its 200 um pitch, with rows of points through the middle of the loop
 column's channel (544 um) and through the band (1,144 um), 63 um above the
 partitions.
+
+13.5 Power
+----------
+
+The wrapper holds an idle SRAM's enables low, and the kit's Liberty gives
+an idle clock edge no energy, so an SRAM's power is its access energy. At
+the typical corner, where power is judged, a write costs 58.92 pJ on the
+1024x32 and 42.32 pJ on the 512x32, and a read 48.27 pJ against 36.01 pJ.
+The workload's positions all lie below 512, so the first SRAM of each
+group takes every access in both builds. The table derives the option's
+SRAM power from those energies and the accesses of the sign-off workload.
+
+==============  ======  =====  ============  ==========================
+Group           Writes  Reads  Time (ns)     Power, 4 partitions + loop
+==============  ======  =====  ============  ==========================
+partition       4,096   0      36,253.52     4 x 6.831 mW
+loop            4,096   4,096  103,670.30    4.328 mW
+block           .       .      .             31.65 mW
+==============  ======  =====  ============  ==========================
+
+The idle SRAM of each group draws 0.05 to 0.09 mW through the address
+and data pins that it shares with the busy one, which the figures
+include. The same derivation gives 23.77 mW for the 512x32 build, so the
+option adds 7.89 mW. Release 3.1's 124.92 mW and those 7.89 mW make
+132.81 mW, and the option's block power bar of 134.0 mW leaves 1.19 mW
+for its own tree and repair. The SRAM power that sign-off reports must lie
+within 10% of the 31.65 mW derived here.

@@ -634,8 +634,11 @@ The following are not checked, or are checked only in part.
 * The simulations use one set of wire values at every corner, and the
   SDF's largest values, so hold in the scan chains is not checked with the
   fastest wires. Flat timing covers it at the fast corner.
-* Flat timing reports the port paths without judging them, since its mean
-  clock arrival is not the one of the port budgets.
+* Flat timing judges the port paths against the mean clock arrival at the
+  block's own registers, taken as one time, as sign-off's port budgets
+  count them. Until release 4.0 it reported them against a mean that took
+  in the partitions' registers and the SRAMs, and did not judge them
+  (*Deneb-BFA Runs*, record of H1, section 5).
 * The clock switch cases of section 5 run without delays.
 * The ring reset is placed against an apply in mode ``hr`` and with
   ``test_mode`` high, not in mode ``lr``, and only at the offsets of

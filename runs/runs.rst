@@ -85,6 +85,13 @@ G1     tone_chan  final          +0.764    0.000   +0.048  0         0      .
 G7     deneb_bfa  clock tree     +1.041    .       .       .         .      .
 G7     deneb_bfa  global route   +0.576    .       .       0         .      .
 G7     deneb_bfa  final          +1.019    0.000   +0.073  0         0      .
+H1     tone_chan  global route   +0.152    0.000   +0.056  0         .      .
+H3     tone_chan  clock tree     +0.359    0.000   +0.054  .         .      .
+H3     tone_chan  global route   +0.359    0.000   +0.058  0         .      .
+H3     tone_chan  final          +0.359    0.000   +0.058  0         0      .
+H3     deneb_bfa  clock tree     +0.256    0.000   +0.051  .         .      .
+H3     deneb_bfa  global route   +0.256    0.000   +0.053  0         .      .
+H3     deneb_bfa  final          +0.295    0.000   +0.062  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -107,6 +114,9 @@ Their clock-tree and global-route figures are the flow's own after the
 shift-mode pass, and their final figures the ECO stage's extracted ones.
 Release 3.1 was laid out in runs G1 to G7, whose record is that of G1, in
 the same way: G1 is the partition's layout and G7 the block's.
+Release 4.0's 1024x32 option was laid out in runs H1 to H3, whose record
+is that of H1; H3 is its layout at both levels, and its global-route rows
+give the placement estimate after global routing as the flow checks it.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
@@ -136,7 +146,9 @@ is 54% over the plan.
 both levels. It is written by the sign-off command with ``--record``, and the
 command's record check compares each later run with it. Its rows
 ``tone_chan`` and ``deneb_bfa`` hold release 3.1's figures, recorded on
-the layouts of runs G1 and G7.
+the layouts of runs G1 and G7, and its rows ``tone_chan-sram1024`` and
+``deneb_bfa-sram1024`` those of the 1024x32 option, recorded on the
+layouts of run H3.
 
 4 Clean rebuilds
 ================
