@@ -217,6 +217,12 @@ probability is the duty itself. At the partition's duty of 0.98 that costs
 block's sign-off power is 128.83 mW against the 134.0 mW bar; with the
 loop SRAMs at their access energy it would be 131.59 mW.
 
+No attempt was made on this miss. Tying ``A_WEN`` and ``B_REN`` high in
+the option's wrapper would leave one toggling enable a port and make the
+check's product exact, but it would change the circuit to suit the
+estimate and give every idle clock edge of port A the Liberty's 0.53 pJ of
+``WEN`` without ``MEN``. The target stays open with this cause.
+
 7 Extra DRC rules
 =================
 
@@ -287,7 +293,10 @@ views check. The option's clock report reads:
 The option's flat timing reads registers at +0.269 ns setup and
 +0.065 ns hold, and ports at +2.136 ns and +0.049 ns, in all nine
 mode-corner pairs. The strict antenna check found no marker at either
-level of either build on the working builds. ``make eco-plan`` with
+level of either build, on the working builds and in F8. The project's own
+equivalence check proved the placed netlists of both levels of the option
+(H3, stage ``3_3_place_gp``) equal to the option's RTL, and the block's of
+the 512x32 build to its RTL. ``make eco-plan`` with
 ``tests/cases/sram1024/eco_plan_small.tcl`` chose spare groups and bits on
 H3's block and changed nothing:
 
@@ -323,4 +332,4 @@ the SRAM's pin edge, and finding 58's, the loop SRAMs and their capture
 registers under one branch of the block's tree, were not tried, since both
 read paths meet setup. The option's SRAM power target is missed by 1.0%
 for the cause of section 6, which lies in the power check's model, not in
-the layout.
+the layout. Release 3.0's two long DRC groups were not run again.
