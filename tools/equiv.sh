@@ -70,7 +70,11 @@ quote_list() {
   echo "verilog_design1_top: '$EQUIV_TOP'"
   echo "verilog_design2_top: '$EQUIV_TOP'"
   echo "liberty_files: $(quote_list $EQUIV_LIBS)"
-  echo "mode: replace"
+  echo "mode: ${EQUIV_MODE:-replace}"
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$EQUIV_RESET}"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-2}"
+  fi
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: $(quote_list $EQUIV_CLOCKS)"

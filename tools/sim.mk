@@ -62,3 +62,17 @@ bench-run:
 	  grep -m2 -E '^ERROR|^BENCH' $(BENCH_DIR)/run.log || true; \
 	  if [ "$$verdict" != "$(BENCH_EXPECT)" ]; then echo "bench-run: $(BENCH_ARGS) ended $$verdict, expected $(BENCH_EXPECT)"; exit 1; fi; \
 	  echo "bench-run: $(BENCH_ARGS) ended $$verdict, as expected"
+
+# ----------------------------------------------------------------------------
+# Bench runs on patched sources
+# ----------------------------------------------------------------------------
+
+# One run, with {files}, {top} and {plusargs} filled in by
+# scripts/bench_runs.py. The simulator exits 1 on $error, $fatal and a
+# failed assertion. A source that does not build is reported as
+# FILE:LINE: error, and a missing top or option by the simulator's own name.
+RTL_BENCH_THREADS  ?= 1
+RTL_BENCH_COMMAND   = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads $(RTL_BENCH_THREADS) \
+                      +notimingchecks {plusargs}
+RTL_BENCH_NOT_BUILT = ^([^ ]+:[0-9]+|$(SIM_EXE)): error:
+RTL_BENCH_FAILED    = ^(ERROR|FATAL):
