@@ -611,15 +611,23 @@ signoff-runs:
 	  signoff run $(SIGNOFF_CONFIG_deneb_bfa) --release --out $(SIGNOFF_ROOT)/deneb_bfa || status=1; \
 	  exit $$status
 
+# The netlists come first, since every later check reads them. The checks
+# after them all run, and the target fails at the end if any of them did.
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
-	$(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF)
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory check-case-eco
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory antenna-strict-fails
-	$(MAKE) --no-print-directory antenna-strict
+	@status=0; \
+	  $(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	  $(MAKE) --no-print-directory settle-model || status=1; \
+	  $(MAKE) --no-print-directory clock-switch-settle BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	  $(MAKE) --no-print-directory flat-timing || status=1; \
+	  $(MAKE) --no-print-directory capture-timing || status=1; \
+	  $(MAKE) --no-print-directory check-case-eco || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory views-check || status=1; \
+	  $(MAKE) --no-print-directory notes-check || status=1; \
+	  $(MAKE) --no-print-directory antenna-strict-fails || status=1; \
+	  $(MAKE) --no-print-directory antenna-strict || status=1; \
+	  exit $$status
 
 # The sign-off runs of both levels on the present build, with the release
 # bars. The block's levels check reads the partition's run.
@@ -629,6 +637,9 @@ signoff-release: signoff-home signoff-runs
 clean:
 	rm -rf $(BUILD_ROOT)/*
 include checks.mk
+include notes.mk
 include views.mk
 include eco.mk
 include ci.mk
+include mutants.mk
+include proofs.mk

@@ -191,6 +191,97 @@ clock-switch: $(SWITCH_DIR)/switch_probes.svh $(foreach corner,$(filter-out none
 	@$(call switch_runs,$(SWITCH_DIR),$(BLOCK_NETLIST),$(SWITCH_CORNERS))
 
 # ----------------------------------------------------------------------------
+# Clock switch with late settling
+# ----------------------------------------------------------------------------
+
+# The mux's first stages run as tests/models/settle_dfrbpq.sv, which keeps
+# its setup and hold checks. clk_lr starts at every offset of one clk_lr
+# period, in steps shorter than the narrowest window. Offsets whose run hit
+# a window run again with further seeds.
+SETTLE_DIR      = $(CHECK_ROOT)/settle
+SETTLE_CORNERS ?= slow fast
+SETTLE_OFFSETS ?= 0:50:16000
+SETTLE_SEEDS   ?= 4
+SETTLE_JOBS    ?= 6
+SETTLE_TIMEOUT ?= 900
+SETTLE_STAGES   = 2
+SETTLE_MARGIN   = 600
+SETTLE_MODEL    = $(ROOT)/tests/models/settle_dfrbpq.sv
+
+$(SETTLE_DIR)/deneb_bfa.v: $(BLOCK_SIG) $(ROOT)/scripts/settle_stages.py $(ROOT)/scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 $(ROOT)/scripts/settle_stages.py --netlist $(BLOCK_NETLIST) --top deneb_bfa --models $(SCAN_MODELS) \
+	  --count $(SETTLE_STAGES) --model settle_dfrbpq --output $@ --stages $(SETTLE_DIR)/stages.txt
+
+# The block's SDF as for the clock switch, except that the settling stages
+# keep their setup and hold checks. A negative hold is raised to 0, because
+# the cell samples D at the edge, where silicon would keep the old value
+# for a change between the hold limit and the edge.
+$(SETTLE_DIR)/sdf/deneb_bfa_%.sdf: $(BLOCK_SIG) $(SETTLE_DIR)/deneb_bfa.v $(ROOT)/scripts/write_sdf.tcl \
+  $(ROOT)/scripts/sdf_async_stages.py
+	@mkdir -p $(@D)
+	SDF_LIBS="$(CELL_LIB_$*) $(SRAM_LIB_$*)" ODB=$(BLOCK_ODB) SPEF=$(BLOCK_SPEF) PLATFORM_RC=$(PLATFORM_RC) SDF=$@.raw \
+	  $(CHECK_SESSION) $(ROOT)/scripts/write_sdf.tcl > $@.log 2>&1
+	python3 $(ROOT)/scripts/sdf_async_stages.py $@.raw $@ --min 25 --settle $(SETTLE_DIR)/stages.txt \
+	  --settle-cell settle_dfrbpq --settle-margin $(SETTLE_MARGIN) >> $@.log
+	@rm -f $@.raw
+	python3 $(ROOT)/scripts/sdf_missing.py --sdf $@ --netlist $(BLOCK_NETLIST) --top deneb_bfa > $@.missing
+
+# Every corner and offset, then the annotation check of every log.
+# $(1): work folder, $(2): block netlist, $(3): stage list
+settle_runs = mkdir -p $(1); \
+  printf '%s\n' $(SIM_KIT_MODELS) $(SETTLE_MODEL) $(PART_NETLIST) $(2) $(ROOT)/tb/clock_switch_tb.sv > $(1)/files.f; \
+  status=0; \
+  python3 $(ROOT)/scripts/settle_sweep.py --offsets $(SETTLE_OFFSETS) --seeds $(SETTLE_SEEDS) --stages $(3) \
+    --jobs $(SETTLE_JOBS) --timeout $(SETTLE_TIMEOUT) --work $(1)/runs --report $(1)/report.txt \
+    $(foreach corner,$(SETTLE_CORNERS),--run $(corner) '$(call NETSIM_RUN,$(1)/files.f,clock_switch_tb,$(corner),\
+      +incdir+$(SWITCH_DIR) +offset_ps={offset} +settle_seed={seed} +settle_margin_ps=$(SETTLE_MARGIN) \
+      +sdf=$(SETTLE_DIR)/sdf/deneb_bfa_$(corner).sdf +sdf_partition=$(CHECK_ROOT)/sdf/tone_chan_$(corner).sdf)') \
+    || status=1; \
+  for corner in $(SETTLE_CORNERS); do \
+    annotations="$(SETTLE_DIR)/sdf/deneb_bfa_$$corner.sdf:1 $(CHECK_ROOT)/sdf/tone_chan_$$corner.sdf:4"; \
+    for log in $(1)/runs/$${corner}_*.log; do \
+      ( $(call NETSIM_SDF_CHECK,$$log,$$annotations) ) || status=1; done; done; \
+  [ $$status -eq 0 ]
+
+settle_inputs = $(SWITCH_DIR)/switch_probes.svh $(SETTLE_MODEL) $(ROOT)/scripts/settle_sweep.py \
+  $(foreach corner,$(SETTLE_CORNERS),$(SETTLE_DIR)/sdf/deneb_bfa_$(corner).sdf $(CHECK_ROOT)/sdf/tone_chan_$(corner).sdf)
+
+# The model beside the kit cell, with the same SDF, through data changes
+# at every ps from 0.5 ns before the edge to 0.5 ns after it
+SETTLE_MODEL_DIR = $(SETTLE_DIR)/model
+settle_model_run = printf '%s\n' $(SIM_KIT_MODELS) $(SETTLE_MODEL) $(ROOT)/tests/benches/settle_dfrbpq_tb.sv \
+    > $(SETTLE_MODEL_DIR)/files.f; \
+  status=0; $(call NETSIM_RUN,$(SETTLE_MODEL_DIR)/files.f,settle_dfrbpq_tb,typ,\
+    +sdf=$(ROOT)/tests/benches/settle_dfrbpq_tb.sdf +settle_seed=1 +settle_margin_ps=$(1)) > $(2) 2>&1 || status=$$?
+
+.PHONY: settle-model settle-model-fails
+settle-model: private CHECK_THREADS = 1
+settle-model:
+	@mkdir -p $(SETTLE_MODEL_DIR)
+	@$(call settle_model_run,$(SETTLE_MARGIN),$(SETTLE_MODEL_DIR)/model.log); \
+	  grep '^SETTLE MODEL' $(SETTLE_MODEL_DIR)/model.log | tail -3; \
+	  $(call NETSIM_PASSED,$(SETTLE_MODEL_DIR)/model.log,SETTLE MODEL PASS) || { echo "settle-model: failed"; exit 1; }
+
+# Resolutions allowed up to the next edge, which the bench must catch
+settle-model-fails: private CHECK_THREADS = 1
+settle-model-fails:
+	@mkdir -p $(SETTLE_MODEL_DIR)
+	@$(call settle_model_run,0,$(SETTLE_MODEL_DIR)/margin_0.log); \
+	  if $(call NETSIM_PASSED,$(SETTLE_MODEL_DIR)/margin_0.log,SETTLE MODEL PASS) || \
+	      ! grep -q '^SETTLE MODEL edge .* resolved .* before the next' $(SETTLE_MODEL_DIR)/margin_0.log; then \
+	    tail -3 $(SETTLE_MODEL_DIR)/margin_0.log; echo "settle-model-fails: the late resolution was not caught"; exit 1; fi; \
+	  grep -m2 '^SETTLE MODEL edge' $(SETTLE_MODEL_DIR)/margin_0.log; \
+	  echo "settle-model-fails: the late resolution was caught as expected"
+
+# Each simulation takes one thread, and the timing sessions that make the
+# SDF keep theirs.
+.PHONY: clock-switch-settle
+clock-switch-settle: private CHECK_THREADS = 1
+clock-switch-settle: $(SETTLE_DIR)/deneb_bfa.v $(settle_inputs)
+	@$(call settle_runs,$(SETTLE_DIR),$(SETTLE_DIR)/deneb_bfa.v,$(SETTLE_DIR)/stages.txt)
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
@@ -302,6 +393,54 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_summary,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
+# Capture timing
+# ----------------------------------------------------------------------------
+
+# The flat block of the flat timing above, in the scan capture cycle at
+# every corner, with constraints that no flow step reads. The endpoints
+# that the capture leaves unconstrained on purpose are listed in
+# CAPTURE_EXPECTED, and a longer list fails.
+CAPTURE_DIR      ?= $(BUILD_ROOT)/checks-capture
+CAPTURE_SDC       = $(ROOT)/constraints/deneb_bfa_capture.sdc
+CAPTURE_CORNERS   = slow typ fast
+CAPTURE_EXPECTED  = $(ROOT)/tests/capture/unconstrained.txt
+CAPTURE_SCRIPTS   = $(ROOT)/scripts/capture_timing.tcl $(ROOT)/scripts/flat_timing.tcl $(TOOL_SDC_MESSAGES)
+CAPTURE_CHECK     = python3 $(ROOT)/scripts/check_capture_timing.py
+
+# A signature of the netlists and of the corner's parasitics stands for
+# the layout's files, which are never made here.
+$(CAPTURE_DIR)/sig/%.sig: check-inputs-changed
+	@mkdir -p $(@D)
+	@sha256sum $(FLAT_NETLISTS) $(call flat_spef,deneb_bfa,$*) $(call flat_spef,tone_chan,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(1): corner, $(2): folder, $(3): netlists
+define capture_run
+	@mkdir -p $(2)
+	FLAT_LIBS="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" FLAT_NETLISTS="$(3)" FLAT_TOP=deneb_bfa \
+	FLAT_MODE=capture FLAT_CORNER=$(1) FLAT_SDC=$(CAPTURE_SDC) FLAT_SPEF=$(call flat_spef,deneb_bfa,$(1)) \
+	FLAT_PARTITION_SPEF="$(foreach partition,$(PARTITIONS),$(partition) $(call flat_spef,tone_chan,$(1)))" \
+	FLAT_SUMMARY=$(2)/$(1).txt FLAT_PATHS=$(2)/$(1).paths \
+	CAPTURE_SUMMARY=$(2)/$(1).capture CAPTURE_UNCONSTRAINED=$(2)/$(1).unconstrained \
+	  $(CHECK_SESSION) $(ROOT)/scripts/capture_timing.tcl > $(2)/$(1).log 2>&1 || { tail -5 $(2)/$(1).log; exit 1; }
+endef
+
+# The capture summary is written last, so it stands for the corner's run.
+# $(1): corner
+define capture_corner
+$(CAPTURE_DIR)/$(1).capture: $(CAPTURE_DIR)/sig/$(1).sig $(CAPTURE_SDC) $(CAPTURE_SCRIPTS)
+	$$(call capture_run,$(1),$(CAPTURE_DIR),$(FLAT_NETLISTS))
+endef
+
+$(foreach corner,$(CAPTURE_CORNERS),$(eval $(call capture_corner,$(corner))))
+
+.PHONY: capture-timing
+capture-timing: $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/$(corner).capture) \
+  $(ROOT)/scripts/check_capture_timing.py $(ROOT)/scripts/check_flat_timing.py $(CAPTURE_EXPECTED)
+	$(CAPTURE_CHECK) $(CAPTURE_DIR) --baseline $(CAPTURE_EXPECTED) --report $(CAPTURE_DIR)/report.txt \
+	  --label "capture timing, $(MEMORY), parasitics: $(FLAT_PARASITICS)"
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -309,7 +448,8 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 CASE_DIR = $(CHECK_ROOT)/cases
 
 check-netlist-cases: scan-shift-fails clock-switch-fails clock-report-fails flat-timing-fails flat-port-fails \
-                     sdf-stages-fails views-check-fails antenna-strict-fails
+                     clock-switch-settle-fails settle-model-fails \
+                     capture-timing-fails sdf-stages-fails views-check-fails antenna-strict-fails notes-check-fails
 
 # One partition flop held out of shift by its scan enable. The edit leaves
 # the stitching as it is, so the chains traced from the unchanged netlist
@@ -349,6 +489,33 @@ $(foreach case,$(SWITCH_CASES),clock-switch-fails-$(case)): clock-switch-fails-%
 	    cat $(CASE_DIR)/switch_$*/summary.log; echo "clock-switch-fails: $* was not caught"; exit 1; fi; \
 	  grep -m2 '$(switch_expect_$*)' $$log; \
 	  echo "clock-switch-fails: $* was caught as expected"
+
+# The clk_hr enable fed from the first stage of its synchronizer, so that a
+# late settling reaches the mux. The slow corner runs over one clk_hr
+# period with one seed, and at least one run must fail on a switch.
+SETTLE_CASE_DIR = $(CASE_DIR)/settle
+
+.PHONY: clock-switch-settle-fails
+clock-switch-settle-fails: private CHECK_THREADS = 1
+clock-switch-settle-fails: SETTLE_CORNERS = slow
+clock-switch-settle-fails: SETTLE_OFFSETS = 0:50:8680
+clock-switch-settle-fails: SETTLE_SEEDS = 1
+clock-switch-settle-fails: $(SWITCH_DIR)/switch_probes.svh $(SETTLE_MODEL) $(ROOT)/scripts/settle_sweep.py \
+  $(SETTLE_DIR)/sdf/deneb_bfa_slow.sdf $(CHECK_ROOT)/sdf/tone_chan_slow.sdf \
+  $(ROOT)/tests/cases/deneb_bfa_sync_hr_bypass.sed $(ROOT)/scripts/settle_stages.py
+	@mkdir -p $(SETTLE_CASE_DIR)
+	sed -f $(ROOT)/tests/cases/deneb_bfa_sync_hr_bypass.sed $(BLOCK_NETLIST) > $(SETTLE_CASE_DIR)/bypass.v
+	@sed -n '/\\u_clkmux\/en_hr\$$_DFF_N_ /,/;/p' $(SETTLE_CASE_DIR)/bypass.v | grep -q '\.D(\\u_clkmux/u_sync_hr/stage\[0\] )' \
+	  || { echo "clock-switch-settle-fails: the edit matched nothing"; exit 1; }
+	python3 $(ROOT)/scripts/settle_stages.py --netlist $(SETTLE_CASE_DIR)/bypass.v --top deneb_bfa --models $(SCAN_MODELS) \
+	  --count $(SETTLE_STAGES) --model settle_dfrbpq --output $(SETTLE_CASE_DIR)/deneb_bfa.v \
+	  --stages $(SETTLE_CASE_DIR)/stages.txt
+	@report=$(SETTLE_CASE_DIR)/report.txt; \
+	  if ( $(call settle_runs,$(SETTLE_CASE_DIR),$(SETTLE_CASE_DIR)/deneb_bfa.v,$(SETTLE_CASE_DIR)/stages.txt) ) \
+	      > $(SETTLE_CASE_DIR)/summary.log 2>&1 || ! grep -q '^FAIL slow offset .*: SWITCH' $$report; then \
+	    cat $(SETTLE_CASE_DIR)/summary.log; echo "clock-switch-settle-fails: the bypassed stage was not caught"; exit 1; fi; \
+	  grep -m3 '^FAIL slow offset .*: SWITCH' $$report; grep -c '^FAIL slow offset' $$report | sed 's/$$/ runs failed/'; \
+	  echo "clock-switch-settle-fails: the bypassed stage was caught as expected"
 
 # One clock leaf of the partition loaded with 0.5 pF
 clock_top_tone_chan_case      = tone_chan
@@ -408,6 +575,41 @@ flat-port-fails: $(FLAT_PORT_CASE_DIR)/deneb_bfa.v $(FLAT_DIR)/sig/fast.sig $(RO
 	    cat $$report; echo "flat-port-fails: the short scan_in path was not caught"; exit 1; fi; \
 	  grep -m1 '^FAIL shift/fast: port hold scan_in\[17\]' $$report; \
 	  echo "flat-port-fails: the short scan_in path was caught as expected"
+
+# Every hold delay cell of the block swapped for a plain buffer, timed in
+# the capture cycle at the fast corner. The check itself must also fail a
+# missing corner, a summary line that it cannot read and one unconstrained
+# endpoint more than expected, each made from the good run's files.
+CAPTURE_CASE_DIR = $(CAPTURE_DIR)/cases
+CAPTURE_CASES    = hold_cells missing_corner unparsed_line grown
+
+CAPTURE_CASE_NETLISTS = $(BUILD_ROOT)/tone_chan/netlist/timing/6_final.v $(CAPTURE_CASE_DIR)/hold_cells/deneb_bfa.v
+capture_files = $(foreach corner,$(1),$(foreach kind,txt capture unconstrained,$(CAPTURE_DIR)/$(corner).$(kind)))
+
+# $(1): case, $(2): options of the check, $(3): expected failure
+capture_expect = report=$(CAPTURE_CASE_DIR)/$(1)/report.txt; \
+  if $(CAPTURE_CHECK) $(CAPTURE_CASE_DIR)/$(1) --report $$report $(2) > /dev/null || ! grep -q '$(3)' $$report; then \
+    cat $$report; echo "capture-timing-fails: $(1) was not caught"; exit 1; fi; \
+  grep -m1 '$(3)' $$report; echo "capture-timing-fails: $(1) was caught as expected"
+
+.PHONY: capture-timing-fails
+capture-timing-fails: $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/$(corner).capture) $(CAPTURE_EXPECTED) \
+  $(ROOT)/tests/cases/deneb_bfa_hold_cells.sed $(ROOT)/scripts/check_capture_timing.py
+	@rm -rf $(CAPTURE_CASE_DIR) && mkdir -p $(foreach case,$(CAPTURE_CASES),$(CAPTURE_CASE_DIR)/$(case))
+	sed -f $(ROOT)/tests/cases/deneb_bfa_hold_cells.sed $(BUILD_ROOT)/deneb_bfa/netlist/timing/6_final.v \
+	  > $(CAPTURE_CASE_DIR)/hold_cells/deneb_bfa.v
+	@if cmp -s $(BUILD_ROOT)/deneb_bfa/netlist/timing/6_final.v $(CAPTURE_CASE_DIR)/hold_cells/deneb_bfa.v; then \
+	  echo "capture-timing-fails: the hold cell edit matched nothing"; exit 1; fi
+	$(call capture_run,fast,$(CAPTURE_CASE_DIR)/hold_cells,$(CAPTURE_CASE_NETLISTS))
+	@$(call capture_expect,hold_cells,--corners fast --baseline $(CAPTURE_EXPECTED),^FAIL capture/fast: hold worst -)
+	@ln -s $(call capture_files,slow typ) $(CAPTURE_CASE_DIR)/missing_corner/
+	@$(call capture_expect,missing_corner,--baseline $(CAPTURE_EXPECTED),^FAIL .*/fast.txt: missing)
+	@ln -s $(call capture_files,typ fast) $(filter-out %.capture,$(call capture_files,slow)) $(CAPTURE_CASE_DIR)/unparsed_line/
+	@sed '$$i unconstrained endpoints 8' $(CAPTURE_DIR)/slow.capture > $(CAPTURE_CASE_DIR)/unparsed_line/slow.capture
+	@$(call capture_expect,unparsed_line,--baseline $(CAPTURE_EXPECTED),^FAIL .*/slow.capture: unparsed line)
+	@ln -s $(call capture_files,$(CAPTURE_CORNERS)) $(CAPTURE_CASE_DIR)/grown/
+	@grep -v '^#' $(CAPTURE_EXPECTED) | grep . | sed '$$d' > $(CAPTURE_CASE_DIR)/grown/expected.txt
+	@$(call capture_expect,grown,--baseline $(CAPTURE_CASE_DIR)/grown/expected.txt,^FAIL capture/slow: [0-9]* unconstrained endpoints)
 
 # The partition has no synchronizer, so the block's count of first stages
 # must stop the SDF filter there.

@@ -6,7 +6,7 @@
 CI_OUT = $(BUILD_ROOT)/ci
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow tone_chan-check ci-early xcheck xcheck-fails ci-option
+ci: ci-model ci-function ci-flow tone_chan-check ci-early xcheck xcheck-fails ci-mutants ci-apply-reset-lr ci-proofs ci-option
 
 # Reference model self-checks
 ci-model:
@@ -24,9 +24,42 @@ ci-early: $(BUILD_ROOT)/tone_chan/place/tone_chan.def $(BUILD_ROOT)/deneb_bfa/sy
 	signoff run $(SIGNOFF_CONFIG_tone_chan) --early $(BUILD_ROOT)/tone_chan/place/tone_chan.def --out $(CI_OUT)/tone_chan-early
 	signoff run $(SIGNOFF_CONFIG_deneb_bfa) --early $(BUILD_ROOT)/deneb_bfa/synth/deneb_bfa.v --out $(CI_OUT)/deneb_bfa-early
 
+# The partition's gate timing and upper-SRAM benches, each on the unchanged
+# RTL and on every planted mutant of the build, and the run that a
+# surviving patch must fail
+.PHONY: ci-mutants
+ci-mutants:
+	$(MAKE) --no-print-directory mutants mutants-fails
+
+# Ring resets against an apply in mode lr, on the build's RTL and on a copy
+# that loads the working configuration from the held one. The copy must
+# pass the round at -1 cycle and fail from the round at 0.
+LR_RESET_DIR     = $(CI_OUT)/apply_reset_lr
+LR_RESET_BAD_RTL = $(filter-out %/bfa_ring.sv,$(RTL_SOURCES)) $(LR_RESET_DIR)/bad/bfa_ring.sv
+LR_RESET_PIN0    = $(shell grep -m1 'pin +0 cycles' $(ROOT)/tests/cases/apply_reset_lr.ops.hex | sed 's|.*// *\([0-9]*\) .*|\1|')
+
+.PHONY: ci-apply-reset-lr
+ci-apply-reset-lr:
+	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(LR_RESET_DIR)/good BENCH_ARGS=+test=apply_reset_lr
+	@mkdir -p $(LR_RESET_DIR)/bad
+	patch -s -o $(LR_RESET_DIR)/bad/bfa_ring.sv $(ROOT)/rtl/bfa_ring.sv $(ROOT)/tests/cases/ring_work_from_held.patch
+	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(LR_RESET_DIR)/bad BENCH_ARGS=+test=apply_reset_lr \
+	  BENCH_RTL="$(LR_RESET_BAD_RTL)" BENCH_EXPECT=fail
+	@first=$$(sed -n 's/^ERROR apply_reset_lr step \([0-9]*\) .*/\1/p' $(LR_RESET_DIR)/bad/run.log | head -1); \
+	  if [ -z "$(LR_RESET_PIN0)" ] || [ -z "$$first" ] || [ $$first -le $(LR_RESET_PIN0) ]; then \
+	    echo "apply_reset_lr: the changed ring failed at step '$$first', not after the reset at 0 (step $(LR_RESET_PIN0))"; exit 1; fi; \
+	  echo "apply_reset_lr: the changed ring fails first at step $$first, after the reset at 0 (step $(LR_RESET_PIN0))"
+
+# The block's surviving mutant proved equivalent, and a changed flag that
+# the same proof must tell apart
+.PHONY: ci-proofs
+ci-proofs:
+	$(MAKE) --no-print-directory mutant-proof mutant-proof-fails
+
 # The 1024x32 memory option: its testbench, coverage and mutants, the
-# early checks of its partition and block, its partition's floorplan check
-# and the four-state check
+# early checks of its partition and block, its partition's floorplan check,
+# the four-state check, its planted mutants, the ring resets in mode lr
+# and the block mutant's proof
 .PHONY: ci-option
 ci-option:
-	$(MAKE) --no-print-directory MEMORY=1024x32 ci-function ci-early tone_chan-check xcheck
+	$(MAKE) --no-print-directory MEMORY=1024x32 ci-function ci-early tone_chan-check xcheck mutants ci-apply-reset-lr ci-proofs

@@ -116,6 +116,18 @@ plusargs = ["+test=workload", "+test=lr_switch", "+test=averages", "+test=length
             "+test=overflow", "+test=resets", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
             "+test=early", "+test=update_mid", "+test=stalls", "+test=test_mode"]
 
+# The partition's testbench never builds a sum above 2^28 in the upper three
+# SRAMs, so this bench drives averages there up to saturation.
+[[extra_bench]]
+top = "tone_chan_upper_sums_tb"
+files = ["tests/benches/tone_chan_upper_sums_tb.sv"]
+
+# No other bench sends a beat outside the trace window, which is the only
+# way to see at the ports in which cycle the clock gate closes.
+[[extra_bench]]
+top = "tone_chan_gate_timing_tb"
+files = ["tests/benches/tone_chan_gate_timing_tb.sv"]
+
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------

@@ -1709,6 +1709,50 @@ def run_apply_reset(case):
     return case
 
 
+def run_apply_reset_lr():
+    case = Case("apply_reset_lr", watchdog_us=1200)
+    single = base_config(64, mode_lr=1)
+    moved = base_config(64, mode_lr=1, kp_shift=1, start_est=0x9000)
+    profile = wave_profile(0x8000, 0x3000, 50)
+    case.ring(write=single, capture=True, update=True, status=case.status_now(), note="to lr")
+    case.wait_switch()
+    case.source(SOURCE_LR)
+    case.ring(write=single, capture=True, status=case.status_now(), note="running on clk_lr")
+    case.play(fiber_trace(single, profile, 1800), "trace on clk_lr that primes the loop")
+    case.wait_adc()
+    case.expect(note="primed on clk_lr")
+    case.drain()
+
+    # Both configurations stay in lr, so no round switches the clock. The
+    # ring reset returns the held configuration to hr, which is never sent.
+    in_use = single
+    for index, offset in enumerate((-1, 0, 1)):
+        sent = moved if in_use is single else single
+        in_use = ring_reset_round(case, in_use, sent, offset, profile, 1810 + 2 * index)
+    return case
+
+
+def run_long_pairs():
+    case = Case("long_pairs", watchdog_us=600)
+
+    # Every position starts in pair 0, and each trace at 0xC000 moves its
+    # estimate up by at most one pair, since the table spans one pair and
+    # only the integrator carries the estimate past tone_pos2. The loop's
+    # SRAMs above position 511 then hold all three pairs.
+    config = base_config(2048, kp_shift=0, ki_shift=2, start_est=0x1000)
+    case.ring(write=config, capture=True, update=True, status=case.status_now(),
+              note="2048 positions from pair 0")
+    case.settle()
+    case.play(fiber_trace(config, 0x2800, 440), "2048-position trace in pair 0")
+    for trace in range(1, 4):
+        case.play(fiber_trace(config, 0xC000, 440 + trace), f"2048-position trace {trace} at 0xC000")
+    case.wait_adc()
+    case.expect(note="pairs 0 to 2 at every position")
+    case.drain()
+    case.ring(write=config, capture=True, status=case.status_now(), note="final status")
+    return case
+
+
 def run_tone_off_test_mode():
     case = Case("tone_off_test_mode", watchdog_us=0)
     run_tone_off(case)
@@ -1726,7 +1770,8 @@ def run_overflow_frozen():
 
 RUNS = [run_workload, run_lr_switch, run_averages, run_lengths, run_tone_off, run_overflow,
         run_resets, run_reset_min, run_early, run_update_mid, run_stalls, run_test_mode,
-        run_freeze, run_tone_off_test_mode, run_overflow_frozen]
+        run_freeze, run_tone_off_test_mode, run_overflow_frozen, run_apply_reset_lr,
+        run_long_pairs]
 
 
 def main():

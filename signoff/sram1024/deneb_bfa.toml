@@ -19,6 +19,19 @@ name = "deneb_bfa-sram1024"
 extra_rules = false
 
 # ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+
+# The block testbench's checks cannot see an extra read of a loop SRAM,
+# which changes only the SRAM's enables and its power. The workload run is
+# repeated with a monitor at every SRAM that fails when reads run ahead of
+# writes.
+[[extra_bench]]
+top = "deneb_bfa_tb"
+files = ["tb/deneb_bfa_tb.sv", "tests/monitors/sram1024/sram_reads_monitor.sv"]
+plusargs = ["+test=workload"]
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 

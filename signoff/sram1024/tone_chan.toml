@@ -123,6 +123,12 @@ plusargs = ["+test=workload", "+test=lr_switch", "+test=averages", "+test=length
 top = "tone_chan_upper_bank_sums_tb"
 files = ["tests/benches/sram1024/tone_chan_upper_bank_sums_tb.sv"]
 
+# No other bench sends a beat outside the trace window, which is the only
+# way to see at the ports in which cycle the clock gate closes.
+[[extra_bench]]
+top = "tone_chan_gate_timing_tb"
+files = ["tests/benches/tone_chan_gate_timing_tb.sv"]
+
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
