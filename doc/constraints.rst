@@ -18,7 +18,8 @@ constraint file, ``constraints/deneb_bfa.sdc`` and
 clocks, environment, port budgets and crossing bounds, and differ only in the
 source and period of ``clk_core``, the period of ``clk_sys``, the case
 analysis and the ADC budget. One file per level keeps these common parts
-from drifting apart.
+from drifting apart. The capture cycle of the scan test has a file of its
+own, which no flow step reads (section 9).
 
 The variable ``TIMING_MODE`` (``hr``, ``lr`` or ``shift``) selects the mode.
 Sign-off sets it in each ``[[mode]]`` entry, and the flow sets it in its
@@ -325,8 +326,110 @@ failed one item, because the ``clk_sys`` scan chain leaves through
 This is a fault of the chain order, not of the constraints. With the chains
 stitched, ``shift`` only shifts and is not searched.
 
-9 Not covered
-=============
+9 Capture cycle
+===============
+
+9.1 Held pins
+-------------
+
+A capture cycle of the scan test is timed apart from the three modes, with
+constraints of its own in ``constraints/deneb_bfa_capture.sdc``. Neither
+the flow nor sign-off reads that file, so it changes no layout. The
+project's capture timing reads it (*Deneb-BFA Netlist Verification*,
+section 2.12).
+
+In a capture cycle ``test_mode`` is high and ``scan_en`` is low, so every
+scan flop takes its functional input. The test mux passes ``scan_clk`` as
+``clk_core``, each reset synchronizer passes its pin through, the
+partitions' clock gates are open and the top's gates of the ring and the
+result FIFO follow their enables (*Deneb-BFA Specification*, section 11.2).
+The pins are held as the table gives.
+
+==================================  ===========================  ====================================
+Pins                                Capture cycle                Constraint
+==================================  ===========================  ====================================
+``test_mode``                       high                         case analysis 1
+``scan_en``                         low                          case analysis 0
+``core/sys/ring_rst_n``             high                         case analysis 1
+``clk_hr``, ``clk_lr``              low                          case analysis 0
+``scan_clk``                        one pulse in group 1         clock of 40 ns, ``clk_core`` behind
+                                                                 the test mux
+``clk_sys``, ``ring_clk``           one pulse each in group 2    clocks of 40 ns
+other inputs and outputs            driven and strobed           the budgets of ``shift`` (section 4)
+==================================  ===========================  ====================================
+
+The six registers of ``clk_hr`` and ``clk_lr`` are on no chain and never
+clock in the test. Their data pins and those of the first stages of the
+two running-source synchronizers, whose only data comes from the held
+enables, are the eight endpoints that the capture leaves untimed. They are
+listed in ``tests/capture/unconstrained.txt``.
+
+9.2 Capture groups
+------------------
+
+Each capture cycle pulses one group of clocks once and holds the other
+group low. Group 1 is ``scan_clk`` alone, and group 2 is ``clk_sys`` with
+``ring_clk``. A capture pulse comes at least one period (40 ns) after the
+last shift edge of every clock, and the next shift edge at least one
+period after the pulse. Data that crosses from one group to the other is
+therefore launched at the last shift edge and stays steady through the
+other group's capture pulse.
+
+``scan_clk`` pulses alone because the tree of ``clk_core`` starts behind
+the test mux and reaches the block's registers long after the trees of
+``clk_sys`` and ``ring_clk``. The table gives the mean arrivals at the
+block's own registers at the slow corner, and the hold that the crossings
+into ``clk_core`` would have if both groups pulsed together, from runs N36
+and N37 (*Deneb-BFA Netlist Verification*, section 4).
+
+=========  ============  ===========  ============  =======================  ========================
+Build      ``clk_core``  ``clk_sys``  ``ring_clk``  ``clk_sys`` to core      ``ring_clk`` to core
+=========  ============  ===========  ============  =======================  ========================
+512x32     5.844 ns      0.361 ns     1.552 ns      -5.173 ns, 5 endpoints   -4.340 ns, 707 endpoints
+1024x32    7.932 ns      0.483 ns     1.599 ns      -7.315 ns, 5 endpoints   -6.453 ns, 707 endpoints
+=========  ============  ===========  ============  =======================  ========================
+
+In the 512x32 build the five are the first stages of the read-pointer
+synchronizers of the result FIFO, and the 707 are 705 bits of the staging
+copy of the configuration and the first stages of the ring's update
+request and status acknowledge synchronizers. ``clk_sys`` and ``ring_clk``
+share no path, so they pulse together.
+
+``scan_en`` changes at the clocks' falling edge, 20 ns after the rising
+edge at the pins, once after the last shift pulse and once before the next
+shift pulse. Capture timing frees it and times it from that edge to every
+scan flop and clock gate, with setup at the following pulse and hold at
+the pulse before. In both builds and at every corner it may change from
+6.65 to 35.50 ns after the rising edge. Both ends are those of the
+1024x32 build at the slow corner (run N37).
+
+9.3 Crossings
+-------------
+
+The crossings are timed as the table gives. Setup between the groups is
+timed at one period, the least time from the last shift edge to the other
+group's capture pulse, so the 8.0 ns bounds of the modes are not needed.
+
+=========================  =========================  ==========  ======  ==========================================
+From                       To                         Setup       Hold    Reason
+=========================  =========================  ==========  ======  ==========================================
+each clock                 the same clock             one period  timed   single-cycle paths of the capture pulse
+``clk_core``               ``clk_sys``, ``ring_clk``  one period  false   the groups never pulse in one cycle
+``clk_sys``, ``ring_clk``  ``clk_core``               one period  false   the groups never pulse in one cycle
+``clk_sys``                ``ring_clk``, both ways    one period  timed   group 2 pulses together (no path found)
+``clk_hr``, ``clk_lr``     any                        none        none    clocks held low through the test
+=========================  =========================  ==========  ======  ==========================================
+
+9.4 Exceptions
+--------------
+
+The capture constraints carry the case analysis of section 9.1 and the
+four hold false paths of section 9.3, each with its reason in the file.
+There is no multicycle path, no setup exception and no clock group. The
+port budgets, derates, driving cell and loads are those of mode ``shift``.
+
+10 Not covered
+==============
 
 The following are not judged by these constraints or the runs above.
 
@@ -339,3 +442,8 @@ The following are not judged by these constraints or the runs above.
   by the project's flat timing (*Deneb-BFA Netlist Verification*, section
   2.4), in every mode and corner.
 * Slack. The early runs use ideal clocks and no parasitics.
+* A capture cycle other than that of section 9.2: more than one pulse of a
+  group, both groups in one cycle, or a pulse at the functional period.
+* The tester's skew between ``clk_sys`` and ``ring_clk``, which share no
+  path, and a change of ``scan_en`` at another time than the clocks'
+  falling edge.

@@ -285,6 +285,15 @@ the other configuration would give. The generator raises an error wherever
 the model's results break one of these rules, and each rule was seen to
 raise on a model changed to break it.
 
+The run ``apply_reset_lr`` places the same three offsets in mode ``lr``,
+where ``clk_core`` runs on ``clk_lr``. Its configurations both select
+``lr`` and differ in ``kp_shift`` and ``start_est``, so no round switches
+the clock. The cycles of the apply and of the ring-reset synchronizer are
+counted on ``clk_lr``, and the results at each offset are those of the
+table above. The run is not among the twelve that sign-off's bench takes.
+``make ci-apply-reset-lr`` plays it with the block testbench on the build's
+RTL, where it must pass, and on the changed ring described below.
+
 Two changed copies of the RTL were run as bad inputs, and each run failed
 where release 1.1's RTL and release 2.0's both pass. With the held flag of ``fll_pi`` taken as the
 exclusive OR of the hold rule and the freeze, so that a frozen update whose
@@ -293,7 +302,17 @@ trace with tone 2 off, and ``freeze`` still passes. With the working
 configuration loaded from the ring's held configuration without the
 staging copy, and that copy returned to its defaults at once by a ring
 reset, ``tone_off_test_mode`` fails at offsets 0 and +1, and ``test_mode``
-still passes.
+still passes. The same copy (``tests/cases/ring_work_from_held.patch``)
+passes the round of ``apply_reset_lr`` at -1 and fails from the round at 0,
+where the trace after the reset gives none of its 64 results. The defaults
+that the working configuration takes there select ``hr``, so the clock also
+returns to ``clk_hr``. The round at +1 fails as well, but it runs after
+that switch. A case with the round at +1 alone, generated and played by
+hand and not kept, passed on the RTL and failed on the changed copy at the
+trace after the reset.
+``make ci-apply-reset-lr`` requires the first error after the
+ring reset at 0, which both builds gave at step 45, eight operations after
+the reset.
 
 2.9 Limits
 ----------
@@ -315,8 +334,295 @@ skew across the block           at most 0.8 ns                              slow
 skew in each partition          at most 0.5 ns                              slow, fast
 port-path registers             within 0.25 ns of their clock's mean        slow, fast
 setup and hold, flat            at least 0 ns between registers             slow, typical, fast
+setup and hold, capture         at least 0 ns, port paths and ``scan_en``   slow, typical, fast
+                                included
+unconstrained, capture          at most the eight endpoints listed          slow, typical, fast
 slack from the hand-off views   within 0.174 ns of the block's sign-off     slow, typical, fast
+late settling, window hits      at least one at each settling stage         slow, fast
 ==============================  ==========================================  ===================
+
+2.10 Clock switch with late settling
+------------------------------------
+
+The clock switch of section 2.2 is run again with the first stages of the
+mux's two synchronizers replaced by a model that can settle late. They are
+found in the block netlist as the registers clocked from ``clk_hr`` or
+``clk_lr`` whose data comes from a register of another clock, which are
+``u_clkmux/u_sync_hr/stage[0]`` and ``u_clkmux/u_sync_lr/stage[0]``
+(``scripts/settle_stages.py``, which stops unless it finds exactly two).
+A copy of the netlist instantiates ``settle_dfrbpq``
+(``tests/models/settle_dfrbpq.sv``) in their place. The first stages of
+the running-source synchronizers, clocked by ``clk_core``, keep the kit
+cell.
+
+The model keeps its state in the kit's own table and has the kit cell's
+paths and timing checks, so it behaves as the kit cell outside its window.
+A data change inside the window is resolved by a random choice with equal
+weights, drawn from the seed, the stage's name and the times of the edge
+and of the data change. The output keeps the old value, takes the new value, or is
+unknown from the clock edge until it resolves to the old or the new value
+after a delay drawn up to the clock period less a margin of 600 ps. The
+unknown value reaches only the second stage, which samples it after it has
+resolved. Each hit and each data change with its phase to the capturing
+edge are written to the log.
+
+The window is that of the setup and hold checks that the layout's SDF
+gives the stage, which the block's SDF keeps for the two stages
+(``sdf_async_stages.py --settle``). A negative hold limit is raised to 0,
+because the simulated cell samples D at its clock edge, where silicon
+would keep the old value for a change between the hold limit and the
+edge. The window thus runs from the setup limit before the edge to the
+edge. The margin must cover the stage's clock-to-output delay, the wire
+to the second stage and the second stage's setup, which the SDF filter
+adds up for each stage and corner and stops on if they exceed it.
+
+The windows and margins of the release 4.0 layouts, as the SDF filter
+reported them, are given in the table in ns. The stage is a
+``sg13g2_dfrbpq_2`` in the 512x32 build and a ``sg13g2_dfrbpq_1`` in the
+1024x32 option.
+
+=======  ======  ==============  =============  ===============  ========
+Build    Corner  Stage           Window,        Hold limit,      Margin
+                                 rise / fall    rise / fall      needed
+=======  ======  ==============  =============  ===============  ========
+512x32   slow    ``u_sync_hr``   0.314 / 0.239  -0.211 / -0.105  0.490
+512x32   slow    ``u_sync_lr``   0.271 / 0.244  -0.173 / -0.109  0.483
+512x32   fast    ``u_sync_hr``   0.104 / 0.083  -0.067 / -0.035  0.198
+512x32   fast    ``u_sync_lr``   0.093 / 0.084  -0.058 / -0.036  0.196
+1024x32  slow    ``u_sync_hr``   0.410 / 0.399  -0.289 / -0.245  0.495
+1024x32  slow    ``u_sync_lr``   0.439 / 0.430  -0.311 / -0.269  0.482
+1024x32  fast    ``u_sync_hr``   0.164 / 0.161  -0.117 / -0.102  0.199
+1024x32  fast    ``u_sync_lr``   0.185 / 0.183  -0.134 / -0.120  0.194
+=======  ======  ==============  =============  ===============  ========
+
+In each switch one crossing is asynchronous. From ``clk_hr`` to ``clk_lr``
+the fall of ``en_hr``, timed from a ``clk_hr`` edge, enters
+``u_sync_lr``, and from ``clk_lr`` to ``clk_hr`` the fall of ``en_lr``
+enters ``u_sync_hr``. The core reset's return to ``clk_hr`` adds the
+reset of the select register into ``u_sync_lr``. The other crossing of a
+switch comes from the select register on the running source and has a
+fixed phase. A later start of ``clk_lr`` moves every asynchronous crossing
+by the same time against its capturing edge, as long as the switch's
+sequence of edges stays the same. ``clk_lr`` is therefore started at
+offsets from 0 to 15,950 ps in steps of 50 ps, one period of the slower
+source, so that each crossing passes through a whole period of its
+capturing clock. The step is shorter than the narrowest window (83 ps),
+so each such pass puts at least one run inside the window. The edges of the two
+sources repeat every 3,472 ns, and within that beat the phase of one
+source against the other steps by 40 ps. The ten switches of a run lie at
+different points of the beat, which places their crossings at different
+points of that grid, and the report gives the widest part of each
+capturing period that no crossing sampled.
+
+Every offset runs with seed 1. Every offset whose run hit a window runs
+again with seeds 2 to 4. Each run must meet the limits of section 2.2 and
+the annotation check, end with exit code 0 and the testbench's result and
+pass lines, and each settling stage must be hit at least once at each
+corner. The simulations take one thread each, six at a time.
+
+The model itself is run beside the kit cell with one SDF
+(``tests/benches/settle_dfrbpq_tb.sv``, 10 ns clock, 300 ps clock to
+output). The data changes once a cycle, at every picosecond from 0.5 ns
+before the clock edge to 0.5 ns after it and then at random times in the
+same span. The kit cell must turn unknown at exactly the edges where the
+model reports a hit, and the two outputs must be equal after every other
+edge. After a hit the model's output must hold the old or the new value
+0.2 ns before the next edge and must have resolved within the period less
+the margin, plus the clock-to-output delay. Each outcome must occur.
+
+2.11 Partition benches and SRAM bits
+------------------------------------
+
+Four stimuli on the RTL reach what the locked testbenches leave out
+(*Deneb-BFA Runs*, record of M1). ``tone_chan_gate_timing_tb`` finds the
+cycles in which the partition's clock gate opens and closes from the ports.
+It offers beats outside the trace window as probes, each the first
+position of a one-trace average so that its result names it, and holds
+``amp_valid`` and ``amp_data`` in every cycle to a model of the gate as
+*Deneb-BFA Specification*, section 6, gives it: open while ``seq_run`` is
+high and on the 12 edges after the last such edge, with the tone on, and
+on every edge in ``test_mode``. ``tone_chan_upper_sums_tb`` builds sums from 2^28
+to saturation in ``u_sum1`` to ``u_sum3`` of the 512x32 build, as
+``tone_chan_upper_bank_sums_tb`` does in the option's ``u_sum1``. The
+block case ``long_pairs`` walks every loop position through all three
+pairs. The gate timing bench is an extra bench of the partition's
+sign-off configurations of both builds, and the upper-sums bench of the
+512x32 build's.
+
+``fll_state_enables_tb`` drives the option's ``fll_state`` alone with
+random requests, closing words, idle cycles and write-backs over a trace
+length of 1,501, so that both loop SRAMs are used. In every cycle it holds
+``B_MEN`` and ``B_REN`` of each SRAM high exactly when a request that is
+not a closing word falls in its bank (position bit 10), and ``A_MEN`` and
+``A_WEN`` high exactly when a write-back does. At the end the reads seen
+at each ``B_REN`` must equal the state reads issued. This follows
+*Deneb-BFA Specification*, section 13.5, where an idle SRAM's enables are
+held low and the loop SRAMs read once for each update (4,096 reads for
+4,096 writes), and section 3.7, where a closing word carries no state. The
+bench also compares every stored word that comes out with the last word
+written to its position, and the start state below the primed length.
+
+In the option the block case ``workload`` also runs with
+``tests/monitors/sram1024/sram_reads_monitor.sv``, which binds a monitor to
+every 1024x32 SRAM and counts its reads and writes. Every read of a sum or
+a loop word is written back (*Deneb-BFA Specification*, sections 3.5 and
+3.6), so a monitor raises an error when its reads lead its writes by more
+than 32. One access can start in each cycle, and the latency is 27 cycles
+(section 13.1 of the specification). A second monitor bound to the
+bench raises an error at the end unless all 10 SRAM monitors were
+bound. This run is an extra bench of the option's block sign-off
+configuration and is not part of ``make mutants``. On the RTL it counted
+4,096 writes and no read at each partition's ``u_sum0``, 4,096 of each at
+``u_state0`` and none at the upper SRAMs, as section 13.5 of the
+specification has it.
+
+``make mutants`` applies each patch of ``tests/cases/mutants/<build>`` to
+a copy of the build's RTL, and in the option also the default build's
+patches of the sources that both builds share. It runs the gate timing
+bench, ``long_pairs``, the build's upper-sums bench and, in the option, the
+loop state bench in that order and stops a mutant at the first bench that
+fails. The target passes only when
+every bench passes on the unchanged RTL and every patch fails a bench, and
+it writes the kill table to ``mutants/run/kills.txt`` in the build's
+folder (``build`` or ``build/sram1024``). A run counts as failed on the
+simulator's error or fatal message or the bench's ``BENCH FAIL``. A patch that does not apply, a source that does not
+build, a run without a verdict or one that runs past its time-out stops
+the target as a check that could not run.
+
+``make sram-bits`` runs every run of both levels' sign-off configurations
+and ``long_pairs`` with ``tests/monitors/sram_bit_monitor.sv`` bound to
+each SRAM wrapper. For every SRAM, the partition's also over all four
+copies in the block, it lists the bits of the written word and of the
+word that a read returns that no run carried at 0, at 1, or at all. It
+fails where a run fails or prints no monitor line, and not on such a bit.
+
+2.12 Capture timing
+-------------------
+
+The flat block of section 2.4 is also timed in the capture cycle of the
+scan test, with the capture constraints (*Deneb-BFA Timing Constraints*,
+section 9), at the slow, typical and fast corners and with the sign-off
+runs' parasitics. The session reads the layout and writes the summary and
+the worst paths as flat timing does, and ``capture-timing`` judges them as
+flat timing judges each mode, port paths included. Its files go to
+``build/checks-capture``, and the option's to
+``build/sram1024/checks-capture``.
+
+The session adds three findings. The endpoints that ``check_setup``
+reports unconstrained are listed, and more of them than the eight of
+``tests/capture/unconstrained.txt`` fail. The worst setup and hold of each
+pair of capture clocks are reported as timed, beside the hold that the
+four pairs with a hold false path would have if both clocks pulsed
+together, which is not judged. Last, the case analysis on ``scan_en`` is
+taken off and the pin is timed from the clocks' falling edge, 20 ns after
+the rising edge at the pins, to every ``SCE`` pin and clock gate. It must
+meet setup at the following pulse and hold at the pulse before. A missing
+corner, a summary line that the check cannot read, a ``check_setup``
+report that the session cannot split and a crash of the session fail the
+check.
+
+2.13 Block mutant survivor
+--------------------------
+
+Sign-off's mutant check of the block leaves ``u_adc_in.seq_last_trace``
+without its reset alive in both builds (survivor 11 of the present draw).
+The four flags are read only inside the partitions, where each rides with
+its beat through ``in_last_trace``, the position tag and the accumulator's
+stages and is used only with that beat's valid flag. Every valid flag on
+that path is reset, so a flag left from before a core reset is never used.
+No testbench can therefore catch the mutant, and it is proved equivalent
+instead.
+
+The proofs run on the unit ``tests/proofs/adc_in_partitions.sv``, which
+holds ``u_adc_in`` and the four partitions of the build with scan held off
+inside. Its other inputs, the distribution flags and the reset among them,
+are free, so a proof on the unit holds in the block as well. The mutant is
+``tests/proofs/last_trace_unreset.patch``.
+
+``make mutant-proof`` reads the unchanged and the mutated RTL into one
+miter and proves with property-directed reachability that no output of the
+unit and no pin of its SRAMs ever differs. The SRAMs' outputs are shared
+inputs of both designs, and the kit's clock gate is modelled from its
+Liberty function (``tests/proofs/kit_cells.sv``). Both designs start with
+every register at zero, as sign-off's own proof of a mutant does, and every
+clock edge and input value is free from then on. The accumulators' power
+input is cut and shared by both designs, because the mutant changes nothing
+that reaches it and the mixers' multipliers would otherwise fill the miter.
+``make mutant-proof-fails`` runs the same proof with the last-trace flag
+taken from the first-trace flag (``tests/proofs/last_from_first.patch``)
+and passes only on a difference. Both targets run in CI in both builds.
+
+The equivalence checker was tried first and gave no answer on the survivor
+(``make mutant-equiv``, which synthesizes the mutated RTL and compares it
+with the unchanged RTL after two ``clk_core`` cycles of ``rst_n`` low). It
+searches for a relation between the registers of the two designs. Here
+each of the 40 registers on the flags' path matches its counterpart only
+while the valid flag beside it is set, and the checker found no relation
+of that kind. Model checking stands in for it on this mutant. The checker's lines are kept in ``tools/logs/mutant_proof.txt``.
+
+The table gives the runs. The checker runs marked by hand used the same
+job with the budget shown, the unit then still having scan ports with
+``scan_en`` held at 0. The bench runs marked by hand are single runs of
+``fll_state_enables_tb`` in the simulator, with the patched source in
+place of ``rtl/sram1024/fll_state.sv`` for the survivor.
+
+================================  ============  ===========  ======  ===============================
+Design                            Method        Budget (s)   Time    Result
+================================  ============  ===========  ======  ===============================
+unit, survivor, 512x32            model check   900          7 s     equivalent, 17 frames
+unit, changed flag, 512x32        model check   900          5 s     difference in frame 21
+unit, survivor, 1024x32           model check   900          6 s     equivalent, 22 frames
+unit, changed flag, 1024x32       model check   900          5 s     difference in frame 23
+unit, ``seq_last_trace`` reset    model check   900          1.8 s   equivalent, 18 frames
+to 1, 512x32 (hand, proof alone)
+unit, survivor, 512x32            checker       1800         21 min  no answer
+unit, changed flag, 512x32        checker       1800         41 s    difference at ``amp_data[70]``
+unit, unchanged RTL (hand)        checker       300          79 s    equivalent
+unit, survivor (hand)             checker       900          727 s   no answer
+flat block, survivor (hand)       checker,      600          508 s   no answer
+                                  ``replace``
+flat block, survivor (hand)       checker,      900          731 s   no answer
+                                  ``reset``
+``fll_state``, survivor 98,       bench         .            < 1 s   fails in cycle 8 at ``B_REN``
+1024x32 (hand)
+``fll_state``, unchanged RTL,     bench         .            0.85 s  passes, 27,295 reads
+1024x32 (hand)
+================================  ============  ===========  ======  ===============================
+
+A reset value of 1 is equivalent as well, for the same reason, so it cannot
+serve as the bad input of the proof.
+
+In the 1024x32 option sign-off also leaves ``u_fll_state.read_en[0]``
+stuck at 1 alive (survivor 98 of the present draw). ``u_state0`` then reads
+in every cycle, in idle cycles, on closing words and on requests to the
+upper bank as well. The read of a stored word still happens in its own
+cycle, and the capture register takes the macro's output before the next
+read moves it, so a valid result keeps its word. A copy of the loop state
+bench without its pin checks and read count passed the mutant with seeds
+1, 2 and 3, comparing every output of a valid result but the word of a
+closing word. The mutant does break *Deneb-BFA Specification*, section
+13.5, at the SRAM pins. In the block case ``workload`` with the SRAM read
+monitors of section 2.11 it raised the reads of ``u_state0`` from 4,096 to
+11,943, one for each ``clk_core`` cycle of the 103,670.30 ns, which at
+48.27 pJ a read would add about 3.65 mW to the 31.65 mW of that section.
+No power run was made on it. The loop state bench of section 2.11 fails the mutant in its first idle cycle
+after reset, so no proof was sought. The mutant is
+``tests/cases/mutants/1024x32/state0_read_en_high.patch``.
+
+Sign-off makes its mutants in a flattened copy of the whole block, so an
+extra bench reaches them only with the block as its design under test.
+With the loop state bench as an extra bench of the option's block
+configuration, its mutant check still reported survivor 98, because the
+bench was built on the unchanged ``fll_state``, and that bench was taken
+out again. The ``workload`` run with the SRAM read monitors took its place
+(section 2.11). With it, ``signoff run signoff/sram1024/deneb_bfa.toml
+--only mutants -j 3`` caught 20 of 20 control mutants, 98 among them in the
+``workload`` run, where ``u_state0`` showed 33 reads against no write.
+Extra benches do not count at a release, where the block testbench alone
+still leaves 98 alive (19 of 20). The same run with the monitors on
+the 512x32 build's RTL, with the 1024x32 model read but never placed,
+printed ``BENCH PASS`` and then the error ``0 SRAM read monitors bound, 10
+expected``, and the simulator exited with 1.
 
 3 Running
 =========
@@ -330,8 +636,14 @@ Target                    Work
 ``netlist-checks``        ``scan-shift``, ``clock-switch`` and ``clock-report``
 ``scan-shift``            scan shift of the partition and of the block with its partitions
 ``clock-switch``          clock switch of the block at every corner and offset
+``clock-switch-settle``   clock switch of the block with late-settling first stages
+                          (section 2.10)
+``settle-model``          the settling model beside the kit cell (section 2.10)
 ``clock-report``          clock report of the partition and of the flat block
 ``flat-timing``           setup and hold of the flat block in every mode and corner
+``capture-timing``        setup and hold of the flat block in the capture cycle at every
+                          corner (section 2.12)
+``capture-timing-fails``  the bad inputs of the capture timing (section 5)
 ``views-check``           pins and blockages of both levels' hand-off views, and the block's
                           timing from them in every mode and corner
 ``views-check-fails``     the bad inputs of the views check
@@ -341,6 +653,18 @@ Target                    Work
 ``eco-checks``            netlist checks and strict antenna check of a block changed by
                           ``make eco-metal``, in ``build/eco/checks`` (*Deneb-BFA Integration
                           Notes*, section 12.4)
+``mutants``               the planted mutants of the build against the partition benches,
+                          ``long_pairs`` and the option's loop state bench (section 2.11)
+``mutants-fails``         a patch that rewords a comment, which must fail ``mutants``
+``sram-bits``             the table of SRAM word bits seen at 0 and 1 (section 2.11)
+``sram-bits-fails``       the gate timing run without the monitor's bind file, which must
+                          fail ``sram-bits``
+``ci-apply-reset-lr``     ``apply_reset_lr`` on the build's RTL and on the changed ring
+                          (section 2.8)
+``mutant-proof``          the block's surviving mutant proved against the RTL (section 2.13)
+``mutant-proof-fails``    a mutant that changes the results, which the proof must tell apart
+``mutant-equiv``          the equivalence checker on the same mutant, which gives no answer
+``mutant-equiv-fails``    the equivalence checker on the changed flag, which must differ
 ========================  =====================================================================
 
 The inputs are chosen by the make variables below. The layout files are
@@ -355,6 +679,10 @@ Variable             Default             Use
 ``SCAN_CORNER``      ``typ``             SDF corner of the scan shift, or ``none``
 ``SWITCH_CORNERS``   ``slow typ fast``   SDF corners of the clock switch, or ``none``
 ``SWITCH_OFFSETS``   six offsets         ``clk_lr`` offsets in ps
+``SETTLE_CORNERS``   ``slow fast``       SDF corners of the clock switch with late settling
+``SETTLE_OFFSETS``   ``0:50:16000``      its ``clk_lr`` offsets in ps, as start, step and end
+``SETTLE_SEEDS``     ``4``               seeds of each offset whose run hit a window
+``SETTLE_JOBS``      ``6``               its simulations at a time
 ``FLAT_PARASITICS``  ``signoff``         SPEF of the sign-off runs, or ``flow`` for the
                                          layouts' own extraction at every corner
 ===================  ==================  ===================================================
@@ -435,6 +763,27 @@ N33         ``views-check``, release 2.0 (F6)           pins and 9 pairs within 
 N34         ``antenna-strict``, release 2.0 (F6)        no marker at either level       PASS
 N35         clock report on a netlist older than its    stopped: netlist older than     FAIL
             database (L6)                               the database, as it must
+N36         ``capture-timing``, release 4.0, 512x32     3 corners, register hold        PASS
+            (F7)                                        +0.009 ns, 8 unconstrained
+N37         ``capture-timing``, release 4.0, 1024x32    3 corners, register hold        PASS
+            (H3)                                        +0.065 ns, 8 unconstrained
+N38         ``capture-timing-fails``, both builds       4 bad inputs caught in each     PASS
+N39         ``settle-model``                            hits at exactly the kit cell's  PASS
+                                                        unknown edges, all outcomes
+N40         ``clock-switch-settle``, release 4.0,       1,084 runs, 658 window hits,    PASS
+            512x32 (F7)                                 shortest phase 4.331 ns,
+                                                        switches of at most 68.1 ns
+N41         ``clock-switch-settle``, release 4.0,       1,186 runs, 834 window hits,    PASS
+            1024x32 (H3)                                shortest phase 4.316 ns,
+                                                        switches of at most 68.8 ns
+N42         ``clock-switch-settle-fails``, draws        bypass not caught: 174 runs     FAIL
+            seeded from the edge time alone             pass
+N43         ``clock-switch-settle-fails``               bypass caught: ``clk_core``     PASS
+                                                        unknown in 4 of 174 runs
+N44         ``settle-model-fails``                      late resolution caught          PASS
+N45         ``clock-switch-settle``, release 4.0,       1,186 runs, 845 window hits,    PASS
+            1024x32 (H3), draws seeded from the edge    shortest phase 4.316 ns,
+            and the data change                         switches of at most 68.8 ns
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -529,6 +878,64 @@ names the DEF of run R4 among its inputs, which was written while that run
 went on, so its inputs appear to be hashed when it ends. The comparison of
 the SPEF with the netlist and the slacks caught it.
 
+N40, N41 and N45 ran on the final netlists of both builds of release 4.0,
+which run J1 rebuilt with the same DEFs, with SDF from
+their own parasitics, three simulations at a time. N40 took 23.8 minutes
+and N41 28.6 minutes on three jobs, and N45 15.8 minutes on the six jobs
+of ``SETTLE_JOBS``. The table gives the hits by
+stage and outcome, the shortest ``clk_core`` phase and the longest switch
+over every run, and the widest stretch of the capturing period that no
+crossing sampled (gap), all in ns, from N40 for the 512x32 build and N45
+for the 1024x32 build. Every run
+passed, and every gap is shorter than the corner's narrowest window.
+
+=======  ======  =====  ===============  =====  ===  ===  ====  ========  =========  ======  =====
+Build    Corner  Runs   Stage            Hits   Old  New  Late  Runs hit  Phase      Switch  Gap
+=======  ======  =====  ===============  =====  ===  ===  ====  ========  =========  ======  =====
+512x32   slow    650    ``u_sync_hr``    373    122  118  133   326       4.331      66.03   0.020
+512x32   slow    650    ``u_sync_lr``    133    36   47   50    132       4.331      66.03   0.030
+512x32   fast    434    ``u_sync_hr``    112    37   33   42    112       4.338      68.06   0.020
+512x32   fast    434    ``u_sync_lr``    40     17   12   11    40        4.338      68.06   0.050
+1024x32  slow    665    ``u_sync_hr``    381    146  139  96    333       4.316      67.52   0.020
+1024x32  slow    665    ``u_sync_lr``    176    54   59   63    176       4.316      67.52   0.030
+1024x32  fast    521    ``u_sync_hr``    168    65   51   52    164       4.331      68.78   0.020
+1024x32  fast    521    ``u_sync_lr``    120    38   48   34    120       4.331      68.78   0.030
+=======  ======  =====  ===============  =====  ===  ===  ====  ========  =========  ======  =====
+
+In N41 and N42 the model seeded each draw from the edge time alone, so the
+runs that hit the same ``clk_hr`` edge drew alike under one seed, and the
+outcomes varied mainly with the seeds of the second pass. N42, the bad
+input of section 5 on that model, drew the same late resolution for every
+run that hit a given edge, and none of its 11 late outcomes came after the
+enable's edge, so the bypass passed. The draw now also takes in the time
+of the data change, with which N40, N43 and N45 ran. N45 repeats N41 with
+it, and both passed every run. A run of N40 with the earlier draw had also
+passed every run, with 659 hits.
+
+N36 and N37 timed the capture cycle on the final layouts of both builds of
+release 4.0, which run J1 rebuilt with the same
+DEFs. The table gives their worst slack in ns. Every corner left the same
+eight endpoints unconstrained, and no path joins ``clk_sys`` and
+``ring_clk``.
+
+=======  ======  =======  ======  ==========  =========
+Build    Corner  Setup    Hold    Port setup  Port hold
+=======  ======  =======  ======  ==========  =========
+512x32   slow    +28.687  +0.243  +18.131     +0.391
+512x32   typ     +32.521  +0.105  +19.728     +0.222
+512x32   fast    +35.653  +0.009  +20.651     +0.125
+1024x32  slow    +26.766  +0.175  +16.828     +0.304
+1024x32  typ     +31.617  +0.106  +18.726     +0.135
+1024x32  fast    +35.330  +0.065  +19.848     +0.049
+=======  ======  =======  ======  ==========  =========
+
+The least register hold of N36, 0.009 ns at the fast corner, is the scan
+path from ``u_ring/cfg_held[525]`` to ``u_ring/cfg_held[621]``, which the
+flat timing of every mode reads the same at that corner. Setup between the groups kept at
+least 26.766 ns. The worst setup is that of the capture cycle's port
+paths, from ``ring_capture`` to the held copy's clock gates, whose input
+budget is 16 ns.
+
 5 Bad inputs
 ============
 
@@ -551,6 +958,23 @@ the partitions' SPEF times 3
 the partition's typical SDF, which holds no    ``sdf-stages-fails``    0 synchronizer first stages found
 synchronizer, through the first-stage filter
 =============================================  ======================  ==========================================
+
+``capture-timing-fails`` runs the bad inputs below, the first a timing
+run at the fast corner and the others copies of the good run's files. All
+four were caught in each build in run N38.
+
+=============================================  ==========================================================
+Bad input                                      Failure
+=============================================  ==========================================================
+``deneb_bfa_hold_cells.sed``: every hold       hold worst -0.220 ns at 90 endpoints (512x32) and
+delay cell of the block a ``sg13g2_buf_1``     -0.199 ns at 86 (1024x32), nearly all at the loop
+                                               SRAMs' data and address pins
+the fast corner's summaries left out           ``fast.txt`` missing
+a line that the check does not know in the     unparsed line
+slow corner's capture summary
+the list of expected endpoints without its     8 unconstrained endpoints, 7 expected
+last name
+=============================================  ==========================================================
 
 The views check has the bad inputs below, each a copy of the hand-off with
 one file changed. ``views-check-fails`` runs them all, the timing cases in
@@ -607,6 +1031,25 @@ which the kit's deck counts as protection
 ``empty``: the plate alone, without cells          the check stops, since no gate was checked
 =================================================  ===============================================
 
+The clock switch with late settling has the bad inputs below. The first
+two are make targets, which ``check-netlist-cases`` runs, and the others
+were each run once by hand on the 512x32 build of release 4.0.
+
+====================================================  ================================================
+Bad input                                             Failure
+====================================================  ================================================
+``deneb_bfa_sync_hr_bypass.sed``: ``en_hr`` fed from  ``clk_core`` unknown in 4 of 174 runs at the
+``u_sync_hr/stage[0]``                                slow corner (N43)
+(``clock-switch-settle-fails``)
+the model's bench with a margin of 0                  "model resolved 9.772 ns after the edge"
+(``settle-model-fails``)
+the stage search on the partition's netlist           "0 first stages on clk_hr clk_lr, 2 expected"
+the 512x32 build's slow settling SDF through the      "needs 490 ps before the next edge, more than
+filter again, with a margin of 450 ps                 the margin of 450 ps"
+the fast corner at offsets 50 to 300 ps only          "no run hit the window" at both stages
+runs stopped after 2 s (``SETTLE_TIMEOUT=2``)         "no result line" in every run
+====================================================  ================================================
+
 The ``HOME`` check of ``make signoff`` was seen to fail once:
 ``make signoff-home`` with ``HOME`` unset ended "HOME is not set" while
 ECO 1 was made (*Deneb-BFA Runs*, record of E1).
@@ -629,8 +1072,19 @@ The following are not checked, or are checked only in part.
 * The forced select leaves out the ring and the apply. Switches made by a
   configuration update are simulated only in the RTL, by the block
   testbench's case ``lr_switch``.
-* A synchronizer's first stage takes the new value at once in the clock
-  switch and scan shift simulations, so a late settling is not simulated.
+* Late settling is simulated only at the two first stages of the mux's
+  synchronizers on ``clk_hr`` and ``clk_lr`` (section 2.10). The first
+  stages of the running-source synchronizers and of every other
+  synchronizer take the new value at once in the clock switch and scan
+  shift simulations.
+* A settling stage resolves at least 600 ps before its next edge. A later
+  resolution, which reaches the second stage's window, and the second
+  stage's own settling are not simulated.
+* The clock switch with late settling runs at the slow and fast corners,
+  not at the typical one. Its bad input runs at the slow corner of the
+  512x32 build only, and is caught in 4 of its 174 runs.
+* N41, on the 1024x32 option, ran with draws seeded from the edge time
+  alone (section 4) and was not repeated with the present model.
 * The simulations use one set of wire values at every corner, and the
   SDF's largest values, so hold in the scan chains is not checked with the
   fastest wires. Flat timing covers it at the fast corner.
@@ -639,10 +1093,32 @@ The following are not checked, or are checked only in part.
   count them. Until release 4.0 it reported them against a mean that took
   in the partitions' registers and the SRAMs, and did not judge them
   (*Deneb-BFA Runs*, record of H1, section 5).
+* Capture timing times one pulse of one capture group, with its data
+  launched at the last shift edge. A second capture pulse, both groups in
+  one cycle and a capture at the functional period are not timed, and the
+  hold of the crossings with both groups pulsed is reported, not judged.
+* ``scan_en`` is timed changing 20 ns after the rising edge only. The
+  window of *Deneb-BFA Timing Constraints*, section 9.2, is read from its
+  slacks there.
+* The capture constraints are read by no sign-off run, so sign-off's
+  checks of constraints and exceptions have not judged them. A
+  ``check_setup`` report that the capture session cannot split, or whose
+  count differs from its list, has not been seen to stop the session on
+  a bad input.
 * The clock switch cases of section 5 run without delays.
-* The ring reset is placed against an apply in mode ``hr`` and with
-  ``test_mode`` high, not in mode ``lr``, and only at the offsets of
-  section 2.8.
+* The ring reset is placed against an apply only at the offsets of
+  section 2.8. The run in mode ``lr`` is played in CI, not by sign-off's
+  bench.
+* The block's surviving mutant is proved equivalent from a start of zeros,
+  with the accumulators' power input cut, and not by the equivalence
+  checker (section 2.13). Sign-off still lists it as a survivor.
+* In the 1024x32 option, ``u_fll_state.read_en[0]`` stuck at 1 is caught
+  by the loop state bench of ``make mutants`` and by the SRAM read monitors
+  of an extra bench. At a release, where only the block testbench counts,
+  it still survives sign-off's mutant check (section 2.13). The monitors
+  run with ``workload`` only. Every reset in mid-trace leaves its reads in
+  flight unwritten (16 in the case ``resets``), so cases with several
+  resets can pass the limit of 32 without a fault.
 * The views check compares the worst slack of each mode and corner with
   sign-off, not each path. A path can move further without showing, as the
   port path of mode ``shift`` does (section 4).
@@ -665,3 +1141,11 @@ The following are not checked, or are checked only in part.
   Liberty view, a bus bit outside its bus type, a partition pin connected
   with another width, and a count of ``check_setup`` that differs from its
   list.
+* Extra benches do not count at a release, so the five drain mutants of
+  the partition, and in the option bit 28 of ``u_sum1``'s read word,
+  still survive a release run of sign-off's mutant check. ``long_pairs``
+  is not an extra bench of the block's sign-off configurations.
+* An SRAM bit seen at both values was carried by the SRAM, which does not
+  show that a bench checks the result that depends on it. The planted
+  faults show it only for bits 28 and 31 of the upper sums and bits 30 and
+  31 of the upper loop words.

@@ -173,11 +173,17 @@ Run F7 is release 3.1. It ran ``make signoff`` from a clean clone of its
 commit with an empty ``HOME`` and rebuilt the final DEFs of runs G1 and G7
 with the same sha256 at both levels (record of G1).
 
-On main, ``make signoff`` builds both levels of release 3.1, writes the
-sha256 of both final DEFs to ``build/signoff/final_defs.sha256`` without
-comparing them, and runs the sign-off of the partition and of the block.
-Releases 3.0, 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean clone
-of their own commits (README, section 2).
+Run F8 is release 4.0 and rebuilt both builds side by side from a clean
+clone with the release DEFs (record of H1). Run J1 rebuilt them again on a
+new machine before release 4.1's work, and F9 is release 4.1's clean
+rebuild of both builds (record of J1).
+
+On main, ``make signoff`` builds both levels of the 512x32 build, and
+``make signoff MEMORY=1024x32`` those of the 1024x32 build. Each compares
+its final DEFs with the build's release digests, runs the sign-off of the
+partition and of the block, and runs the project's own checks. Releases
+4.0, 3.1, 3.0, 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean
+clone of their own commits (README, section 2).
 
 5 ECO runs
 ==========
@@ -193,3 +199,22 @@ Run B1 measured release 1.1 before any change that gives back area or
 power of the top: its cells by unit of the RTL at synthesis, the cells
 that each stage of the flow adds, and the block's power by unit and by
 clock domain at the sign-off workload (record of B1).
+
+7 Bench runs
+============
+
+Runs M1 to M5 worked on the RTL alone. They found the cause of the five
+drain-counter mutants that survived sign-off's mutant check of the
+partition in both builds, killed them with a bench that measures the clock
+gate's cycles, built large sums in the 512x32 build's upper sum SRAMs and
+all three pairs in the loop's upper SRAMs, and tabled the SRAM word bits
+that the bench runs carry (record of M1).
+
+8 Hand-off runs
+===============
+
+Run J1 measured the figures of *Deneb-BFA Integration Notes* on both
+builds with the project's generator, and study J2 found the clock, mode
+and sink behind sign-off's clock latency of the top: the ``clk_core`` mean
+in ``shift`` at the slow corner, late by the ``scan_clk`` wire to the mux
+(record of J1).
