@@ -210,24 +210,34 @@ endef
 # its LEF from the first. The constraints lose the driving cells of the slow
 # library.
 # $(1): level, $(2): corner
+#
+# The flow's settings give the block the partition's views of the slow and
+# fast corners only, so its typical sessions get the partition's typical
+# view here. Without it the block's typical views lost every arc through
+# the partitions.
+view_libs_deneb_bfa_typ = ADDITIONAL_TYP_LIBS="$$(SRAM_LIB_typ) $(BUILD_ROOT)/tone_chan/abstract/tone_chan_typ.lib"
+view_deps_deneb_bfa_typ = $(BUILD_ROOT)/tone_chan/abstract/tone_chan_typ.lib
+
 define view_rule
-$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl
+$(BUILD_ROOT)/$(1)/abstract/$(1)_%_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl \
+  $(view_deps_$(1)_$(2))
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $$(@D)/abstract.sdc
 	TIMING_MODE=$$* ABSTRACT_SDC=$$(@D)/abstract.sdc ABSTRACT_DIR=$$(@D) RESULTS=$(call results,$(1)) \
-	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(call ORFS,$(1)) CORNERS=$(2) \
+	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(call ORFS,$(1)) CORNERS=$(2) $(view_libs_$(1)_$(2)) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*_$(2) run > $$(@D)/abstract_$$*_$(2).log
 
 # The view that a parent level times in every mode. Its constraints leave
 # scan_en free, so that it holds the functional arcs and those of the scan
 # ports. Written in mode hr, whose clock period does not enter the arcs.
-$(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl
+$(BUILD_ROOT)/$(1)/abstract/$(1)_$(2).lib: $(call results,$(1))/6_final_spef/$(2).spef $(FLOW_ROOT)/common/abstract.tcl \
+  $(view_deps_$(1)_$(2))
 	@mkdir -p $$(@D)/scan_free
 	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis .*scan_en' $(SDC_$(1)) > $$(@D)/scan_free/abstract.sdc
 	@if grep -q '^ *set_case_analysis .*scan_en' $$(@D)/scan_free/abstract.sdc; then \
 	  echo "views: scan_en is still constrained in $$(@D)/scan_free/abstract.sdc"; exit 1; fi
 	TIMING_MODE=hr ABSTRACT_SDC=$$(@D)/scan_free/abstract.sdc ABSTRACT_DIR=$$(@D)/scan_free RESULTS=$(call results,$(1)) \
-	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=0 $(call ORFS,$(1)) CORNERS=$(2) \
+	ABSTRACT_VIEW=$$@ ABSTRACT_LEF=0 $(call ORFS,$(1)) CORNERS=$(2) $(view_libs_$(1)_$(2)) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_scan_free_$(2) run > $$(@D)/abstract_$(2).log
 endef
 
@@ -524,6 +534,9 @@ HANDOFF_RUN_tone_chan  = $(SIGNOFF_RUN_tone_chan)
 HANDOFF_RUN_deneb_bfa  = $(SIGNOFF_RUN_deneb_bfa)
 
 # $(1): level
+# The block's capture-cycle constraints, which no view carries
+HANDOFF_CAPTURE_SDC_deneb_bfa = $(ROOT)/constraints/deneb_bfa_capture.sdc
+
 define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF_DEPS_$(1))
@@ -535,6 +548,7 @@ handoff-$(1): $(HANDOFF_DEPS_$(1))
 	cp $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(HANDOFF_FROM_$(1))/abstract/$(1)_$(mode)_$(corner).lib) \
 	  $(HANDOFF_FROM_$(1))/abstract/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/lib/
 	cp $(SDC_$(1)) $(HANDOFF_ROOT)/$(1)/$(1).sdc
+	$(if $(HANDOFF_CAPTURE_SDC_$(1)),cp $(HANDOFF_CAPTURE_SDC_$(1)) $(HANDOFF_ROOT)/$(1)/$(1)_capture.sdc)
 	@spefs=$$$$(ls $(HANDOFF_RUN_$(1))/parasitics/*.spef 2>/dev/null || true); \
 	  if [ -z "$$$$spefs" ]; then echo "handoff: no parasitics of a sign-off run in $(HANDOFF_RUN_$(1))"; exit 1; fi; \
 	  cp $$$$spefs $(HANDOFF_ROOT)/$(1)/spef/
@@ -616,7 +630,7 @@ signoff-runs:
 signoff-checks: xcheck tone_chan-check deneb_bfa-check
 	$(MAKE) --no-print-directory $(BUILD_ROOT)/tone_chan/netlist/6_final.v $(BUILD_ROOT)/deneb_bfa/netlist/6_final.v
 	@status=0; \
-	  $(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	  $(MAKE) --no-print-directory -k netlist-checks BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF) CLOCK_PARASITICS=signoff || status=1; \
 	  $(MAKE) --no-print-directory settle-model || status=1; \
 	  $(MAKE) --no-print-directory clock-switch-settle BLOCK_STAGE=6_final BLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	  $(MAKE) --no-print-directory flat-timing || status=1; \

@@ -288,9 +288,22 @@ clock-switch-settle: $(SETTLE_DIR)/deneb_bfa.v $(settle_inputs)
 # Flat timing of the block with every partition's netlist and parasitics,
 # and of the partition alone. Insertion delay counts at the slow corner, the
 # skews and the port-path registers at the slow and fast corners.
-CLOCK_DIR     = $(CHECK_ROOT)/clocks
+CLOCK_DIR     = $(CHECK_ROOT)/clocks$(if $(filter signoff,$(CLOCK_PARASITICS)),_signoff)
 CLOCK_MODES   = hr lr
 CLOCK_CORNERS = slow fast
+
+# The routed levels are judged with the sign-off runs' parasitics of each
+# corner (CLOCK_PARASITICS=signoff), whose slow corner carries 1.12 times
+# the extracted capacitance. The layout's own SPEF is nominal, and at the
+# slow corner it read the latest sinks up to 0.18 ns early.
+CLOCK_PARASITICS ?= flow
+clock_signoff   = $(filter signoff,$(CLOCK_PARASITICS))
+clock_spef_at   = $(if $(and $(clock_signoff),$(filter tone_chan deneb_bfa,$(1))),\
+  $(SIGNOFF_RUN_$(clock_top_$(1)))/parasitics/$(signoff_corner_$(2)).spef,$(clock_spef_$(1)))
+clock_parts_at  = $(if $(and $(clock_signoff),$(filter deneb_bfa,$(1))),\
+  $(foreach partition,$(PARTITIONS),$(partition) $(SIGNOFF_RUN_tone_chan)/parasitics/$(signoff_corner_$(2)).spef),\
+  $(clock_parts_$(1)))
+clock_sig_at    = $(if $(and $(clock_signoff),$(filter tone_chan deneb_bfa,$(1))),$(CHECK_ROOT)/flat/sig/$(2).sig)
 
 clock_top_tone_chan      = tone_chan
 clock_top_deneb_bfa      = deneb_bfa
@@ -307,18 +320,18 @@ clock_inputs_deneb_bfa   = adc_* res_tready ring_si ring_shift ring_update ring_
 clock_outputs_deneb_bfa  = res_tdata* res_tvalid res_tlast ring_so
 clock_limits_tone_chan   = --skew 0.5
 clock_limits_deneb_bfa   = --skew 0.8 --insertion 4.3 5.1 --partitions $(PARTITIONS) --partition-skew 0.5 \
-                           --port-window 0.25 --label "$(BLOCK_LABEL)"
+                           --port-window 0.25 --label "$(if $(clock_signoff),parasitics of the sign-off runs,$(BLOCK_LABEL))"
 
 clock-report: clock-report-tone_chan clock-report-deneb_bfa
 
 # $(1): name, $(2): mode, $(3): corner
 define clock_dump
-$(CLOCK_DIR)/$(1)/$(2)_$(3).txt: $(clock_sigs_$(1)) $(filter $(CHECK_ROOT)/%,$(clock_spef_$(1))) $(SDC_$(clock_top_$(1))) \
-  $(ROOT)/scripts/clock_report.tcl
+$(CLOCK_DIR)/$(1)/$(2)_$(3).txt: $(clock_sigs_$(1)) $(filter $(CHECK_ROOT)/%,$(strip $(call clock_spef_at,$(1),$(3)))) \
+  $(call clock_sig_at,$(1),$(3)) $(SDC_$(clock_top_$(1))) $(ROOT)/scripts/clock_report.tcl
 	@mkdir -p $$(@D)
 	CLOCK_LIBS="$(CELL_LIB_$(3)) $(SRAM_LIB_$(3))" CLOCK_NETLISTS="$(clock_netlists_$(1))" CLOCK_TOP=$(clock_top_$(1)) \
-	CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(SDC_$(clock_top_$(1))) CLOCK_SPEF=$(clock_spef_$(1)) \
-	CLOCK_PARTITION_SPEF="$(clock_parts_$(1))" CLOCK_INPUT_PORTS="$(clock_inputs_$(1))" \
+	CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(SDC_$(clock_top_$(1))) CLOCK_SPEF=$(strip $(call clock_spef_at,$(1),$(3))) \
+	CLOCK_PARTITION_SPEF="$(strip $(call clock_parts_at,$(1),$(3)))" CLOCK_INPUT_PORTS="$(clock_inputs_$(1))" \
 	CLOCK_OUTPUT_PORTS="$(clock_outputs_$(1))" CLOCK_GATE_CELLS="sg13g2_*lgcp_*" CLOCK_DUMP=$$@ \
 	  $(CHECK_SESSION) $(ROOT)/scripts/clock_report.tcl > $$(@D)/$(2)_$(3).log 2>&1 || { tail -5 $$(@D)/$(2)_$(3).log; exit 1; }
 endef

@@ -3,9 +3,9 @@
 # Hand-off views loaded as the chip integration loads them
 # ============================================================================
 
-.PHONY: views-check views-pins views-timing views-check-fails
+.PHONY: views-check views-pins views-timing views-corners views-check-fails
 
-views-check: views-pins views-timing
+views-check: views-pins views-timing views-corners
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -194,7 +194,7 @@ views_case_expect_spef_net          = FAIL hr/slow: 1 loaded driver without para
 views_case_def_signoff_layout       = awk -v pin=clk_hr -v shift=2000 -f $(ROOT)/tests/cases/def_move_pin.awk
 views_case_expect_signoff_layout    = FAIL the sign-off run timed another build/$(OPTION_DIR)deneb_bfa/final/deneb_bfa.def
 
-views-check-fails: $(foreach case,$(VIEWS_PIN_CASES) $(VIEWS_TIMING_CASES),views-check-fails-$(case))
+views-check-fails: $(foreach case,$(VIEWS_PIN_CASES) $(VIEWS_TIMING_CASES),views-check-fails-$(case)) views-corners-fails
 
 # The hand-off copy of a case, with its one file replaced
 # $(1): case
@@ -247,3 +247,33 @@ endef
 
 $(foreach case,$(VIEWS_PIN_CASES),$(eval $(call views_pin_case,$(case))))
 $(foreach case,$(VIEWS_TIMING_CASES),$(eval $(call views_timing_case,$(case))))
+
+# ----------------------------------------------------------------------------
+# Views across corners
+# ----------------------------------------------------------------------------
+
+# Every corner's view of a mode must hold the cell, area, pins and arcs of
+# the slow view. The block's typical views once lost every arc through the
+# partitions, which the timing check, reading the partitions' views and the
+# block's netlist, could not see.
+VIEWS_CORNERS = python3 $(ROOT)/scripts/check_view_corners.py --modes $(MODES) --corners $(VIEW_CORNERS)
+
+views-corners: $(VIEWS_SIG) $(ROOT)/scripts/check_view_corners.py
+	@status=0; for level in $(LEVELS); do \
+	  $(VIEWS_CORNERS) --folder $(HANDOFF_ROOT)/$$level/lib --level $$level \
+	    --report $(VIEWS_DIR)/corners/$$level.txt || status=1; done; exit $$status
+
+# A copy of the block's views whose typical view of mode hr lost one scan
+# input, as the partitions' arcs were lost
+.PHONY: views-corners-fails
+views-corners-fails: $(VIEWS_SIG) $(ROOT)/scripts/check_view_corners.py $(ROOT)/tests/cases/liberty_drop_pin.awk
+	@rm -rf $(CASE_DIR)/view_corners && mkdir -p $(CASE_DIR)/view_corners
+	@cp $(HANDOFF_ROOT)/deneb_bfa/lib/*.lib $(CASE_DIR)/view_corners/
+	awk -v 'pin=scan_in[0]' -f $(ROOT)/tests/cases/liberty_drop_pin.awk $(HANDOFF_ROOT)/deneb_bfa/lib/deneb_bfa_hr_typ.lib \
+	  > $(CASE_DIR)/view_corners/deneb_bfa_hr_typ.lib
+	@if $(VIEWS_CORNERS) --folder $(CASE_DIR)/view_corners --level deneb_bfa \
+	    --report $(CASE_DIR)/view_corners/report.txt > /dev/null; then \
+	  echo "views-corners-fails: the dropped pin was not caught"; exit 1; fi; \
+	  grep -m1 'only in' $(CASE_DIR)/view_corners/report.txt; \
+	  echo "views-corners-fails: the dropped pin was caught as expected"
+
