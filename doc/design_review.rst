@@ -42,7 +42,13 @@ first form) against the option's targets and measured the option's first
 layouts, those of run H2: the SRAM read paths, the insertion window, the
 pins and channels that global routing needs, the clock tree's reach to the
 macros, the outline's arithmetic and the bank select (findings 56 to 61).
-No flow was run by the reviewers.
+A ninth round read release 4.1's hand-off of both builds as the chip's
+integration would, from the integration notes, the README and the
+hand-off views, and checked them against the final DEFs, GDS and sign-off
+reports with scripts and timing sessions of its own: pins, obstructions,
+supply straps, clock pin loads, the views' arcs by corner, arrivals, port
+budgets, power and the test section (findings 62 to 75). No flow was run
+by the reviewers.
 
 2 Findings
 ==========
@@ -509,6 +515,108 @@ testbench, and flow runs by their record in ``runs/``.
      - Kept: the window is the one of section 12.4, over ``u_tone0``'s
        column, and the partition's signal pins now lie over its east part.
      - floorplan check
+   * - 62
+     - The block's typical views of both builds had no arcs on
+       ``scan_in[0:15]`` and ``scan_out[0:15]`` and lacked the partitions'
+       area (2,319,253 against 8,310,926 um2), since the typical sessions
+       read no partition view; a timing session found no path from
+       ``scan_in[0]``.
+     - serious
+     - The typical sessions read the partition's typical view (Makefile,
+       view rules), and the views were written again; every corner's view
+       now holds the slow view's arcs and area.
+     - ``make views-corners``, ``views-corners-fails``
+   * - 63
+     - The block's TopMetal2 supply straps end 4.80 um inside the west and
+       east edges, which the abstract's obstruction covers, so a chip strap
+       cannot meet them at the edge; the lowest ``VDD`` strap at y 18.00 is
+       not on the 60 um pattern.
+     - serious
+     - The notes tell the chip to draw the 4.80 um itself or cut the
+       obstruction back in its copy of the LEF, and name the extra strap;
+       the next layout runs the straps to the die edges (open).
+     - integration notes, sections 5.1 and 13
+   * - 64
+     - With the sign-off runs' parasitics of the slow corner, ``clk_core``
+       sinks reach 5.117 ns (512x32, ``lr``) and 5.127 ns (1024x32,
+       ``hr``), above the window's 5.1 ns, while the clock report, reading
+       the layout's nominal extraction, passed.
+     - serious
+     - The clock report of ``make signoff`` now reads the sign-off runs'
+       parasitics of each corner and fails; the miss is listed as open with
+       the next layout's fix.
+     - ``make signoff`` (clock report, ``CLOCK_PARASITICS=signoff``)
+   * - 65
+     - No constraints or view cover the capture cycle, yet the test section
+       asks for the budgets of ``shift`` at the ports.
+     - minor
+     - The hand-off carries ``deneb_bfa_capture.sdc``, and the notes say
+       that only the flat runs time the boundary in capture.
+     - ``make handoff``, integration notes section 10
+   * - 66
+     - No keep-out is derived from the edge distances: Metal3 lies 0.195 um
+       from the north edge (512x32) and TopMetal1 1.10 um from the south
+       edge, under the kit's spacing of 0.21 and 1.64 um.
+     - minor
+     - The notes give the clearance the chip keeps outside the outline per
+       layer.
+     - integration notes, section 4
+   * - 67
+     - The hand-off SDC sources ``/opt/signoff/sdc.tcl`` unconditionally,
+       and the notes did not say what ``at_mean_arrival`` returns.
+     - minor
+     - The notes state the path and the procedure's return value.
+     - integration notes, section 2
+   * - 68
+     - *Deneb-BFA Interface* put every scan port on ``scan_clk``, while
+       chain 22 shifts on ``clk_sys`` and chains 23 to 25 on ``ring_clk``.
+     - minor
+     - The interface gives each chain's clock.
+     - *Deneb-BFA Interface*, section 1
+   * - 69
+     - The notes' power allowance covered only the 1024x32 loop SRAMs; the
+       partitions' SRAMs and the 512x32 build's are also priced under their
+       access energies.
+     - minor
+     - Both builds' allowances are given from the record of H1, section 6.
+     - integration notes, section 5.3
+   * - 70
+     - The capture section's ``scan_en`` window named no clock edge and did
+       not state that the shift clocks are aligned.
+     - minor
+     - The notes state the common rising edge and that the skew between the
+       shift clocks was not analysed.
+     - integration notes, section 10
+   * - 71
+     - The SPEF files were called one extraction per corner, but they hold
+       one extraction with the capacitance scaled.
+     - note
+     - The notes say so.
+     - integration notes, section 2
+   * - 72
+     - The fast corner reads the SRAMs' -55 C view against the cells' -40
+       C.
+     - note
+     - The notes say so.
+     - integration notes, section 2
+   * - 73
+     - The views carry setup checks on the asynchronous reset pins, and the
+       notes did not say whether the chip must meet them.
+     - note
+     - The notes state the 8.0 ns bound behind them.
+     - integration notes, section 6.3
+   * - 74
+     - Some figures named no run or another run than the verification
+       document.
+     - note
+     - Each figure names its run (N36, N37, N40, N45, J1).
+     - integration notes
+   * - 75
+     - The README and the record held unfilled placeholders while saying F9
+       had passed.
+     - minor
+     - Filled from the runs before release.
+     - README, record of J1
 
 3 Suspected, not shown
 ======================
@@ -544,3 +652,11 @@ report judge with the slow corner's capacitance. The global router rated
 the region over the loop's upper SRAM at 115% of what detailed routing
 can fill, and detailed routing closed there without a violation. The
 block's read clock nets have no room for a further load.
+
+The ninth round raised these without a worked case. The chip's router may
+not reach the Metal2 and Metal4 pins, which the whole-layer obstruction
+covers. The GDS's via cells may clash with the chip's own cell names at
+the merge. A wide chip Metal5 bus may need more than 0.21 um from the
+913 um Metal5 wire that lies 0.38 um inside the south edge. The capture
+cycle's hold equals flat timing's hold in shift at every corner of both
+builds, which its own outputs were not compared with.

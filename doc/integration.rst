@@ -90,6 +90,7 @@ Verilog   ``LEVEL.v``                         final netlist with the antenna dio
 SPEF      ``spef/CORNER.spef``                extracted parasitics of the sign-off run, one per
                                               sign-off corner
 SDC       ``LEVEL.sdc``                       constraints of modes ``hr``, ``lr``, ``shift``
+SDC       ``deneb_bfa_capture.sdc``           constraints of the scan capture cycle (block only)
 ========  ==================================  ==================================================
 
 The final DEF of each level is not part of the hand-off. It stays in
@@ -101,19 +102,31 @@ listed in the README, section 3.
 
 Each timing view is written in a session with one corner loaded and from
 constraints without the slow library's driving cells, so that the fast view
-carries the fast clock-to-output figures. Run J1 compared the partition's
+carries the fast clock-to-output figures. The block's views of every
+corner read the partitions' views of the same corner. Release 4.0's
+typical views of the block lacked them and with them every arc and the
+area of the partitions, and ``make views-check`` now compares the cell,
+area, pins and arcs of every corner's view with the slow view. Run J1 compared the partition's
 views of both builds corner by corner and found the fast figures in the
 fast view.
 The SPEF files are named by the
 sign-off corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``, and they are copied from the sign-off runs named by
+``fast_1p32V_m40C``. They hold one extraction, whose capacitance is scaled
+by 1.12 at the slow and 0.88 at the fast corner (``*C_UNIT``), with the
+resistance unscaled. The SRAMs' fast view is the kit's
+``fast_1p32V_m55C``, its only fast SRAM view, beside the cells' -40 C. The
+SPEF files are and they are copied from the sign-off runs named by
 ``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa``. Those runs must
 have timed the same layouts. ``make handoff`` copies the SPEF files as it
 finds them, and only the views check stops on a block run of another DEF.
 The SDC selects its mode from ``TIMING_MODE`` and calls the sign-off
 command's procedure ``at_mean_arrival`` from the command's own
-``sdc.tcl``, which it sources. That file is not part of the hand-off, so
-the chip's timing session must provide the procedure.
+``sdc.tcl``, which it sources from ``/opt/signoff/sdc.tcl``. That file is
+not part of the hand-off, so a session without it stops at that line. The
+chip's timing session must provide the procedure in its place. It returns
+``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of the
+block's register of that clock whose arrival lies nearest the mean of the
+clock's registers, so that a port's delay counts from that mean.
 
 The GDS top cell is ``deneb_bfa``. It holds the cell ``tone_chan`` four
 times and the kit's SRAM and standard cells under the kit's own names.
@@ -178,6 +191,15 @@ um from each edge of the outline to the nearest drawn shape of the layer in
 the block's merged GDS. An edge that carries pins of the layer reads
 ``pins``. The first table is that of the 512x32 build.
 
+The chip's own shapes must keep the kit's spacing to the block's drawn
+metal. Where a distance lies under the layer's spacing, the chip keeps the
+difference clear outside the outline: 0.015 um on Metal3 at the north
+edge of the 512x32 build and 0.54 um on TopMetal1 at the south edge of
+both builds (spacing 0.21 and 1.64 um). On the Metal2 and Metal4 edges
+that carry pins, the tables do not give the distance of other metal, so
+the chip keeps the layer's spacing of 0.21 um clear outside those edges
+away from the pins.
+
 .. include:: figures/512x32/blockages.rst
 
 The table gives the same figures for the 1024x32 build.
@@ -198,10 +220,21 @@ other way, because the abstract blocks TopMetal2 over the whole outline.
 The chip's straps must therefore lie on the same tracks and meet the
 block's straps at their west and east ends.
 
+The block's straps end 4.80 um inside the west and east edges, and the
+abstract's TopMetal2 obstruction covers that margin as well. The block
+draws no TopMetal2 there, so the chip's straps can run across it to the
+pins, but a router that honours the obstruction will not: the chip must
+draw those 4.80 um of each strap itself, or cut the obstruction back from
+the strap ends in its copy of the LEF. The next layout would run the
+straps to the die edges (section 13).
+
 In both builds each net has a strap every 60 um, with ``VDD`` 30 um above
-``VSS``, and the lowest ``VDD`` strap is split above the south pin window.
-With the block placed at (X, Y), the chip's ``VSS`` straps lie at
-Y + 27.56 + 60 k and its ``VDD`` straps at Y + 57.56 + 60 k. The
+``VSS``. With the block placed at (X, Y), the chip's ``VSS`` straps lie at
+Y + 27.56 + 60 k and its ``VDD`` straps at Y + 57.56 + 60 k. One more
+``VDD`` strap lies at Y + 18.00, 9.56 um below the lowest ``VSS`` strap,
+split above the south pin window. The drop figures of section 5.3 were
+measured with every strap fed, and a block fed without that strap was not
+analysed. The
 partition's supply pins are vertical TopMetal1 straps, which the top's
 TopMetal2 straps join through TopVia2.
 
@@ -264,10 +297,13 @@ The table gives them for the 1024x32 build.
 
 .. include:: figures/1024x32/power.rst
 
-Sign-off's power check prices the 1024x32 build's loop SRAMs at 1.568 mW
-where their access energy gives 4.328 mW (*Deneb-BFA Runs*, record of H1,
-section 6), because it takes the wrapper's joined enables as independent
-pins. The chip's budget should therefore allow 131.6 mW for that build.
+Sign-off's power check takes each SRAM wrapper's joined enables as
+independent pins, so it prices the SRAMs below their access energies at
+the workload's accesses (*Deneb-BFA Runs*, record of H1, section 6). In
+the 512x32 build the SRAMs come to 21.23 mW against 23.77 mW from their
+access energies, and in the 1024x32 build to 28.17 mW against 31.65 mW.
+The chip's budget should therefore allow 127.5 mW for the 512x32 build
+and 132.3 mW for the 1024x32 build.
 
 The tables give the power of the top's own cells by unit of the RTL and by
 kind, from the project's area and power report on the same sign-off runs.
@@ -328,10 +364,16 @@ The figures of the 1024x32 build are these.
 The specification's window for ``clk_core`` is 4.3 to 5.1 ns from
 ``clk_hr`` or ``clk_lr`` at the slow corner in modes ``hr`` and ``lr``,
 and no limit applies in ``shift``. The project's clock report, which takes
-in the partitions' registers, puts every ``clk_core`` register between
-4.583 and 4.982 ns in mode ``hr`` at the slow corner in the 512x32 build
-and between 4.673 and 4.946 ns in the 1024x32 build in run J1 (README,
-section 1).
+in the partitions' registers and the SRAM clock pins, judges every sink
+with the sign-off runs' parasitics of the slow corner. In run J1 the
+512x32 build's sinks lie between 4.672 and 5.085 ns in mode ``hr`` and
+between 4.704 and 5.117 ns in mode ``lr``, and the 1024x32 build's between
+4.803 and 5.127 ns and between 4.778 and 5.102 ns. The window's ceiling is
+missed by up to 0.017 ns (61 sinks in ``lr``) and 0.027 ns (31 sinks in
+``hr``, 5 in ``lr``). Earlier releases judged the window on the layout's
+own extraction, whose capacitance is the nominal one, and read the same
+trees up to 0.18 ns earlier. The layouts of release 4.1 stay as released,
+and the miss is open (section 13).
 
 The largest arrival of sign-off's figures, its ``clock_latency_ns``, is
 the mean of ``clk_core`` at the top's registers in mode ``shift`` at the
@@ -345,7 +387,8 @@ buffered it as a signal: a ``sg13g2_buf_4`` and 2,859 um of wire in the
 512x32 build, and a ``sg13g2_buf_1``, a ``sg13g2_inv_1`` and a
 ``sg13g2_inv_4`` over 3,394 um in the 1024x32 build, where the mux's output
 is reached 3.348 ns after the pin against 1.263 ns (*Deneb-BFA Runs*,
-record of J1, study J2). Shift meets its constraints in both builds, and
+record of J1, study J2). The latest sink in ``shift`` at the slow corner
+is reached 8.076 ns after the ``scan_clk`` pin in the 1024x32 build. Shift meets its constraints in both builds, and
 the chip's scan clock must allow for these arrivals.
 
 6.3 Resets
@@ -386,6 +429,13 @@ core and the ring are out of reset. A beat offered on the result port stays
 through a core reset until it is accepted, and only ``sys_rst_n`` withdraws
 it.
 
+The reset pins are asynchronous. The constraints bound each of them by
+8.0 ns from the pin to its synchronizers, with no clock relation
+(*Deneb-BFA Timing Constraints*, section 4), and the timing views carry
+that bound as a setup check of the pin against the domain's clock. The
+chip must meet the bound from its reset driver, and the release needs no
+hold against any clock.
+
 
 6.4 Clock switch
 ----------------
@@ -398,7 +448,9 @@ trace that sees no valid beat for 64 cycles is cut, so that a stopped
 stream cannot hold it back.
 
 The table gives the switch figures of the clock switch simulations on the
-routed netlists of both builds in run J1, with the layouts' delays. The
+routed netlists of both builds, with the layouts' delays: the six phases
+of ``make signoff`` in run J1, and the late settling in runs N40 (512x32)
+and N45 (1024x32). The
 first runs the switch at six phases of ``clk_lr`` against ``clk_hr`` at
 each corner (*Deneb-BFA Netlist Verification*, section 2.2). The second
 starts ``clk_lr`` at every 50 ps over one of its periods at the slow and
@@ -543,16 +595,23 @@ alone or ``clk_sys`` and ``ring_clk`` together, once, with the other clocks
 held low. ``scan_clk`` must never pulse in the same capture cycle as
 ``clk_sys`` or ``ring_clk``, because the tree of ``clk_core`` reaches the
 block's registers 4.3 to 7.4 ns after theirs at the slow corner, and 712
-crossing endpoints would then miss hold by up to 7.3 ns. Each capture
-pulse comes at least 40 ns after the last shift pulse of every clock and
-40 ns before the next. ``scan_en`` falls after the last shift pulse and
+crossing endpoints would then miss hold by up to 5.2 ns (512x32, run N36)
+and 7.3 ns (1024x32, run N37). Each capture pulse comes at least 40 ns
+after the last shift pulse of every clock and 40 ns before the next. The
+three shift clocks have one waveform in the constraints, so their rising
+edges must be aligned at the block's pins, and their skew against each
+other was not analysed. ``scan_en`` falls after the last shift pulse and
 rises before the next one, at the clocks' falling edge 20 ns after their
-rising edge at the pins, and capture timing allows it anywhere from 6.65
-to 35.50 ns after the rising edge.
+common rising edge at the pins, and capture timing allows it anywhere from
+6.65 to 35.50 ns after that edge (runs N36 and N37). No timing view covers
+the capture cycle. The block's boundary in capture is timed by the flat
+runs alone, and the hand-off carries its constraints
+(``deneb_bfa_capture.sdc``).
 
 The table gives the worst slack in ns of the capture cycle at each corner
-on the layouts of both builds, from ``make capture-timing`` in run J1
-(*Deneb-BFA Netlist Verification*, section 2.12).
+on the layouts of both builds, from ``make capture-timing`` in runs N36
+(512x32) and N37 (1024x32) on the layouts of J1 (*Deneb-BFA Netlist
+Verification*, section 2.12).
 
 =======  ======  ======  =====  ==========  =========
 Build    Corner  Setup   Hold   Port setup  Port hold
@@ -808,6 +867,18 @@ The following are not checked, or are checked only in part.
   power is that of their Liberty and activity, so both are estimates. The
   1024x32 build's loop SRAMs are priced below their access energy
   (section 5.3).
+* The ``clk_core`` insertion misses the window's 5.1 ns ceiling at the
+  slow corner with the sign-off runs' parasitics, by up to 0.017 ns in the
+  512x32 build and 0.027 ns in the 1024x32 build (section 6.2). Each tree
+  reaches the window through delay cells after the mux's root buffer,
+  chosen on the layout's nominal extraction. The next layout would choose
+  them on the slow corner's capacitance and aim the middle of the sinks'
+  spread at the window's middle, 4.7 ns, which would place the sinks of
+  these trees within about 4.49 to 4.91 ns (512x32) and 4.54 to 4.86 ns
+  (1024x32). That was not run.
+* The block's TopMetal2 supply straps end 4.80 um inside the west and east
+  edges under the abstract's obstruction (section 5.1). The next layout
+  would run them to the die edges.
 * The ``scan_clk`` wire from its pin to the clock mux has no tree of its
   own (section 6.2). It makes ``clk_core`` arrive up to 7.9 ns after the
   pin in mode ``shift``. The next layout of either build would give that
@@ -817,7 +888,8 @@ The following are not checked, or are checked only in part.
 * A capture cycle is timed only as section 10 gives it, one pulse of one
   group with the data of the last shift edge. More pulses, both groups
   together or a capture at the functional period are not timed, and
-  sign-off does not read the capture constraints.
+  sign-off does not read the capture constraints. No timing view covers
+  the capture cycle.
 * The clock switch simulation lets only the first stages of the mux's two
   synchronizers on ``clk_hr`` and ``clk_lr`` settle late. The first stages
   on ``clk_core`` and every other synchronizer take a new value at once. A

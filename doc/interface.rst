@@ -43,9 +43,13 @@ Port               Dir    Width  Clock           Function
 ``ring_so``        out    1      ``ring_clk``    ring serial output
 ``test_mode``      in     1      static          test mode: scan clock, reset bypass, gates open
 ``scan_en``        in     1      static          scan shift enable
-``scan_in``        in     26     ``scan_clk``    scan chain inputs
-``scan_out``       out    26     ``scan_clk``    scan chain outputs
+``scan_in``        in     26     chain's clock   scan chain inputs
+``scan_out``       out    26     chain's clock   scan chain outputs
 =================  =====  =====  ==============  ===========================================
+
+Each scan chain shifts on the clock of its flops: chains 0 to 21 on
+``scan_clk``, chain 22 on ``clk_sys`` and chains 23 to 25 on ``ring_clk``
+(*Deneb-BFA Integration Notes*, section 10).
 
 ``clk_core`` is the clock mux's output (``clk_hr`` in mode ``hr``,
 ``clk_lr`` in mode ``lr``). The ADC launches its data on the same source.

@@ -88,6 +88,14 @@ arrival of the rising clock edge is read at every register and SRAM clock
 pin, with the constraints' clocks propagated and their 5% derates taken
 off.
 
+On the routed layouts, ``make signoff`` reads the sign-off runs'
+parasitics of each corner (``CLOCK_PARASITICS=signoff``), whose slow
+corner scales the extracted capacitance by 1.12. Before release 4.1 the
+report read the layout's own extraction at its nominal capacitance, which
+put the latest sinks up to 0.18 ns earlier. With the sign-off parasitics
+both builds miss the window's 5.1 ns ceiling (runs N46 and N47), and the
+check fails.
+
 The port-path registers are those reached from the inputs ``adc_*``,
 ``res_tready`` and ``ring_si/shift/update/capture`` and those that reach the
 outputs ``res_tdata/tvalid/tlast`` and ``ring_so``. In the placed block these
@@ -784,6 +792,16 @@ N44         ``settle-model-fails``                      late resolution caught  
 N45         ``clock-switch-settle``, release 4.0,       1,186 runs, 845 window hits,    PASS
             1024x32 (H3), draws seeded from the edge    shortest phase 4.316 ns,
             and the data change                         switches of at most 68.8 ns
+N46         ``clock-report``, sign-off parasitics,      ``lr`` slow 4.704 to 5.117 ns,  FAIL
+            512x32 (F7)                                 61 sinks above 5.1 ns
+N47         ``clock-report``, sign-off parasitics,      ``hr`` slow 4.803 to 5.127 ns,  FAIL
+            1024x32 (H3)                                31 sinks above 5.1 ns
+N48         ``views-corners``, both builds after the    every corner's view holds the   PASS
+            typical views were written again            slow view's arcs and area
+N49         ``views-corners`` on release 4.0's typical  199 arcs against 247, area      FAIL
+            views of the block                          2,319,253 against 8,310,926
+N50         ``views-corners-fails``, both builds        the dropped ``scan_in[0]``      PASS
+                                                        caught
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
