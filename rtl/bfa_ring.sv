@@ -18,6 +18,7 @@ module bfa_ring (
     input  logic         ring_rst_raw_n,
     output logic         cfg_pending,
     input  logic         cfg_apply,
+    output logic         cfg_loaded,
     output logic [720:0] cfg_work,
     input  logic [67:0]  status
 );
@@ -284,6 +285,10 @@ module bfa_ring (
     logic work_clk;
 
     assign work_load = (xfer_state == XFER_HELD) && ring_up && cfg_apply;
+
+    // An apply that meets a ring reset loads nothing, and the core's units
+    // act only on an apply that loads.
+    assign cfg_loaded = work_load;
 
     bfa_clock_gate u_gate_work (
         .clk     (clk_core),

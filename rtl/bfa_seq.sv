@@ -23,6 +23,7 @@ module bfa_seq (
     output logic        dist_run,
     output logic [10:0] dist_pos,
     output logic        cfg_apply,
+    input  logic        cfg_loaded,
     output logic        sel_lr,
     output logic        loop_valid,
     output logic        loop_last,
@@ -91,7 +92,7 @@ module bfa_seq (
             pos_next <= '0;
             idle     <= '0;
         end else begin
-            if (cfg_apply || idle_cut) begin
+            if (cfg_loaded || idle_cut) begin
                 window <= '0;
             end else if (start) begin
                 window <= last_pos;
@@ -141,7 +142,7 @@ module bfa_seq (
                 last_trace_q  <= last_trace;
             end
 
-            if (early || idle_cut || cfg_apply) begin
+            if (early || idle_cut || cfg_loaded) begin
                 trace_index <= '0;
             end else if (trace_end) begin
                 trace_index <= last_trace ? 8'd0 : trace_index + 8'd1;
@@ -164,8 +165,9 @@ module bfa_seq (
     // Drain and apply
     // ------------------------------------------------------------------------
 
-    // The drain counter also restarts at an apply, so that no second apply
-    // is issued before the ring has lowered cfg_pending.
+    // The drain counter also restarts at an apply that loads, so that no
+    // second apply is issued before the ring has lowered cfg_pending. An
+    // apply that meets a ring reset loads nothing and changes no state here.
     logic [5:0] drain;
     logic       applied;
 
@@ -176,14 +178,14 @@ module bfa_seq (
             applied   <= 1'b0;
             sel_lr    <= 1'b0;
         end else begin
-            if (trace_end || cut || cfg_apply) begin
+            if (trace_end || cut || cfg_loaded) begin
                 drain <= 6'd32;
             end else if (drain != 6'd0) begin
                 drain <= drain - 6'd1;
             end
 
             cfg_apply <= cfg_pending && !active && (drain == 6'd0) && !cfg_apply;
-            applied   <= cfg_apply;
+            applied   <= cfg_loaded;
 
             // The working configuration is new in the cycle after the apply.
             if (applied) begin

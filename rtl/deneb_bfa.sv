@@ -82,6 +82,7 @@ module deneb_bfa (
     logic [720:0] cfg_work;
     logic         cfg_pending;
     logic         cfg_apply;
+    logic         cfg_loaded;
     logic [15:0]  early_starts;
     logic [15:0]  skipped_traces;
     logic [15:0]  fifo_drops;
@@ -103,6 +104,7 @@ module deneb_bfa (
         .ring_rst_raw_n (ring_rst_n),
         .cfg_pending    (cfg_pending),
         .cfg_apply      (cfg_apply),
+        .cfg_loaded     (cfg_loaded),
         .cfg_work       (cfg_work),
         .status         ({2'b00, switching, src_lr, averages, fifo_drops, skipped_traces, early_starts})
     );
@@ -216,6 +218,7 @@ module deneb_bfa (
         .dist_run         (dist_run),
         .dist_pos         (dist_pos),
         .cfg_apply        (cfg_apply),
+        .cfg_loaded       (cfg_loaded),
         .sel_lr           (sel_lr),
         .loop_valid       (loop_valid),
         .loop_last        (loop_last),
@@ -340,7 +343,7 @@ module deneb_bfa (
     fll_state u_fll_state (
         .clk          (clk_core),
         .rst_n        (core_rst_sync_n),
-        .cfg_apply    (cfg_apply),
+        .cfg_loaded   (cfg_loaded),
         .loop_en      (loop_en),
         .trace_len_m1 (trace_len_m1),
         .start_est    (start_est),

@@ -6,7 +6,7 @@
 module fll_state (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        cfg_apply,
+    input  logic        cfg_loaded,
     input  logic        loop_en,
     input  logic [10:0] trace_len_m1,
     input  logic [15:0] start_est,
@@ -50,7 +50,7 @@ module fll_state (
             loop_en_q <= 1'b0;
             primed    <= '0;
         end else begin
-            applied   <= cfg_apply;
+            applied   <= cfg_loaded;
             loop_en_q <= loop_en;
             if (applied) begin
                 if (loop_en && !loop_en_q) begin

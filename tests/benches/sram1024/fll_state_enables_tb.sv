@@ -49,7 +49,7 @@ module fll_state_enables_tb;
   fll_state dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .cfg_apply    (1'b0),
+    .cfg_loaded   (1'b0),
     .loop_en      (1'b1),
     .trace_len_m1 (LENGTH_M1),
     .start_est    (START_EST),
