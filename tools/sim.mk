@@ -64,6 +64,40 @@ bench-run:
 	  echo "bench-run: $(BENCH_ARGS) ended $$verdict, as expected"
 
 # ----------------------------------------------------------------------------
+# One run of an extra bench
+# ----------------------------------------------------------------------------
+
+# The bench ends with one verdict line, EXTRA_VERDICT followed by PASS or
+# FAIL, and raises $error on every failure, so the simulator's exit code
+# must agree with the verdict. A run without a verdict line fails whatever
+# was expected. EXTRA_EXPECT is pass or fail.
+EXTRA_DIR     ?= $(BUILD_ROOT)/extra
+EXTRA_RTL     ?= $(RTL_SOURCES)
+EXTRA_FILE    ?=
+EXTRA_TOP     ?=
+EXTRA_VERDICT ?=
+EXTRA_EXPECT  ?= pass
+
+.PHONY: extra-run
+extra-run:
+	@if [ -z "$(EXTRA_FILE)" ] || [ -z "$(EXTRA_TOP)" ] || [ -z "$(EXTRA_VERDICT)" ]; then \
+	  echo "extra-run: EXTRA_FILE, EXTRA_TOP and EXTRA_VERDICT are needed"; exit 1; fi
+	@mkdir -p $(EXTRA_DIR)
+	@printf '%s\n' $(EXTRA_RTL) $(SIM_KIT_MODELS) $(EXTRA_FILE) > $(EXTRA_DIR)/files.f
+	@start=$$(date +%s); status=0; \
+	  $(SIM_EXE) sim -f $(EXTRA_DIR)/files.f --top $(EXTRA_TOP) --seed 1 --threads 1 +notimingchecks \
+	    > $(EXTRA_DIR)/run.log 2>&1 || status=$$?; \
+	  verdict=$$({ grep -oE '^$(EXTRA_VERDICT) (PASS|FAIL)$$' $(EXTRA_DIR)/run.log || true; } | tail -1 | awk '{print tolower($$NF)}'); \
+	  echo "extra-run: $(EXTRA_TOP) ran $$(( $$(date +%s) - start )) s, exit $$status, verdict '$$verdict'"; \
+	  if [ -z "$$verdict" ]; then tail -5 $(EXTRA_DIR)/run.log; echo "extra-run: no verdict in $(EXTRA_DIR)/run.log"; exit 1; fi; \
+	  if { [ "$$verdict" = pass ] && [ $$status -ne 0 ]; } || { [ "$$verdict" = fail ] && [ $$status -eq 0 ]; }; then \
+	    echo "extra-run: exit $$status disagrees with the verdict"; exit 1; fi; \
+	  if [ "$$verdict" != "$(EXTRA_EXPECT)" ]; then \
+	    grep -m5 '^ERROR' $(EXTRA_DIR)/run.log || true; \
+	    echo "extra-run: $(EXTRA_TOP) ended $$verdict, expected $(EXTRA_EXPECT)"; exit 1; fi; \
+	  echo "extra-run: $(EXTRA_TOP) ended $$verdict, as expected"
+
+# ----------------------------------------------------------------------------
 # Bench runs on patched sources
 # ----------------------------------------------------------------------------
 
