@@ -6,7 +6,8 @@
 CI_OUT = $(BUILD_ROOT)/ci
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow tone_chan-check ci-early xcheck xcheck-fails ci-mutants ci-apply-reset-lr ci-proofs ci-option
+ci: ci-model ci-function ci-flow tone_chan-check ci-early xcheck xcheck-fails ci-mutants ci-apply-reset-lr \
+    ci-ring-reset-apply ci-proofs ci-option
 
 # Reference model self-checks
 ci-model:
@@ -50,6 +51,32 @@ ci-apply-reset-lr:
 	    echo "apply_reset_lr: the changed ring failed at step '$$first', not after the reset at 0 (step $(LR_RESET_PIN0))"; exit 1; fi; \
 	  echo "apply_reset_lr: the changed ring fails first at step $$first, after the reset at 0 (step $(LR_RESET_PIN0))"
 
+# Ring resets swept across an apply in modes hr and lr, with the stream
+# stopped and with a trace holding the apply back, on the build's RTL and
+# on a copy whose sequencer restarts its average on an apply that loads
+# nothing. The copy must fail on a point with neither outcome, and with
+# both references intact.
+RING_APPLY_DIR     ?= $(CI_OUT)/ring_reset_apply
+RING_APPLY_BAD_RTL  = $(filter-out %/bfa_seq.sv,$(RTL_SOURCES)) $(RING_APPLY_DIR)/bad/bfa_seq.sv
+RING_APPLY_RUN      = $(MAKE) --no-print-directory extra-run EXTRA_TOP=ring_reset_apply_tb \
+                      EXTRA_FILE=$(ROOT)/tests/benches/ring_reset_apply_tb.sv EXTRA_VERDICT="RING APPLY"
+
+.PHONY: ci-ring-reset-apply
+ci-ring-reset-apply:
+	$(RING_APPLY_RUN) EXTRA_DIR=$(RING_APPLY_DIR)/good
+	@grep '^SWEEP .* old, ' $(RING_APPLY_DIR)/good/run.log
+	@mkdir -p $(RING_APPLY_DIR)/bad
+	patch -s -o $(RING_APPLY_DIR)/bad/bfa_seq.sv $(ROOT)/rtl/bfa_seq.sv $(ROOT)/tests/cases/seq_apply_unloaded.patch
+	$(RING_APPLY_RUN) EXTRA_DIR=$(RING_APPLY_DIR)/bad EXTRA_RTL="$(RING_APPLY_BAD_RTL)" EXTRA_EXPECT=fail
+	@log=$(RING_APPLY_DIR)/bad/run.log; \
+	  other=$$(grep '^ERROR' $$log | grep -vc 'neither outcome' || true); \
+	  first=$$(grep -m1 '^POINT .* neither$$' $$log || true); \
+	  if [ "$$other" != 0 ] || [ -z "$$first" ]; then \
+	    grep '^ERROR' $$log | grep -v 'neither outcome' | head -5 || true; \
+	    echo "ci-ring-reset-apply: the changed sequencer must fail on points with neither outcome alone"; exit 1; fi; \
+	  grep '^SWEEP .* old, ' $$log; \
+	  echo "ci-ring-reset-apply: the changed sequencer fails first at $$first"
+
 # The block's surviving mutant proved equivalent, and a changed flag that
 # the same proof must tell apart
 .PHONY: ci-proofs
@@ -58,8 +85,9 @@ ci-proofs:
 
 # The 1024x32 memory option: its testbench, coverage and mutants, the
 # early checks of its partition and block, its partition's floorplan check,
-# the four-state check, its planted mutants, the ring resets in mode lr
-# and the block mutant's proof
+# the four-state check, its planted mutants, the ring resets in mode lr, the
+# ring resets across an apply and the block mutant's proof
 .PHONY: ci-option
 ci-option:
-	$(MAKE) --no-print-directory MEMORY=1024x32 ci-function ci-early tone_chan-check xcheck mutants ci-apply-reset-lr ci-proofs
+	$(MAKE) --no-print-directory MEMORY=1024x32 ci-function ci-early tone_chan-check xcheck mutants ci-apply-reset-lr \
+	  ci-ring-reset-apply ci-proofs

@@ -322,6 +322,35 @@ trace after the reset.
 ring reset at 0, which both builds gave at step 45, eight operations after
 the reset.
 
+The extra bench ``ring_reset_apply_tb`` sweeps the ring reset across an
+apply in steps of a fifth of a ``clk_core`` cycle, where the testbench's
+cases move it in whole cycles and average one trace. Configuration A
+(41 positions, two traces an average) is applied and one trace of it is
+sent. Configuration B (61 positions, one trace) is then updated, and
+``ring_rst_n`` falls *d* after the ``ring_clk`` edge R0 that samples
+``ring_update`` and stays low for 330 ns. Two traces of 70 beats follow.
+Each sweep point starts from resets of every domain. Ten copies of the
+block share the clocks and the ADC stream: eight take the ring reset at
+eight points, one never receives B and one receives B with no ring
+reset. The result stream of each swept copy must equal one of the two
+references word for word, so the first trace either completes A's
+average (41 results) or runs on B (61 results). The references must give
+41 and 61 results with ``res_tlast`` on the last position, and each sweep
+must show both outcomes. The table gives the sweeps, in both modes.
+
+=========  ==========================================  ====================================
+Sweep      Update                                      Points of *d*
+=========  ==========================================  ====================================
+idle       R0 after A's trace and the drain            72, from 0.2 to 14.4 cycles after R0
+trace      R0 about 9 (``hr``) or 6.5 (``lr``) cycles  96, from 10 cycles before to 9 after
+           into A's trace, which holds the apply back  the apply
+=========  ==========================================  ====================================
+
+``make ci-ring-reset-apply`` runs the bench on the build's RTL, where it
+must pass, and on a copy whose sequencer acts on its own apply strobe
+again (``tests/cases/seq_apply_unloaded.patch``), where every error must
+be a point with neither outcome.
+
 2.9 Limits
 ----------
 
@@ -669,6 +698,8 @@ Target                    Work
                           fail ``sram-bits``
 ``ci-apply-reset-lr``     ``apply_reset_lr`` on the build's RTL and on the changed ring
                           (section 2.8)
+``ci-ring-reset-apply``   ``ring_reset_apply_tb`` on the build's RTL and on the changed
+                          sequencer (section 2.8)
 ``mutant-proof``          the block's surviving mutant proved against the RTL (section 2.13)
 ``mutant-proof-fails``    a mutant that changes the results, which the proof must tell apart
 ``mutant-equiv``          the equivalence checker on the same mutant, which gives no answer
@@ -802,6 +833,18 @@ N49         ``views-corners`` on release 4.0's typical  199 arcs against 247, ar
             views of the block                          2,319,253 against 8,310,926
 N50         ``views-corners-fails``, both builds        the dropped ``scan_in[0]``      PASS
                                                         caught
+N51         ``ci-ring-reset-apply``, both builds        every point old or new, new     PASS
+                                                        from 6.0 to 6.2 cycles (``hr``
+                                                        idle), 64.8 to 65.0 (trace);
+                                                        6.4 to 6.6 and 67.4 to 67.6
+                                                        (``lr``)
+N52         ``ring_reset_apply_tb`` on the changed      10 points with neither outcome  PASS
+            sequencer, both builds                      in each sweep, from 4.2
+                                                        cycles (``hr`` idle)
+N53         ``ring_reset_apply_tb`` on the RTL of       the same 10 points in each      FAIL
+            release 4.1, both builds                    sweep: no result from the
+                                                        first trace, A's 41 from the
+                                                        second
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -1124,9 +1167,11 @@ The following are not checked, or are checked only in part.
   count differs from its list, has not been seen to stop the session on
   a bad input.
 * The clock switch cases of section 5 run without delays.
-* The ring reset is placed against an apply only at the offsets of
-  section 2.8. The run in mode ``lr`` is played in CI, not by sign-off's
-  bench.
+* The block testbench places the ring reset against an apply only at the
+  offsets of section 2.8, and the run in mode ``lr`` is played in CI, not
+  by sign-off's bench. The sub-cycle sweep of ``ring_reset_apply_tb`` runs
+  in CI on the RTL only, with the bench's clock phases, and is not among
+  sign-off's benches.
 * The block's surviving mutant is proved equivalent from a start of zeros,
   with the accumulators' power input cut, and not by the equivalence
   checker (section 2.13). Sign-off still lists it as a survivor.
