@@ -403,23 +403,25 @@ chip brings the block up in this order:
 2. Hold ``core_rst_n``, ``sys_rst_n`` and ``ring_rst_n`` low for at least
    320 ns (8 periods of ``ring_clk``) with every clock running.
 3. Release the resets in any order.
-4. Send nothing to a port before the third rising edge of its clock after
-   its reset rises.
+4. Send no ring command and no ADC beat before the first edge that the
+   table gives for its domain.
 5. Write the configuration through the ring (section 8) and start the
    stream with a trace start.
 
 The table gives the figures behind these steps, from *Deneb-BFA
 Specification*, sections 2.4 and 5.4, and *Deneb-BFA Interface*, section 6.
 
-====================================  ============================================
+====================================  ================================================
 Item                                  Requirement
-====================================  ============================================
+====================================  ================================================
 reset low time                        at least 320 ns, every clock running
-first edge a domain acts on           third rising edge of its clock after release
-ring commands after ``ring_rst_n``    the first two edges are ignored
+first ring command acted on           sampled at the third rising edge of ``ring_clk``
+                                      after ``ring_rst_n`` rises
+first ADC beat acted on               sampled at the fourth rising edge of
+                                      ``clk_core`` after ``core_rst_n`` rises
 core after ``core_rst_n``             no trace until the ring's configuration
                                       is applied
-====================================  ============================================
+====================================  ================================================
 
 The 320 ns cover a clock mux switch (8 periods of ``clk_lr``, 128 ns),
 every synchronizer and the reset handshakes of the result FIFO in the
@@ -443,9 +445,10 @@ hold against any clock.
 A change of ``mode_lr`` moves the clock source when the update is
 applied. That happens only between traces, once the pipeline has drained,
 at the earliest 32 ``clk_core`` cycles after the last position of the last
-accepted trace left the capture register. While an update is pending, a
-trace that sees no valid beat for 64 cycles is cut, so that a stopped
-stream cannot hold it back.
+accepted trace, or the cut that ended that trace, left the capture
+register. While an update is pending, a trace that has seen no valid beat
+for 64 cycles since its last one is cut, so that a stopped stream cannot
+hold it back.
 
 The table gives the switch figures of the clock switch simulations on the
 routed netlists of both builds, with the layouts' delays: the six phases

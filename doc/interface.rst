@@ -89,8 +89,10 @@ no pins.
 transferred in a ``clk_sys`` cycle in which ``res_tvalid`` and
 ``res_tready`` are both high. Once ``res_tvalid`` is high, the beat does not
 change and ``res_tvalid`` stays high until the transfer, even through a core
-reset. Only ``sys_rst_n`` withdraws a beat. One packet is the results of one
-trace, in position order, with ``res_tlast`` on position *L* - 1, or on the closing word of a trace
+reset. Only ``sys_rst_n`` withdraws a beat. A result that finds the FIFO
+empty and ``res_tvalid`` low is offered at most 5 ``clk_sys`` cycles after
+its FIFO write. One packet is the results of one trace, in position order,
+with ``res_tlast`` on position *L* - 1, or on the closing word of a trace
 that was cut.
 ``res_tready`` may stay low for any time. The FIFO then fills and later
 results are dropped (*Deneb-BFA Specification*, section 3.7).
@@ -118,13 +120,24 @@ Command            Action
 
 A command that loses the priority does nothing. ``ring_so`` is R[0] and
 changes only after a capture or a shift. An update is busy from its start
-until the core has applied it and both handshake lines are low again. The
-core applies it between traces (*Deneb-BFA Specification*, section 2.4), so
-a host polls ``update_busy`` before the next update. A successful update
-clears ``update_lost``. An update written while the core is in reset is held
-and sent after release in place of the resend that follows a core reset
-(*Deneb-BFA Specification*, section 2.4). An update that arrives while that
-resend is busy is lost and sets ``update_lost``.
+until the core has applied it, or a core reset has ended it, and both
+handshake lines are low again. It is pending in the core at most 8
+``clk_core`` cycles after the ``ring_clk`` edge that takes it. The core
+applies it between traces (*Deneb-BFA Specification*, section 2.4), so a
+host polls ``update_busy`` before the next update. ``update_busy`` falls at
+most 8 ``ring_clk`` cycles after the apply if no update is lost meanwhile,
+because a lost update holds the request for that cycle. A successful update
+clears ``update_lost``.
+
+A core reset ends a transfer whose acknowledge has reached the ring. A
+transfer not yet acknowledged stays busy through the reset and is taken
+after release. If no transfer is busy at release, the ring starts the
+resend of its held configuration that follows a core reset (*Deneb-BFA
+Specification*, section 2.4) at most 5 ``ring_clk`` cycles after
+``core_rst_n`` rises. An update written while the core is in reset and no
+transfer is busy is held and sent after release in place of that resend.
+An update that arrives while a transfer or the resend is busy is lost and
+sets ``update_lost``.
 
 A ring reset returns R[720:0] and the held configuration to their defaults
 and clears R[788:721]. The status bits then read 0 until the first status
@@ -190,16 +203,16 @@ by a ring reset.
 Each result word carries the position, so that a sink can place every
 estimate that it receives.
 
-=========  ============  ================================================================
+=========  ============  ==================================================================================
 Bits       Field         Meaning
-=========  ============  ================================================================
+=========  ============  ==================================================================================
 15:0       ``est``       new estimate (the kept one if ``held``)
 26:16      ``pos``       position in the trace
 28:27      ``pair``      pair select used by this update
 29         ``held``      the state was kept: a tone of the pair is off, both sums are 0, or frozen
 30         ``first``     the position had no written state, so the update started from ``start_est``
-31         ``dropped``   one or more results were dropped since the previous written result
-=========  ============  ================================================================
+31         ``dropped``   one or more results were dropped since the previous written result or core reset
+=========  ============  ==================================================================================
 
 A word with ``pair`` = 3 is the closing word of a cut trace and carries no
 estimate (*Deneb-BFA Specification*, section 3.7).
@@ -251,8 +264,9 @@ resource.
 =====================================  ================================================================
 Case                                   Outcome
 =====================================  ================================================================
-SRAM read and write of one address     cannot occur: a read leads its write by fewer than 32 cycles
-in one cycle                           and a trace is at least 32 positions; an early start is refused
+SRAM read and write of one address     never in one cycle: a read leads its write by fewer than 32
+                                       cycles and a trace is at least 32 positions; an early start is
+                                       refused
 ring capture, shift, update together   capture, then shift, then update; only the first is done
 ring update while a transfer is busy   not done; ``update_lost`` is set
 start while an update is pending       trace skipped and counted; the update is applied once drained
@@ -261,6 +275,13 @@ FIFO full                              result dropped and counted; last position
 core reset while a beat is offered     the beat stays until accepted
 ring reset during a transfer           transfer ends; a captured, unapplied update is discarded
 start in the cycle of an apply         trace skipped and counted
-ring command in the first two edges    ignored, since the ring is still in reset
-after ``ring_rst_n`` rises
+core reset during a transfer           one whose acknowledge has reached the ring ends, and the ring
+                                       resends its held configuration after release; one not yet
+                                       acknowledged stays busy and is taken after release
+ring command after a ring reset        acted on from one sampled at the third rising edge of
+                                       ``ring_clk`` after ``ring_rst_n`` rises; earlier ones are
+                                       ignored
+ADC beat after a core reset            acted on from one sampled at the fourth rising edge of
+                                       ``clk_core`` after ``core_rst_n`` rises; earlier ones are
+                                       ignored
 =====================================  ================================================================

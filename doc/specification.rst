@@ -100,12 +100,14 @@ cut by the idle rule of section 2.4. A cut by the idle rule is not counted in
 2.4 Configuration changes
 -------------------------
 
-A ring update is applied in one step, all fields together, and only when
-no accepted trace is in progress and the pipeline has drained (32 cycles
-after the last position of the last accepted trace left the capture
-register). While an update is pending, a trace in progress that sees no
-valid beat for 64 cycles is cut, as by an early start, so that a stopped
-stream cannot hold an update back. The update restarts the average, so every sum holds traces of one
+A ring update is applied in one step, all fields together, and only when no
+accepted trace is in progress and the pipeline has drained (32 cycles after
+the last position of the last accepted trace, or the cut that ended that
+trace, left the capture register). While an update is pending, a trace in
+progress that has seen no valid beat for 64 cycles is cut, as by an early
+start, so that a stopped stream cannot hold an update back. The 64 cycles
+count from the trace's last valid beat, whether or not an update was pending
+then. The update restarts the average, so every sum holds traces of one
 configuration only. A change of ``mode_lr`` moves the clock source at the
 same point. The sequencer then accepts no trace until the clock mux reports
 the configured source.
@@ -251,14 +253,16 @@ every update takes the hold rule of step 2 whatever its sums and tones
 -----------
 
 Each update produces one result word (*Deneb-BFA Interface*, section 4).
-``res_tlast`` marks position *L* - 1. The result FIFO holds 16 entries. A
-result is written when the FIFO has two free entries, or one free entry for
-position *L* - 1, so that the last beat of a trace is kept when room is short.
-Otherwise it is dropped, counted in ``fifo_drops`` and the next written
-result carries the ``dropped`` flag. Other results therefore fill at most 15
-entries. Room is judged from the write side's synchronized view of the read
-pointer, so an entry freed by the sink is seen up to four ``clk_core`` cycles
-later. The sample stream cannot be stalled, so results are never held back.
+``res_tlast`` marks position *L* - 1. The result FIFO holds 16 entries
+besides the output register of the result port, so at most 17 results wait
+for a stopped sink. A result is written when the FIFO has two free entries,
+or one free entry for position *L* - 1, so that the last beat of a trace is
+kept when room is short. Otherwise it is dropped, counted in ``fifo_drops``
+and the next written result carries the ``dropped`` flag. Other results
+therefore fill at most 15 entries. Room is judged from the write side's
+synchronized view of the read pointer, so an entry freed by the sink is seen
+up to four ``clk_core`` cycles later. The sample stream cannot be stalled,
+so results are never held back.
 
 A trace whose results are being sent can be cut by an early start or by the
 idle rule of section 2.4. The loop then writes one closing word after the
@@ -404,25 +408,39 @@ are ignored during a core reset, ``res_tvalid`` is low during a system reset
 and ring commands are ignored during a ring reset. The result FIFO accepts
 writes only when both of its sides are out of reset. Results written in the
 last two or three ``clk_core`` cycles before the write side sees a system
-reset are lost with the FIFO's contents and are not counted. Each domain acts on its
-port from the third rising edge of its clock after its reset pin rises, since
-the release passes two synchronizer stages. The ring's status copy keeps the
-last status that it received while the core is in reset.
+reset are lost with the FIFO's contents and are not counted. The release
+passes two synchronizer stages, so the ring acts on a command sampled at
+the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The core
+acts on an ADC beat sampled at the fourth rising edge of ``clk_core`` after
+``core_rst_n`` rises and ignores one sampled at the third, because the
+running-source report passes its own two stages after the release. The
+ring's status copy keeps the last status that it received while the core
+is in reset.
 
 5.5 Crossings
 -------------
 
-=========================  =================  ==========  ====================================
-Data                       From               To          Scheme
-=========================  =================  ==========  ====================================
-configuration              ``ring_clk``       core        held data, request and acknowledge
-status                     core               ring        held data, request and acknowledge
-clock select               core               hr, lr      mux synchronizers
-running source             hr, lr             core        two-stage synchronizers
-results                    core               sys         asynchronous FIFO, Gray pointers
-FIFO pointers              both               both        three-stage synchronizers
-foreign resets             each               each        two-stage synchronizers
-=========================  =================  ==========  ====================================
+The table gives each crossing and the latency that its stages allow where
+a user waits on it.
+
+===============  ============  ======  ==================================  ===============================================
+Data             From          To      Scheme                              Latency
+===============  ============  ======  ==================================  ===============================================
+configuration    ``ring_clk``  core    held data, request and acknowledge  pending in the core at most 8 ``clk_core``
+                                                                           cycles after the ``ring_clk`` edge that takes
+                                                                           the update, ``update_busy`` low at most 8
+                                                                           ``ring_clk`` cycles after the apply if no
+                                                                           update is lost meanwhile
+resend request   core          ring    two-stage synchronizer              resend started at most 5 ``ring_clk`` cycles
+                                                                           after ``core_rst_n`` rises
+status           core          ring    held data, request and acknowledge  age in *Deneb-BFA Interface*, section 3.1
+clock select     core          hr, lr  mux synchronizers                   switch in section 5.3
+running source   hr, lr        core    two-stage synchronizers
+results          core          sys     asynchronous FIFO, Gray pointers    offered at an idle port at most 5 ``clk_sys``
+                                                                           cycles after the FIFO write
+FIFO pointers    both          both    three-stage synchronizers
+foreign resets   each          each    two-stage synchronizers
+===============  ============  ======  ==================================  ===============================================
 
 The configuration is captured into a staging copy and committed four cycles
 later only if no ring reset was seen meanwhile, which leaves one cycle over
