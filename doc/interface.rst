@@ -274,6 +274,8 @@ start during a clock switch            ignored and not counted (ADC inputs gated
 FIFO full                              result dropped and counted; last position keeps one entry
 core reset while a beat is offered     the beat stays until accepted
 ring reset during a transfer           transfer ends; a captured, unapplied update is discarded
+ring reset at an apply                 the update is applied and starts a new average, or is
+                                       discarded and the average goes on
 start in the cycle of an apply         trace skipped and counted
 core reset during a transfer           one whose acknowledge has reached the ring ends, and the ring
                                        resends its held configuration after release; one not yet

@@ -446,7 +446,11 @@ The configuration is captured into a staging copy and committed four cycles
 later only if no ring reset was seen meanwhile, which leaves one cycle over
 the worst-case latency of the two-stage ring-reset synchronizer. An update
 that was committed before the core sees a ring reset can still be applied in
-that time. Requests are levels, never toggles. Every synchronizer is the wrapper ``bfa_sync``.
+that time. The apply loads the working copy only while the transfer is held
+and no ring reset has been seen, and the sequencer and the loop state act
+on that load alone. A ring reset that meets an apply therefore leaves the
+core either on the old configuration with its average going on, or on the
+new one with a new average. Requests are levels, never toggles. Every synchronizer is the wrapper ``bfa_sync``.
 
 6 Power management
 ==================
