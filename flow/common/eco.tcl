@@ -116,7 +116,33 @@ while {$violations && $repair_on && $round < $::env(ECO_ROUNDS)} {
   set fillers [eco_remove_fillers $block]
   global_route -start_incremental
 
-  # Electrical limits
+  # Electrical limits. The buffer trees' cells and nets are dont_touch, so
+  # that repair keeps them balanced, and repair_design passes over a tree
+  # net that breaks the slew limit. A net that is still over the limit
+  # after a round is freed, with its driver, for the next one.
+  if {$round > 1} {
+    sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    foreach line [split $slew_report "\n"] {
+      if {![regexp {^\s*(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 0
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        [$driver getInst] setDoNotTouch 0
+      }
+      utl::info FLW 974 "eco: tree net [$net getName] freed for repair, over the slew limit at $inst_name/$pin_name"
+    }
+    puts $slew_report
+  }
   if {[tcl::mathop::+ {*}[dict get $before electrical]]} {
     repair_design -verbose
   }

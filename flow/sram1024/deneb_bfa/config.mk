@@ -70,7 +70,14 @@ export MACRO_HALO_SIDES    = 2.0
 export SRAM_HALO_SIDES     = 2.5
 # Channels between a partition and a loop SRAM up to this width get a soft
 # placement blockage (floorplan.tcl).
-export CHANNEL_MAX_WIDTH   = 40
+export CHANNEL_MAX_WIDTH     = 40
+# For the top loop SRAM the limit takes in its 50.2 um corridors. With
+# cells in them, global routing of run K1 overflowed by 12 tracks on 11
+# vertical gcell edges in the east corridor, along the top SRAM's upper
+# 80 um. The corridors beside the lower SRAM hold the logic of the south
+# pins at their foot: blocked too in run K2, that logic moved into the
+# strip under u_tone1 and overflowed there by 5 horizontal tracks.
+export TOP_CHANNEL_MAX_WIDTH = 55
 export MACRO_PLACE_HALO    = 2.0 2.0
 
 # ----------------------------------------------------------------------------
@@ -206,8 +213,11 @@ export GRT_ADJUST_METAL2    = 0.15
 # loop column's east corridor was a track over at 0.20, with free tracks.
 export GRT_ADJUST_METAL3    = 0.15
 # The same edge stayed a track over with the ring's reset tree in place
-# (run D9); Metal4 and Metal5 at 0.10 give the band's lowest row one more.
-export GRT_ADJUST_UPPER     = 0.10
+# (run D9); Metal4 and Metal5 at 0.10 gave the band's lowest row one more.
+# In run K3 one Metal5 edge at the south-east corner of u_tone1, half under
+# the partition, was a track over at 0.10, with free tracks; 0.05 leaves
+# it that track.
+export GRT_ADJUST_UPPER     = 0.05
 # With SRAM keep-outs of 4 um at the sides, two nets from the north
 # band to the pin channel of the loop column's north-western SRAM crossed
 # it on TopMetal1 where the stock 0.15 left one track a gcell: 3 gcell

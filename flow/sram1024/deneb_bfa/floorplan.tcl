@@ -111,7 +111,11 @@ foreach sram $srams {
     } else {
       continue
     }
-    if {$x_high - $x_low > round($::env(CHANNEL_MAX_WIDTH) * $dbu)} {
+    set width_max $::env(CHANNEL_MAX_WIDTH)
+    if {$sram eq [lindex $srams 0]} {
+      set width_max $::env(TOP_CHANNEL_MAX_WIDTH)
+    }
+    if {$x_high - $x_low > round($width_max * $dbu)} {
       continue
     }
     set blockage [odb::dbBlockage_create $block $x_low [$sram_box yMin] $x_high [$sram_box yMax]]
