@@ -602,9 +602,8 @@ signoff-defs:
 	  > $(SIGNOFF_ROOT)/final_defs.sha256
 	@cat $(SIGNOFF_ROOT)/final_defs.sha256
 
-# The final DEFs against the digests of the option's release build. The
-# default build must rebuild release 3.1's layouts (run F7), and the
-# 1024x32 option those that its extra DRC rules checked.
+# The final DEFs against the digests of the build's release layouts,
+# release 4.2's (runs K1 and K6)
 RELEASE_DEFS ?= $(ROOT)/runs/final_defs_512x32.sha256
 
 .PHONY: check-defs

@@ -795,20 +795,22 @@ spare cell clears its dont_touch and takes its inputs off the tie nets.
 7.7 Layout pictures
 -------------------
 
-The placed partition of run R12 (*Deneb-BFA Runs*, section 1) is shown below.
+The placed partition of the 512x32 build, laid out in run G1 of release 3.1
+(*Deneb-BFA Runs*, section 1), is shown below.
 
 .. image:: images/tone_chan_placed.png
 
-The routed partition of run R12 is shown below, with its fill cells in grey.
+The routed partition is shown below, with its fill cells in grey.
 
 .. image:: images/tone_chan_routed.png
 
-The placed block of run R12 is shown below. The top's cells fill the loop
+The placed block of the 512x32 build, laid out in run K1 of release 4.2, is
+shown below. The top's cells fill the loop
 column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
 
-The routed block of run R12 is shown below. The clock mux sits at the top
+The routed block of run K1 is shown below. The clock mux sits at the top
 left beside the clock pins, and the top's logic fills the loop column and
 the band along the partitions' north edges.
 
