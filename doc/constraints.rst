@@ -379,8 +379,10 @@ other group's capture pulse.
 the test mux and reaches the block's registers long after the trees of
 ``clk_sys`` and ``ring_clk``. The table gives the mean arrivals at the
 block's own registers at the slow corner, and the hold that the crossings
-into ``clk_core`` would have if both groups pulsed together, from runs N36
-and N37 (*Deneb-BFA Netlist Verification*, section 4).
+into ``clk_core`` would have if both groups pulsed together, measured on
+release 4.1's blocks in runs N36 and N37 (*Deneb-BFA Netlist Verification*,
+section 4). On release 4.2's blocks (run K8) the same crossings would miss
+hold by up to 4.7 ns (512x32) and 4.6 ns (1024x32).
 
 =========  ============  ===========  ============  =======================  ========================
 Build      ``clk_core``  ``clk_sys``  ``ring_clk``  ``clk_sys`` to core      ``ring_clk`` to core
@@ -400,8 +402,9 @@ edge at the pins, once after the last shift pulse and once before the next
 shift pulse. Capture timing frees it and times it from that edge to every
 scan flop and clock gate, with setup at the following pulse and hold at
 the pulse before. In both builds and at every corner it may change from
-6.65 to 35.50 ns after the rising edge. Both ends are those of the
-1024x32 build at the slow corner (run N37).
+4.71 to 35.50 ns after the rising edge (run K8). The early end is that of
+the 1024x32 build and the late end that of the 512x32 build, both at the
+slow corner.
 
 9.3 Crossings
 -------------

@@ -17,34 +17,39 @@ partition ``tone_chan`` and the analyzer's SRAMs. Its function, ports and
 registers are given in *Deneb-BFA Specification* and *Deneb-BFA
 Interface*, and its constraints in *Deneb-BFA Timing Constraints*.
 
-Release 4.1 delivers the block in two builds of the same function, ports
-and port budgets. The chip integrates one of them.
+Release 4.2 delivers the block in two builds of the same function, ports
+and port budgets. The chip integrates one of them. The table gives the
+SRAMs and outline of each build and the runs that laid out its block and
+its partition.
 
-=========  ========================================  ===========================  ===========
-Build      SRAMs                                     Outline (um)                 Layout run
-=========  ========================================  ===========================  ===========
-512x32     20 ``RM_IHPSG13_2P_512x32_c2_bm_bist``,   6,607.68 x 1,311.66          F7
+=========  ========================================  ===========================  =====  =========
+Build      SRAMs                                     Outline (um)                 Block  Partition
+=========  ========================================  ===========================  =====  =========
+512x32     20 ``RM_IHPSG13_2P_512x32_c2_bm_bist``,   6,607.68 x 1,311.66          K1     G1
            four in each partition, four in the loop
-1024x32    10 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,  6,304.32 x 1,262.52          H3
+1024x32    10 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,  6,304.32 x 1,262.52          K6     H3
            two in each partition, two in the loop
-=========  ========================================  ===========================  ===========
+=========  ========================================  ===========================  =====  =========
 
 The 512x32 build is built by ``make`` and the 1024x32 build by ``make
 MEMORY=1024x32`` (*Deneb-BFA Specification*, sections 12 and 13). The
-512x32 build's layouts are those of release 3.1 (run F7, the same DEFs as
-run G1), and the 1024x32 build's those of release 4.0 (run H3, rebuilt in
-F8). Both were rebuilt from the sources in run J1 with the same final DEFs
-(*Deneb-BFA Runs*, record of J1).
+blocks of both builds are the layouts of release 4.2, run K1 for the
+512x32 build and run K6 for the 1024x32 build (*Deneb-BFA Runs*, record of
+K1). The partitions keep their earlier layouts. The 512x32 build's
+partition is that of release 3.1 (run G1, with the same final DEF in F7
+and every rebuild since), and the 1024x32 build's that of release 4.0 (run
+H3).
 
-Every figure of these notes was measured in run J1 on those layouts,
-unless a section names another run. The tables of both builds are written
-by ``make notes-figures`` and ``make notes-figures MEMORY=1024x32``, which
-read each build's final DEF, LEF and merged GDS, both levels' sign-off runs
-and the project's own checks, and they are kept in ``doc/figures/512x32``
-and ``doc/figures/1024x32``. ``make signoff`` of either build writes them
-again and fails if they differ from the kept set, so a table that differs
-from its layout cannot pass a release. Each table file names the files
-that it was measured from.
+Every figure of these notes was measured in run K8 on those layouts,
+unless a section names another run. K8 is the full sign-off of both levels
+of both builds with the project's own checks. The tables of both builds
+are written by ``make notes-figures`` and ``make notes-figures
+MEMORY=1024x32``, which read each build's final DEF, LEF and merged GDS,
+both levels' sign-off runs and the project's own checks, and they are kept
+in ``doc/figures/512x32`` and ``doc/figures/1024x32``. ``make signoff`` of
+either build writes them again and fails if they differ from the kept set,
+so a table that differs from its layout cannot pass a release. Each table
+file names the files that it was measured from.
 
 The tables give each build's outline, partitions and SRAMs. Coordinates
 are in um from the lower-left corner of the die, and each level's
@@ -106,16 +111,18 @@ carries the fast clock-to-output figures. The block's views of every
 corner read the partitions' views of the same corner. Release 4.0's
 typical views of the block lacked them and with them every arc and the
 area of the partitions, and ``make views-check`` now compares the cell,
-area, pins and arcs of every corner's view with the slow view. Run J1 compared the partition's
-views of both builds corner by corner and found the fast figures in the
-fast view.
+area, pins and arcs of every corner's view with the slow view. In the
+views of run K8 the partition's arc from the clock to ``amp_valid`` starts
+at 1.669 ns in the slow view, 1.039 ns in the typical view and 0.684 ns in
+the fast view of the 512x32 build, and at 1.681, 1.062 and 0.711 ns in the
+1024x32 build.
 The SPEF files are named by the
 sign-off corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. They hold one extraction, whose capacitance is scaled
 by 1.12 at the slow and 0.88 at the fast corner (``*C_UNIT``), with the
 resistance unscaled. The SRAMs' fast view is the kit's
 ``fast_1p32V_m55C``, its only fast SRAM view, beside the cells' -40 C. The
-SPEF files are and they are copied from the sign-off runs named by
+SPEF files are copied from the sign-off runs named by
 ``SIGNOFF_RUN_tone_chan`` and ``SIGNOFF_RUN_deneb_bfa``. Those runs must
 have timed the same layouts. ``make handoff`` copies the SPEF files as it
 finds them, and only the views check stops on a block run of another DEF.
@@ -137,7 +144,7 @@ block from them in every mode and corner (*Deneb-BFA Netlist Verification*,
 section 2.5). It reads the cell Liberty of the flow's platform, which the
 layout and sign-off read, and the figures can differ from those of the
 kit's own cell Liberty, whose tables are not the same. It passed on both
-builds in run J1.
+builds in run K8.
 
 3 Pins
 ======
@@ -194,11 +201,11 @@ the block's merged GDS. An edge that carries pins of the layer reads
 The chip's own shapes must keep the kit's spacing to the block's drawn
 metal. Where a distance lies under the layer's spacing, the chip keeps the
 difference clear outside the outline: 0.015 um on Metal3 at the north
-edge of the 512x32 build and 0.54 um on TopMetal1 at the south edge of
-both builds (spacing 0.21 and 1.64 um). On the Metal2 and Metal4 edges
-that carry pins, the tables do not give the distance of other metal, so
-the chip keeps the layer's spacing of 0.21 um clear outside those edges
-away from the pins.
+edge of the 512x32 build, and on TopMetal1 at the south edge 0.75 um in
+the 512x32 build and 0.54 um in the 1024x32 build (spacing 0.21 and
+1.64 um). On the Metal2 and Metal4 edges that carry pins, the tables do
+not give the distance of other metal, so the chip keeps the layer's
+spacing of 0.21 um clear outside those edges away from the pins.
 
 .. include:: figures/512x32/blockages.rst
 
@@ -303,7 +310,7 @@ the workload's accesses (*Deneb-BFA Runs*, record of H1, section 6). In
 the 512x32 build the SRAMs come to 21.23 mW against 23.77 mW from their
 access energies, and in the 1024x32 build to 28.17 mW against 31.65 mW.
 The chip's budget should therefore allow 127.5 mW for the 512x32 build
-and 132.3 mW for the 1024x32 build.
+and 132.7 mW for the 1024x32 build.
 
 The tables give the power of the top's own cells by unit of the RTL and by
 kind, from the project's area and power report on the same sign-off runs.
@@ -352,7 +359,7 @@ earliest and latest arrival of every clock at the top's registers, at each
 partition's registers and at the SRAM clock pins, from the project's own
 timing of the same layouts. That timing reads the partitions' routed
 netlists in place of their views and leaves out the derates, and its means
-of the top's registers lie within 0.043 ns of sign-off's. The figures of
+of the top's registers lie within 0.047 ns of sign-off's. The figures of
 the 512x32 build are these.
 
 .. include:: figures/512x32/arrivals.rst
@@ -365,31 +372,44 @@ The specification's window for ``clk_core`` is 4.3 to 5.1 ns from
 ``clk_hr`` or ``clk_lr`` at the slow corner in modes ``hr`` and ``lr``,
 and no limit applies in ``shift``. The project's clock report, which takes
 in the partitions' registers and the SRAM clock pins, judges every sink
-with the sign-off runs' parasitics of the slow corner. In run J1 the
-512x32 build's sinks lie between 4.672 and 5.085 ns in mode ``hr`` and
-between 4.704 and 5.117 ns in mode ``lr``, and the 1024x32 build's between
-4.803 and 5.127 ns and between 4.778 and 5.102 ns. The window's ceiling is
-missed by up to 0.017 ns (61 sinks in ``lr``) and 0.027 ns (31 sinks in
-``hr``, 5 in ``lr``). Earlier releases judged the window on the layout's
-own extraction, whose capacitance is the nominal one, and read the same
-trees up to 0.18 ns earlier. The layouts of release 4.1 stay as released,
-and the miss is open (section 13).
+with the sign-off runs' parasitics of the slow corner. In run K8 the
+512x32 build's sinks lie between 4.663 and 5.110 ns in mode ``hr`` and
+between 4.769 and 5.216 ns in mode ``lr``, and the 1024x32 build's between
+4.539 and 5.114 ns and between 4.561 and 5.136 ns. The window's ceiling is
+missed by up to 0.116 ns in the 512x32 build (7,100 of its 10,253 sinks in
+``lr`` and 15 in ``hr``) and by up to 0.036 ns in the 1024x32 build (877
+of its 9,905 sinks in ``lr`` and 126 in ``hr``). The miss is open
+(section 13).
 
 The largest arrival of sign-off's figures, its ``clock_latency_ns``, is
 the mean of ``clk_core`` at the top's registers in mode ``shift`` at the
-slow corner: 5.826 ns in the 512x32 build and 7.919 ns in the 1024x32
-build. The 2.09 ns between them lie before the mux, in the wire from the
-``scan_clk`` pin on the south edge to the mux's test gate in the
-north-west. The tree after the mux is the same in every mode and in both
-builds to within 0.007 ns. The flow times mode ``hr``, where ``scan_clk``
-is no clock, so that wire has no tree of its own, and the flow's repair
-buffered it as a signal: a ``sg13g2_buf_4`` and 2,859 um of wire in the
-512x32 build, and a ``sg13g2_buf_1``, a ``sg13g2_inv_1`` and a
-``sg13g2_inv_4`` over 3,394 um in the 1024x32 build, where the mux's output
-is reached 3.348 ns after the pin against 1.263 ns (*Deneb-BFA Runs*,
-record of J1, study J2). The latest sink in ``shift`` at the slow corner
-is reached 8.076 ns after the ``scan_clk`` pin in the 1024x32 build. Shift meets its constraints in both builds, and
-the chip's scan clock must allow for these arrivals.
+slow corner: 5.436 ns in the 512x32 build and 5.639 ns in the 1024x32
+build. In ``shift`` the clock enters at the ``scan_clk`` pin on the south
+edge, below the loop column, and reaches the mux's test gate in the
+north-west. The flow times mode ``hr``, where ``scan_clk`` is no clock, so
+that wire has no tree of its own. In both builds the pin's input buffer, a
+``sg13g2_buf_4``, drives the test gate directly over 2,688 um of routed
+wire in the 512x32 build and 2,726 um in the 1024x32 build.
+
+The table gives the arrival in ns at the mux's output from the pin of the
+mode's source clock and sign-off's mean at the top's registers. The
+arrival at the mux is timed on the routed netlists and sign-off parasitics
+of run K8 at the slow corner without derates, as the midpoint of the early
+and late arrival.
+
+=======  ========  ========  ============  ========  ========  ============
+Build    Mux, hr   Mux, lr   Mux, shift    Mean, hr  Mean, lr  Mean, shift
+=======  ========  ========  ============  ========  ========  ============
+512x32   0.355     0.437     0.836         4.956     5.042     5.436
+1024x32  0.430     0.447     1.079         4.993     5.010     5.639
+=======  ========  ========  ============  ========  ========  ============
+
+The tree after the mux adds 4.600 to 4.605 ns in the 512x32 build and
+4.561 to 4.563 ns in the 1024x32 build, the same in every mode. The latest
+sink in ``shift`` at the slow corner is reached 5.609 ns (512x32) and
+5.788 ns (1024x32) after the ``scan_clk`` pin. Shift meets its constraints
+in both builds, and the chip's scan clock must allow for these
+arrivals.
 
 6.3 Resets
 ----------
@@ -451,25 +471,24 @@ for 64 cycles since its last one is cut, so that a stopped stream cannot
 hold it back.
 
 The table gives the switch figures of the clock switch simulations on the
-routed netlists of both builds, with the layouts' delays: the six phases
-of ``make signoff`` in run J1, and the late settling in runs N40 (512x32)
-and N45 (1024x32). The
-first runs the switch at six phases of ``clk_lr`` against ``clk_hr`` at
-each corner (*Deneb-BFA Netlist Verification*, section 2.2). The second
-starts ``clk_lr`` at every 50 ps over one of its periods at the slow and
-the fast corner, with the first stages of the mux's two synchronizers
-settling late, at random, where their data changes within the setup and
-hold window (*Deneb-BFA Netlist Verification*, section 2.10). Hits counts the edges at which one of those stages saw its
-data change within its window. Each run makes ten switches in both
-directions.
+routed netlists of both builds, with the layouts' delays, from run K8:
+the six phases and the late settling. The first runs the switch at six
+phases of ``clk_lr`` against ``clk_hr`` at each corner (*Deneb-BFA
+Netlist Verification*, section 2.2). The second starts ``clk_lr`` at every
+50 ps over one of its periods at the slow and the fast corner, with the
+first stages of the mux's two synchronizers settling late, at random,
+where their data changes within the setup and hold window (*Deneb-BFA
+Netlist Verification*, section 2.10). Hits counts the edges at which one
+of those stages saw its data change within its window. Each run makes ten
+switches in both directions.
 
 =======  =============  =====  ======  ================  ==============
 Build    Simulation     Runs   Hits    Shortest phase    Longest switch
 =======  =============  =====  ======  ================  ==============
-512x32   six phases     18     .       4.331 ns          67.962 ns
-512x32   late settling  1,084  658     4.331 ns          68.06 ns
-1024x32  six phases     18     .       4.316 ns          68.536 ns
-1024x32  late settling  1,186  845     4.316 ns          68.78 ns
+512x32   six phases     18     .       4.335 ns          67.335 ns
+512x32   late settling  1,114  697     4.335 ns          67.995 ns
+1024x32  six phases     18     .       4.337 ns          67.949 ns
+1024x32  late settling  1,093  749     4.337 ns          68.119 ns
 =======  =============  =====  ======  ================  ==============
 
 The limits are a switch within 8 ``clk_lr`` cycles (128 ns) and no
@@ -597,34 +616,33 @@ budgets of mode ``shift``. Each capture cycle pulses either ``scan_clk``
 alone or ``clk_sys`` and ``ring_clk`` together, once, with the other clocks
 held low. ``scan_clk`` must never pulse in the same capture cycle as
 ``clk_sys`` or ``ring_clk``, because the tree of ``clk_core`` reaches the
-block's registers 4.3 to 7.4 ns after theirs at the slow corner, and 712
-crossing endpoints would then miss hold by up to 5.2 ns (512x32, run N36)
-and 7.3 ns (1024x32, run N37). Each capture pulse comes at least 40 ns
+block's registers 4.0 to 5.1 ns after theirs at the slow corner, and 712
+crossing endpoints would then miss hold by up to 4.7 ns (512x32) and
+4.6 ns (1024x32) in run K8. Each capture pulse comes at least 40 ns
 after the last shift pulse of every clock and 40 ns before the next. The
 three shift clocks have one waveform in the constraints, so their rising
 edges must be aligned at the block's pins, and their skew against each
 other was not analysed. ``scan_en`` falls after the last shift pulse and
 rises before the next one, at the clocks' falling edge 20 ns after their
 common rising edge at the pins, and capture timing allows it anywhere from
-6.65 to 35.50 ns after that edge (runs N36 and N37). No timing view covers
+4.71 to 35.50 ns after that edge (run K8). No timing view covers
 the capture cycle. The block's boundary in capture is timed by the flat
 runs alone, and the hand-off carries its constraints
 (``deneb_bfa_capture.sdc``).
 
 The table gives the worst slack in ns of the capture cycle at each corner
-on the layouts of both builds, from ``make capture-timing`` in runs N36
-(512x32) and N37 (1024x32) on the layouts of J1 (*Deneb-BFA Netlist
-Verification*, section 2.12).
+on the layouts of both builds, from ``make capture-timing`` in run K8
+(*Deneb-BFA Netlist Verification*, section 2.12).
 
 =======  ======  ======  =====  ==========  =========
 Build    Corner  Setup   Hold   Port setup  Port hold
 =======  ======  ======  =====  ==========  =========
-512x32   slow    28.687  0.243  18.131      0.391
-512x32   typ     32.521  0.105  19.728      0.222
-512x32   fast    35.653  0.009  20.651      0.125
-1024x32  slow    26.766  0.175  16.828      0.304
-1024x32  typ     31.617  0.106  18.726      0.135
-1024x32  fast    35.330  0.065  19.848      0.049
+512x32   slow    29.340  0.186  16.730      0.317
+512x32   typ     33.001  0.080  18.736      0.159
+512x32   fast    35.492  0.023  19.901      0.064
+1024x32  slow    28.912  0.223  14.232      0.339
+1024x32  typ     32.731  0.101  17.015      0.142
+1024x32  fast    35.335  0.021  18.639      0.043
 =======  ======  ======  =====  ==========  =========
 
 11 Fill and density
@@ -689,8 +707,11 @@ where sizing cannot help, legalizes the changed cells, takes out and puts
 back fill cells around them, routes the touched nets again and lists every
 change in ``eco.rpt`` (beside the scan report). It repairs hold to 0.04 ns
 in the partition and 0.06 ns in the block, in up to three rounds. The
-stage adds and moves cells, so it is a step of the layout flow and not a
-metal-only change.
+cells and nets of the buffer trees are held from repair, and from the
+second round a tree net that the last round left over the slew limit is
+freed with its driver, so that it can be buffered. The stage adds and
+moves cells, so it is a step of the layout flow and not a metal-only
+change.
 
 The table gives what the stage did at both levels of the 512x32 build.
 
@@ -846,14 +867,15 @@ own, with the released block's layout as its ``[frozen]`` reference and
 the changed RTL, and then runs steps 9 and 10 of section 12.3 and flat
 timing against that sign-off run.
 
-In run J1 ``make eco-plan`` ran on the final block database of each build
-with the small plan ``tests/cases/sram1024/eco_plan_small.tcl``, which
+In run J1 ``make eco-plan`` ran on the final block databases of release
+4.1 with the small plan ``tests/cases/sram1024/eco_plan_small.tcl``, which
 takes a bit of the loop and a bit of the ring through a buffer, a
 ``nand2`` and an inverter of two linked groups. It chose the groups and
-register bits in both builds and changed nothing. ``make eco-metal`` has
-not been run on the layouts of either build, and its routing, antenna
-repair, extraction and view steps last ran as parts of the change of
-release 1.1 (*Deneb-BFA Runs*, record of E1).
+register bits in both builds and changed nothing. It was not run again on
+the blocks of release 4.2. ``make eco-metal`` has not been run on the
+layouts of either build, and its routing, antenna repair, extraction and
+view steps last ran as parts of the change of release 1.1 (*Deneb-BFA
+Runs*, record of E1).
 
 
 13 Known limits
@@ -863,31 +885,34 @@ The following are not checked, or are checked only in part.
 
 * Density is checked at neither level. The release bars leave out the
   kit's extra DRC rules at both levels. Run on their own, they passed
-  without a marker at both levels of the 512x32 build (*Deneb-BFA Runs*,
-  record of G1, runs X5 and X6) and of the 1024x32 build (record of H1,
-  runs X7 and X8), on the same final layouts.
+  without a marker on the partitions of both builds, whose layouts are
+  unchanged (*Deneb-BFA Runs*, record of G1, run X6, and record of H1, run
+  X7), and on the blocks of releases 3.1 and 4.0 (runs X5 and X8). They
+  were not run on the blocks of release 4.2.
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates. The
   1024x32 build's loop SRAMs are priced below their access energy
   (section 5.3).
 * The ``clk_core`` insertion misses the window's 5.1 ns ceiling at the
-  slow corner with the sign-off runs' parasitics, by up to 0.017 ns in the
-  512x32 build and 0.027 ns in the 1024x32 build (section 6.2). Each tree
+  slow corner with the sign-off runs' parasitics, by up to 0.116 ns in the
+  512x32 build and 0.036 ns in the 1024x32 build (section 6.2). Each tree
   reaches the window through delay cells after the mux's root buffer,
   chosen on the layout's nominal extraction. The next layout would choose
   them on the slow corner's capacitance and aim the middle of the sinks'
   spread at the window's middle, 4.7 ns, which would place the sinks of
-  these trees within about 4.49 to 4.91 ns (512x32) and 4.54 to 4.86 ns
+  these trees within about 4.48 to 4.92 ns (512x32) and 4.41 to 4.99 ns
   (1024x32). That was not run.
 * The block's TopMetal2 supply straps end 4.80 um inside the west and east
   edges under the abstract's obstruction (section 5.1). The next layout
   would run them to the die edges.
 * The ``scan_clk`` wire from its pin to the clock mux has no tree of its
-  own (section 6.2). It makes ``clk_core`` arrive up to 7.9 ns after the
-  pin in mode ``shift``. The next layout of either build would give that
-  wire a trunk of its own from the pin's buffer to the mux's test gate,
-  with the trunk's cells at most 450 um apart and held from later repair.
-  The layouts of release 4.1 stay as they were released.
+  own (section 6.2). It makes the mean arrival of ``clk_core`` in mode
+  ``shift`` 0.48 ns (512x32) and 0.65 ns (1024x32) later than in mode
+  ``hr``, with the latest sink up to 5.8 ns after the pin. The next layout
+  of either build would give that wire a trunk of its own from the pin's
+  buffer to the mux's test gate, with the trunk's cells at most 450 um
+  apart and held from later repair. The layouts of release 4.2 have no
+  such trunk.
 * A capture cycle is timed only as section 10 gives it, one pulse of one
   group with the data of the last shift edge. More pulses, both groups
   together or a capture at the functional period are not timed, and
@@ -922,6 +947,17 @@ The following are not checked, or are checked only in part.
   lower SRAM read in every cycle, which the bench
   ``fll_state_enables_tb`` and the SRAM read monitor of the block's extra
   bench catch.
+* On release 4.2's RTL two more of the block's control mutants survive in
+  both builds: the ``!cfg_apply`` term of the sequencer's apply request
+  held at 1 (``rtl/bfa_seq.sv``, line 187) and the idle and ring-up terms
+  of the ring's ``start_capture`` held at 1 (``rtl/bfa_ring.sv``, line
+  222). The first only repeats an apply request after the load, when the
+  transfer is no longer held, so the request loads nothing and no unit
+  acts on it. The second only captures the held copy again while a
+  transfer is waiting or while a seen ring reset has not yet lowered the
+  request, and neither capture is committed. Both passed the bench
+  ``ring_reset_apply_tb`` as well (run N54). They are taken as equivalent
+  by this reasoning, which no proof has checked.
 * Every SRAM word bit of both builds is carried at both values by some
   testbench run, but that does not show that a check depends on each bit.
   Planted faults show it for bits 28 and 31 of the partitions' sums and

@@ -845,6 +845,20 @@ N53         ``ring_reset_apply_tb`` on the RTL of       the same 10 points in ea
             release 4.1, both builds                    sweep: no result from the
                                                         first trace, A's 41 from the
                                                         second
+N54         ``ring_reset_apply_tb`` on the block's two  every point old or new: not      FAIL
+            new control survivors, 512x32               killed
+K8          ``signoff-checks``, release 4.2, 512x32     scan, switch (4.335 ns,         PASS
+            (K1)                                        67.3 ns), late settling (1,114
+                                                        runs), flat, capture, views,
+                                                        antenna
+K8          the same, 1024x32 (K6)                      scan, switch (4.337 ns,         PASS
+                                                        67.9 ns), late settling (1,093
+                                                        runs), flat, capture, views,
+                                                        antenna
+K8          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.769 to 5.216 ns,  FAIL
+            512x32                                      7,100 sinks above 5.1 ns
+K8          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.561 to 5.136 ns,  FAIL
+            1024x32                                     877 sinks above 5.1 ns
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -1172,6 +1186,12 @@ The following are not checked, or are checked only in part.
   by sign-off's bench. The sub-cycle sweep of ``ring_reset_apply_tb`` runs
   in CI on the RTL only, with the bench's clock phases, and is not among
   sign-off's benches.
+* Sign-off's mutant check of release 4.2's block leaves two control
+  mutants alive in both builds: the ``!cfg_apply`` term of the sequencer's
+  apply request held at 1 and the idle and ring-up terms of the ring's
+  ``start_capture`` held at 1. ``ring_reset_apply_tb`` does not kill them
+  either (N54). They are taken as equivalent by reasoning (*Deneb-BFA
+  Integration Notes*, section 13), not by a proof.
 * The block's surviving mutant is proved equivalent from a start of zeros,
   with the accumulators' power input cut, and not by the equivalence
   checker (section 2.13). Sign-off still lists it as a survivor.
