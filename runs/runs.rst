@@ -92,6 +92,10 @@ H3     tone_chan  final          +0.359    0.000   +0.058  0         0      .
 H3     deneb_bfa  clock tree     +0.256    0.000   +0.051  .         .      .
 H3     deneb_bfa  global route   +0.256    0.000   +0.053  0         .      .
 H3     deneb_bfa  final          +0.295    0.000   +0.062  0         0      .
+K1     deneb_bfa  global route   +0.68     .       .       0         .      .
+K1     deneb_bfa  final          +0.819    0.000   +0.061  0         0      .
+K6     deneb_bfa  global route   +0.32     .       .       0         .      .
+K6     deneb_bfa  final          +0.318    0.000   +0.077  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -117,6 +121,10 @@ the same way: G1 is the partition's layout and G7 the block's.
 Release 4.0's 1024x32 option was laid out in runs H1 to H3, whose record
 is that of H1; H3 is its layout at both levels, and its global-route rows
 give the placement estimate after global routing as the flow checks it.
+Release 4.2's blocks were laid out in runs K1 to K7, whose record is that
+of K1: K1 is the 512x32 block and K6 the 1024x32 block. Their global-route
+rows give the flow's report after global routing, and their final rows
+sign-off's slacks of run K8.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
@@ -144,11 +152,11 @@ is 54% over the plan.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off runs of
 both levels. It is written by the sign-off command with ``--record``, and the
-command's record check compares each later run with it. Its rows
-``tone_chan`` and ``deneb_bfa`` hold release 3.1's figures, recorded on
-the layouts of runs G1 and G7, and its rows ``tone_chan-sram1024`` and
-``deneb_bfa-sram1024`` those of the 1024x32 option, recorded on the
-layouts of run H3.
+command's record check compares each later run with it. Its row
+``tone_chan`` holds release 3.1's figures, recorded on the layout of run
+G1, and ``tone_chan-sram1024`` those of release 4.0's partition (H3). The
+rows ``deneb_bfa`` and ``deneb_bfa-sram1024`` hold release 4.2's blocks,
+recorded in run K8 on the layouts of K1 and K6.
 
 4 Clean rebuilds
 ================
