@@ -473,8 +473,8 @@ endef
 
 $(foreach case,$(ROUTE_CASES),$(eval $(call route_case,$(case))))
 
-# The block's clock tree must stop when the delay cells cannot bring its
-# mean insertion to the target, here one below the tree's own insertion.
+# The block's clock tree must stop when the delay cells cannot bring the
+# middle of its insertion to the target, here one below the tree's own.
 .PHONY: check-case-insertion
 check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
 	@rm -rf $(CASE_ROOT)/insertion
@@ -484,8 +484,8 @@ check-case-insertion: $(call results,deneb_bfa)/3_5_place_dp.odb
 	  WORK_HOME=$(CASE_ROOT)/insertion SDC_FILE=$(SDC_deneb_bfa) FLOW_SDC=$(SDC_deneb_bfa) \
 	  CLOCK_INSERTION_TARGET=2.0 do-4_1_cts > $(CASE_ROOT)/insertion/flow.log 2>&1 || status=$$?; \
 	  log=$(CASE_ROOT)/insertion/logs/ihp-sg13g2/deneb_bfa/base/4_1_cts.log; \
-	  grep -hE 'clock trunk: mean insertion .* not within' $$log 2>/dev/null | head -1; \
-	  if [ $$status -eq 0 ] || ! grep -qE 'clock trunk: mean insertion .* not within' $$log 2>/dev/null; then \
+	  grep -hE 'clock trunk: middle .* not within' $$log 2>/dev/null | head -1; \
+	  if [ $$status -eq 0 ] || ! grep -qE 'clock trunk: middle .* not within' $$log 2>/dev/null; then \
 	    echo "check-cases: the missed insertion target was not caught"; exit 1; fi; \
 	  echo "check-cases: the missed insertion target was caught as expected"
 

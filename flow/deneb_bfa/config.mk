@@ -152,12 +152,17 @@ export CLOCK_MUX_IDLE_PINS       = u_clkmux/u_nand_hr/u_cell/Y u_clkmux/u_nand_l
 export CLOCK_TRUNK_BUFFER        = sg13g2_buf_16
 export CLOCK_TRUNK_STEP          = 450
 
-# Mean insertion at the block's own registers, as the flow estimates it
-# from placement with the clock nets priced on their own layers. With the
-# gated banks on the tree the routed registers spread about 0.3 ns, and the
-# target of 4.85 ns put them at 4.78 to 5.06 ns (run L8), so the target
-# sits 0.1 ns lower to centre them in the window of 4.3 to 5.1 ns.
-export CLOCK_INSERTION_TARGET    = 4.75
+# The window of 4.3 to 5.1 ns holds every clk_core sink in hr and lr at the
+# slow corner on sign-off's parasitics, with the partitions read flat. The
+# delay cells at the root aim the middle of the sinks' spread over both
+# modes at the window's middle. The tree step sees the top's registers and
+# SRAM clock pins, priced from placement; the routed blocks of runs K1 and
+# K6 read the middle of all their sinks 0.235 ns later on sign-off's
+# slow-corner parasitics (run K8) than that step's estimate of the same
+# layouts (run V1), in both builds.
+export CLOCK_INSERTION_TARGET    = 4.70
+export CLOCK_INSERTION_ALLOWANCE = 0.235
+export CLOCK_GATE_CELLS          = sg13g2_*lgcp_*
 export CLOCK_HUB_NET             = clock_hub
 export CLOCK_DELAY_CELLS         = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CLOCK_INSERTION_TOLERANCE = 0.05
