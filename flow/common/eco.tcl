@@ -143,8 +143,20 @@ while {$violations && $repair_on && $round < $::env(ECO_ROUNDS)} {
     }
     puts $slew_report
   }
+  # repair_design buffers and sizes for the limits alone, and sizes the
+  # driver of a net that it buffers to the new load, however long the wire
+  # that it keeps: in run V2 it took an inverter that drives 0.9 mm from
+  # size 8 to size 1, and the 512x32 block's worst setup from +0.968 to
+  # +0.297 ns. Setup repair then takes the worst setup back to where the
+  # round found it, where that was above 0 ns.
   if {[tcl::mathop::+ {*}[dict get $before electrical]]} {
+    set setup_found [eco_worst_setup]
     repair_design -verbose
+    if {$setup_found > 0.0 && [eco_worst_setup] < $setup_found} {
+      utl::info FLW 975 "eco: worst setup [format %.3f [eco_worst_setup]] ns after the electrical repair,\
+ repaired to [format %.3f $setup_found] ns"
+      repair_timing -setup -setup_margin $setup_found -skip_buffer_removal -verbose
+    }
   }
 
   # Setup, sizing first
