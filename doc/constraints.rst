@@ -381,8 +381,9 @@ the test mux and reaches the block's registers long after the trees of
 block's own registers at the slow corner, and the hold that the crossings
 into ``clk_core`` would have if both groups pulsed together, measured on
 release 4.1's blocks in runs N36 and N37 (*Deneb-BFA Netlist Verification*,
-section 4). On release 4.2's blocks (run K8) the same crossings would miss
-hold by up to 4.7 ns (512x32) and 4.6 ns (1024x32).
+section 4). On release 4.3's blocks (run V3) the same crossings would miss
+hold by up to 4.4 ns (512x32) and 4.1 ns (1024x32) at the same 5 and 707
+endpoints.
 
 =========  ============  ===========  ============  =======================  ========================
 Build      ``clk_core``  ``clk_sys``  ``ring_clk``  ``clk_sys`` to core      ``ring_clk`` to core
@@ -402,7 +403,7 @@ edge at the pins, once after the last shift pulse and once before the next
 shift pulse. Capture timing frees it and times it from that edge to every
 scan flop and clock gate, with setup at the following pulse and hold at
 the pulse before. In both builds and at every corner it may change from
-4.71 to 35.50 ns after the rising edge (run K8). The early end is that of
+4.13 to 35.66 ns after the rising edge (run V3). The early end is that of
 the 1024x32 build and the late end that of the 512x32 build, both at the
 slow corner.
 

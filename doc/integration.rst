@@ -17,7 +17,7 @@ partition ``tone_chan`` and the analyzer's SRAMs. Its function, ports and
 registers are given in *Deneb-BFA Specification* and *Deneb-BFA
 Interface*, and its constraints in *Deneb-BFA Timing Constraints*.
 
-Release 4.2 delivers the block in two builds of the same function, ports
+Release 4.3 delivers the block in two builds of the same function, ports
 and port budgets. The chip integrates one of them. The table gives the
 SRAMs and outline of each build and the runs that laid out its block and
 its partition.
@@ -25,23 +25,22 @@ its partition.
 =========  ========================================  ===========================  =====  =========
 Build      SRAMs                                     Outline (um)                 Block  Partition
 =========  ========================================  ===========================  =====  =========
-512x32     20 ``RM_IHPSG13_2P_512x32_c2_bm_bist``,   6,607.68 x 1,311.66          K1     G1
+512x32     20 ``RM_IHPSG13_2P_512x32_c2_bm_bist``,   6,607.68 x 1,311.66          V3     G1
            four in each partition, four in the loop
-1024x32    10 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,  6,304.32 x 1,262.52          K6     H3
+1024x32    10 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``,  6,304.32 x 1,262.52          V3     H3
            two in each partition, two in the loop
 =========  ========================================  ===========================  =====  =========
 
 The 512x32 build is built by ``make`` and the 1024x32 build by ``make
 MEMORY=1024x32`` (*Deneb-BFA Specification*, sections 12 and 13). The
-blocks of both builds are the layouts of release 4.2, run K1 for the
-512x32 build and run K6 for the 1024x32 build (*Deneb-BFA Runs*, record of
-K1). The partitions keep their earlier layouts. The 512x32 build's
+blocks of both builds are the layouts of release 4.3, run V3 (*Deneb-BFA
+Runs*, record of V1). The partitions keep their earlier layouts. The 512x32 build's
 partition is that of release 3.1 (run G1, with the same final DEF in F7
 and every rebuild since), and the 1024x32 build's that of release 4.0 (run
 H3).
 
-Every figure of these notes was measured in run K8 on those layouts,
-unless a section names another run. K8 is the full sign-off of both levels
+Every figure of these notes was measured in run V3 on those layouts,
+unless a section names another run. V3 includes the full sign-off of both levels
 of both builds with the project's own checks. The tables of both builds
 are written by ``make notes-figures`` and ``make notes-figures
 MEMORY=1024x32``, which read each build's final DEF, LEF and merged GDS,
@@ -112,7 +111,7 @@ corner read the partitions' views of the same corner. Release 4.0's
 typical views of the block lacked them and with them every arc and the
 area of the partitions, and ``make views-check`` now compares the cell,
 area, pins and arcs of every corner's view with the slow view. In the
-views of run K8 the partition's arc from the clock to ``amp_valid`` starts
+views of run V3 the partition's arc from the clock to ``amp_valid`` starts
 at 1.669 ns in the slow view, 1.039 ns in the typical view and 0.684 ns in
 the fast view of the 512x32 build, and at 1.681, 1.062 and 0.711 ns in the
 1024x32 build.
@@ -144,7 +143,7 @@ block from them in every mode and corner (*Deneb-BFA Netlist Verification*,
 section 2.5). It reads the cell Liberty of the flow's platform, which the
 layout and sign-off read, and the figures can differ from those of the
 kit's own cell Liberty, whose tables are not the same. It passed on both
-builds in run K8.
+builds in run V3.
 
 3 Pins
 ======
@@ -372,42 +371,41 @@ The specification's window for ``clk_core`` is 4.3 to 5.1 ns from
 ``clk_hr`` or ``clk_lr`` at the slow corner in modes ``hr`` and ``lr``,
 and no limit applies in ``shift``. The project's clock report, which takes
 in the partitions' registers and the SRAM clock pins, judges every sink
-with the sign-off runs' parasitics of the slow corner. In run K8 the
-512x32 build's sinks lie between 4.663 and 5.110 ns in mode ``hr`` and
-between 4.769 and 5.216 ns in mode ``lr``, and the 1024x32 build's between
-4.539 and 5.114 ns and between 4.561 and 5.136 ns. The window's ceiling is
-missed by up to 0.116 ns in the 512x32 build (7,100 of its 10,253 sinks in
-``lr`` and 15 in ``hr``) and by up to 0.036 ns in the 1024x32 build (877
-of its 9,905 sinks in ``lr`` and 126 in ``hr``). The miss is open
-(section 13).
+with the sign-off runs' parasitics of the slow corner. In run V3 the
+512x32 build's sinks lie between 4.509 and 4.808 ns in mode ``hr`` and
+between 4.614 and 4.913 ns in mode ``lr``, and the 1024x32 build's between
+4.489 and 4.757 ns and between 4.506 and 4.774 ns, all within the window.
+The flow's tree step puts delay cells behind the mux's root buffer so that
+the middle of the sinks' spread over both modes comes at the window's
+middle (*Deneb-BFA Runs*, record of V1).
 
 The largest arrival of sign-off's figures, its ``clock_latency_ns``, is
 the mean of ``clk_core`` at the top's registers in mode ``shift`` at the
-slow corner: 5.436 ns in the 512x32 build and 5.639 ns in the 1024x32
+slow corner: 5.178 ns in the 512x32 build and 5.136 ns in the 1024x32
 build. In ``shift`` the clock enters at the ``scan_clk`` pin on the south
 edge, below the loop column, and reaches the mux's test gate in the
 north-west. The flow times mode ``hr``, where ``scan_clk`` is no clock, so
 that wire has no tree of its own. In both builds the pin's input buffer, a
-``sg13g2_buf_4``, drives the test gate directly over 2,688 um of routed
-wire in the 512x32 build and 2,726 um in the 1024x32 build.
+``sg13g2_buf_4``, drives the test gate directly over 2,690 um of routed
+wire in the 512x32 build and 2,714 um in the 1024x32 build.
 
 The table gives the arrival in ns at the mux's output from the pin of the
 mode's source clock and sign-off's mean at the top's registers. The
 arrival at the mux is timed on the routed netlists and sign-off parasitics
-of run K8 at the slow corner without derates, as the midpoint of the early
+of run V3 at the slow corner without derates, as the midpoint of the early
 and late arrival.
 
 =======  ========  ========  ============  ========  ========  ============
 Build    Mux, hr   Mux, lr   Mux, shift    Mean, hr  Mean, lr  Mean, shift
 =======  ========  ========  ============  ========  ========  ============
-512x32   0.355     0.437     0.836         4.956     5.042     5.436
-1024x32  0.430     0.447     1.079         4.993     5.010     5.639
+512x32   0.342     0.427     0.939         4.597     4.683     5.178
+1024x32  0.401     0.418     0.931         4.633     4.648     5.136
 =======  ========  ========  ============  ========  ========  ============
 
-The tree after the mux adds 4.600 to 4.605 ns in the 512x32 build and
-4.561 to 4.563 ns in the 1024x32 build, the same in every mode. The latest
-sink in ``shift`` at the slow corner is reached 5.609 ns (512x32) and
-5.788 ns (1024x32) after the ``scan_clk`` pin. Shift meets its constraints
+The tree after the mux adds 4.239 to 4.256 ns in the 512x32 build and
+4.205 to 4.232 ns in the 1024x32 build, the least in ``shift``. The latest
+sink in ``shift`` at the slow corner is reached 5.400 ns (512x32) and
+5.274 ns (1024x32) after the ``scan_clk`` pin. Shift meets its constraints
 in both builds, and the chip's scan clock must allow for these
 arrivals.
 
@@ -471,7 +469,7 @@ for 64 cycles since its last one is cut, so that a stopped stream cannot
 hold it back.
 
 The table gives the switch figures of the clock switch simulations on the
-routed netlists of both builds, with the layouts' delays, from run K8:
+routed netlists of both builds, with the layouts' delays, from run V3:
 the six phases and the late settling. The first runs the switch at six
 phases of ``clk_lr`` against ``clk_hr`` at each corner (*Deneb-BFA
 Netlist Verification*, section 2.2). The second starts ``clk_lr`` at every
@@ -485,10 +483,10 @@ switches in both directions.
 =======  =============  =====  ======  ================  ==============
 Build    Simulation     Runs   Hits    Shortest phase    Longest switch
 =======  =============  =====  ======  ================  ==============
-512x32   six phases     18     .       4.335 ns          67.335 ns
-512x32   late settling  1,114  697     4.335 ns          67.995 ns
-1024x32  six phases     18     .       4.337 ns          67.949 ns
-1024x32  late settling  1,093  749     4.337 ns          68.119 ns
+512x32   six phases     18     .       4.337 ns          67.488 ns
+512x32   late settling  1,114  717     4.337 ns          68.158 ns
+1024x32  six phases     18     .       4.333 ns          68.086 ns
+1024x32  late settling  1,081  732     4.333 ns          68.276 ns
 =======  =============  =====  ======  ================  ==============
 
 The limits are a switch within 8 ``clk_lr`` cycles (128 ns) and no
@@ -616,33 +614,33 @@ budgets of mode ``shift``. Each capture cycle pulses either ``scan_clk``
 alone or ``clk_sys`` and ``ring_clk`` together, once, with the other clocks
 held low. ``scan_clk`` must never pulse in the same capture cycle as
 ``clk_sys`` or ``ring_clk``, because the tree of ``clk_core`` reaches the
-block's registers 4.0 to 5.1 ns after theirs at the slow corner, and 712
-crossing endpoints would then miss hold by up to 4.7 ns (512x32) and
-4.6 ns (1024x32) in run K8. Each capture pulse comes at least 40 ns
+block's registers 3.5 to 4.8 ns after theirs at the slow corner, and 712
+crossing endpoints would then miss hold by up to 4.4 ns (512x32) and
+4.1 ns (1024x32) in run V3. Each capture pulse comes at least 40 ns
 after the last shift pulse of every clock and 40 ns before the next. The
 three shift clocks have one waveform in the constraints, so their rising
 edges must be aligned at the block's pins, and their skew against each
 other was not analysed. ``scan_en`` falls after the last shift pulse and
 rises before the next one, at the clocks' falling edge 20 ns after their
 common rising edge at the pins, and capture timing allows it anywhere from
-4.71 to 35.50 ns after that edge (run K8). No timing view covers
+4.13 to 35.66 ns after that edge (run V3). No timing view covers
 the capture cycle. The block's boundary in capture is timed by the flat
 runs alone, and the hand-off carries its constraints
 (``deneb_bfa_capture.sdc``).
 
 The table gives the worst slack in ns of the capture cycle at each corner
-on the layouts of both builds, from ``make capture-timing`` in run K8
+on the layouts of both builds, from ``make capture-timing`` in run V3
 (*Deneb-BFA Netlist Verification*, section 2.12).
 
 =======  ======  ======  =====  ==========  =========
 Build    Corner  Setup   Hold   Port setup  Port hold
 =======  ======  ======  =====  ==========  =========
-512x32   slow    29.340  0.186  16.730      0.317
-512x32   typ     33.001  0.080  18.736      0.159
-512x32   fast    35.492  0.023  19.901      0.064
-1024x32  slow    28.912  0.223  14.232      0.339
-1024x32  typ     32.731  0.101  17.015      0.142
-1024x32  fast    35.335  0.021  18.639      0.043
+512x32   slow    29.348  0.226  15.876      0.364
+512x32   typ     33.046  0.113  18.129      0.184
+512x32   fast    35.542  0.026  19.433      0.076
+1024x32  slow    29.539  0.210  14.843      0.340
+1024x32  typ     33.142  0.088  17.218      0.175
+1024x32  fast    35.325  0.017  18.657      0.068
 =======  ======  ======  =====  ==========  =========
 
 11 Fill and density
@@ -867,12 +865,11 @@ own, with the released block's layout as its ``[frozen]`` reference and
 the changed RTL, and then runs steps 9 and 10 of section 12.3 and flat
 timing against that sign-off run.
 
-In run J1 ``make eco-plan`` ran on the final block databases of release
-4.1 with the small plan ``tests/cases/sram1024/eco_plan_small.tcl``, which
+In run V3 ``make eco-plan`` ran on the final block databases of release
+4.3 with the small plan ``tests/cases/sram1024/eco_plan_small.tcl``, which
 takes a bit of the loop and a bit of the ring through a buffer, a
 ``nand2`` and an inverter of two linked groups. It chose the groups and
-register bits in both builds and changed nothing. It was not run again on
-the blocks of release 4.2. ``make eco-metal`` has not been run on the
+register bits in both builds and changed nothing. ``make eco-metal`` has not been run on the
 layouts of either build, and its routing, antenna repair, extraction and
 view steps last ran as parts of the change of release 1.1 (*Deneb-BFA
 Runs*, record of E1).
@@ -887,31 +884,25 @@ The following are not checked, or are checked only in part.
   kit's extra DRC rules at both levels. Run on their own, they passed
   without a marker on the partitions of both builds, whose layouts are
   unchanged (*Deneb-BFA Runs*, record of G1, run X6, and record of H1, run
-  X7), and on the blocks of releases 3.1 and 4.0 (runs X5 and X8). They
-  were not run on the blocks of release 4.2.
+  X7), and on the blocks of releases 3.1, 4.0 and 4.3 (runs X5, X8, X9
+  and X10). Run X10 counts no violation on the 1024x32 block but holds one
+  ``M3.d`` marker inside ``u_tone2``, where the merged GDS has the
+  partition's Metal3 pad of 0.1449 um2, above the rule's 0.144 um2
+  (*Deneb-BFA Runs*, record of V1, section 8).
 * The drop is static, from ideal supplies on the pins, and the partitions'
   power is that of their Liberty and activity, so both are estimates. The
   1024x32 build's loop SRAMs are priced below their access energy
   (section 5.3).
-* The ``clk_core`` insertion misses the window's 5.1 ns ceiling at the
-  slow corner with the sign-off runs' parasitics, by up to 0.116 ns in the
-  512x32 build and 0.036 ns in the 1024x32 build (section 6.2). Each tree
-  reaches the window through delay cells after the mux's root buffer,
-  chosen on the layout's nominal extraction. The next layout would choose
-  them on the slow corner's capacitance and aim the middle of the sinks'
-  spread at the window's middle, 4.7 ns, which would place the sinks of
-  these trees within about 4.48 to 4.92 ns (512x32) and 4.41 to 4.99 ns
-  (1024x32). That was not run.
 * The block's TopMetal2 supply straps end 4.80 um inside the west and east
   edges under the abstract's obstruction (section 5.1). The next layout
   would run them to the die edges.
 * The ``scan_clk`` wire from its pin to the clock mux has no tree of its
   own (section 6.2). It makes the mean arrival of ``clk_core`` in mode
-  ``shift`` 0.48 ns (512x32) and 0.65 ns (1024x32) later than in mode
-  ``hr``, with the latest sink up to 5.8 ns after the pin. The next layout
+  ``shift`` 0.58 ns (512x32) and 0.50 ns (1024x32) later than in mode
+  ``hr``, with the latest sink up to 5.4 ns after the pin. The next layout
   of either build would give that wire a trunk of its own from the pin's
   buffer to the mux's test gate, with the trunk's cells at most 450 um
-  apart and held from later repair. The layouts of release 4.2 have no
+  apart and held from later repair. The layouts of release 4.3 have no
   such trunk.
 * A capture cycle is timed only as section 10 gives it, one pulse of one
   group with the data of the last shift edge. More pulses, both groups
@@ -947,8 +938,8 @@ The following are not checked, or are checked only in part.
   lower SRAM read in every cycle, which the bench
   ``fll_state_enables_tb`` and the SRAM read monitor of the block's extra
   bench catch.
-* On release 4.2's RTL two more of the block's control mutants survive in
-  both builds: the ``!cfg_apply`` term of the sequencer's apply request
+* On release 4.2's RTL, which release 4.3 keeps, two more of the block's
+  control mutants survive in both builds: the ``!cfg_apply`` term of the sequencer's apply request
   held at 1 (``rtl/bfa_seq.sv``, line 187) and the idle and ring-up terms
   of the ring's ``start_capture`` held at 1 (``rtl/bfa_ring.sv``, line
   222). The first only repeats an apply request after the load, when the

@@ -804,13 +804,13 @@ The routed partition is shown below, with its fill cells in grey.
 
 .. image:: images/tone_chan_routed.png
 
-The placed block of the 512x32 build, laid out in run K1 of release 4.2, is
+The placed block of the 512x32 build, laid out in run V3 of release 4.3, is
 shown below. The top's cells fill the loop
 column and the north band, and the partitions are drawn as their outlines.
 
 .. image:: images/deneb_bfa_placed.png
 
-The routed block of run K1 is shown below. The clock mux sits at the top
+The routed block of run V3 is shown below. The clock mux sits at the top
 left beside the clock pins, and the top's logic fills the loop column and
 the band along the partitions' north edges.
 
@@ -1175,12 +1175,12 @@ release 3.0.
 The clock mux stays below the clock pins at the west end, and the trunk of
 ``sg13g2_buf_16`` buffers at steps of at most 450 um runs along the band to
 the hub at the middle of the strip, 1.8 to 3.3 mm from the mux by where the
-pins land. The tree builder sets the mean insertion at the block's
-registers to 4.75 ns with its delay cells, whatever the trunk's length, so
-the shorter trunk does not move the insertion towards the window's lower
-bound of 4.3 ns. The window's upper bound of 5.1 ns is the closer one
-(4.956 ns in release 2.0), and the clock report and sign-off's clock check
-judge both. The partitions' skew (0.096 ns in release 2.0 against 0.5 ns)
+pins land. The tree step sizes its delay cells so that the middle of the
+spread of ``clk_core`` over the top's registers and SRAM clock pins in
+``hr`` and ``lr``, with an allowance for routing and sign-off's extraction,
+comes at the window's middle of 4.7 ns, whatever the trunk's length
+(*Deneb-BFA Runs*, record of V1). The clock report and sign-off's clock
+check judge both bounds of the window. The partitions' skew (0.096 ns in release 2.0 against 0.5 ns)
 follows their trees, whose shape barely changes.
 
 12.7 Scan and spare cells

@@ -859,6 +859,20 @@ K8          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.769 to 5.2
             512x32                                      7,100 sinks above 5.1 ns
 K8          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.561 to 5.136 ns,  FAIL
             1024x32                                     877 sinks above 5.1 ns
+V3          ``signoff-checks``, release 4.3, 512x32     scan, switch (4.337 ns,         PASS
+                                                        67.5 ns), late settling (1,114
+                                                        runs), flat, capture, views,
+                                                        antenna; notes after
+                                                        ``notes-update``
+V3          the same, 1024x32                           scan, switch (4.333 ns,         PASS
+                                                        68.1 ns), late settling (1,081
+                                                        runs), flat, capture, views,
+                                                        antenna; notes after
+                                                        ``notes-update``
+V3          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.614 to 4.913 ns,  PASS
+            512x32                                      no sink above 5.1 ns
+V3          ``clock-report``, sign-off parasitics,      ``lr`` slow 4.506 to 4.774 ns,  PASS
+            1024x32                                     no sink above 5.1 ns
 ==========  ==========================================  ==============================  ========
 
 The table gives the chains of N10. Chains 0 to 15 are those of the
@@ -1186,10 +1200,10 @@ The following are not checked, or are checked only in part.
   by sign-off's bench. The sub-cycle sweep of ``ring_reset_apply_tb`` runs
   in CI on the RTL only, with the bench's clock phases, and is not among
   sign-off's benches.
-* Sign-off's mutant check of release 4.2's block leaves two control
-  mutants alive in both builds: the ``!cfg_apply`` term of the sequencer's
-  apply request held at 1 and the idle and ring-up terms of the ring's
-  ``start_capture`` held at 1. ``ring_reset_apply_tb`` does not kill them
+* Sign-off's mutant check of the block on release 4.2's RTL, which
+  release 4.3 keeps, leaves two control mutants alive in both builds: the
+  ``!cfg_apply`` term of the sequencer's apply request held at 1 and the
+  idle and ring-up terms of the ring's ``start_capture`` held at 1. ``ring_reset_apply_tb`` does not kill them
   either (N54). They are taken as equivalent by reasoning (*Deneb-BFA
   Integration Notes*, section 13), not by a proof.
 * The block's surviving mutant is proved equivalent from a start of zeros,

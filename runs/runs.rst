@@ -96,6 +96,12 @@ K1     deneb_bfa  global route   +0.68     .       .       0         .      .
 K1     deneb_bfa  final          +0.819    0.000   +0.061  0         0      .
 K6     deneb_bfa  global route   +0.32     .       .       0         .      .
 K6     deneb_bfa  final          +0.318    0.000   +0.077  0         0      .
+V3     deneb_bfa  clock tree     +0.941    0.000   +0.060  .         .      .
+V3     deneb_bfa  global route   +0.941    0.000   +0.079  0         .      .
+V3     deneb_bfa  final          +0.968    0.000   +0.074  0         0      .
+V3     deneb_bfa  clock tree     +0.264    0.000   +0.060  .         .      .
+V3     deneb_bfa  global route   +0.264    0.000   +0.078  0         .      .
+V3     deneb_bfa  final          +0.270    0.000   +0.077  0         0      .
 =====  =========  =============  ========  ======  ======  ========  =====  ===========
 
 A dot marks a figure that the run did not reach or that is not meaningful.
@@ -125,6 +131,11 @@ Release 4.2's blocks were laid out in runs K1 to K7, whose record is that
 of K1: K1 is the 512x32 block and K6 the 1024x32 block. Their global-route
 rows give the flow's report after global routing, and their final rows
 sign-off's slacks of run K8.
+Release 4.3's blocks were laid out in runs V2 and V3, whose record is
+that of V1. V3's first three rows are the 512x32 block and the last three
+the 1024x32 block; their clock-tree and global-route rows give the flow's
+stage reports on placement estimates, and their final rows sign-off's
+slacks of V3.
 S1's slacks come from the synthesis estimate without wires. T1 placed a
 stand-in netlist of the top, so none of its timing describes the design.
 Areas are those of cells and SRAMs without fill.
@@ -155,8 +166,8 @@ both levels. It is written by the sign-off command with ``--record``, and the
 command's record check compares each later run with it. Its row
 ``tone_chan`` holds release 3.1's figures, recorded on the layout of run
 G1, and ``tone_chan-sram1024`` those of release 4.0's partition (H3). The
-rows ``deneb_bfa`` and ``deneb_bfa-sram1024`` hold release 4.2's blocks,
-recorded in run K8 on the layouts of K1 and K6.
+rows ``deneb_bfa`` and ``deneb_bfa-sram1024`` hold release 4.3's blocks,
+recorded in run V3.
 
 4 Clean rebuilds
 ================
@@ -186,11 +197,14 @@ clone with the release DEFs (record of H1). Run J1 rebuilt them again on a
 new machine before release 4.1's work, and F9 is release 4.1's clean
 rebuild of both builds (record of J1).
 
+Run F10 is release 4.2's clean rebuild of both builds (record of K1), and
+F11 release 4.3's (record of V1).
+
 On main, ``make signoff`` builds both levels of the 512x32 build, and
 ``make signoff MEMORY=1024x32`` those of the 1024x32 build. Each compares
 its final DEFs with the build's release digests, runs the sign-off of the
 partition and of the block, and runs the project's own checks. Releases
-4.0, 3.1, 3.0, 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean
+4.2, 4.1, 4.0, 3.1, 3.0, 2.0 and 1.1 are rebuilt by ``make signoff`` in a clean
 clone of their own commits (README, section 2).
 
 5 ECO runs

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # the clock uninverted and whose every load is the clock pin of a register.
 # A net that also drives clock gates or partitions arrives a gate and its
 # buffer ahead of the registers behind them: hung on such nets, SRAM clock
-# pins of run K1 came up to 0.25 ns before the earliest register at the
-# slow corner.
+# pins of run K1 came 0.22 ns before the earliest register at the slow
+# corner on sign-off's parasitics (run K8).
 proc register_leaves {root_net} {
   set leaves {}
   set queue [list [list $root_net 0]]
