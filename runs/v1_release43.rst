@@ -29,8 +29,8 @@ V3     both       both blocks with the ECO stage's setup take-back,   window met
 X9     deneb_bfa  kit's extra DRC rules on V3's 512x32 block          862 rules, no marker
 X10    deneb_bfa  kit's extra DRC rules on V3's 1024x32 block         862 rules, none counted; one ``M3.d``
                                                                       marker inside ``u_tone2``
-F11    both       clean ``make signoff`` of the release commit, both  see section 9
-                  builds side by side
+F11    both       clean ``make signoff`` of the release commit, both  same DEFs, SIGNOFF PASS four times; every
+                  builds side by side                                 own check passes
 =====  =========  ==================================================  ============================================
 
 2 Cause (V1)
@@ -60,8 +60,9 @@ The trunk from the mux to the hub read 0.03 ns (512x32) and 0.07 ns
 (1024x32) later routed than estimated (hub buffer output 3.291 against
 3.262 ns and 3.072 against 3.002 ns, ``hr``), and the branches below the
 hub 0.15 and 0.12 ns later. Reading the partitions flat, as the clock
-report does, adds another 0.07 and 0.09 ns to the top's registers. Mode ``lr`` adds 0.10 ns
-(512x32) and 0.02 ns (1024x32) at the mux, which the step did not time.
+report does, adds another 0.07 and 0.09 ns to the top's registers. Mode
+``lr`` adds 0.10 ns (512x32) and 0.02 ns (1024x32) at the mux, which the
+step did not time.
 
 The estimate saw neither the partitions' registers nor the SRAM clock
 pins. The shared step hangs each SRAM clock pin on the nearest leaf of
@@ -120,8 +121,8 @@ V2 hung the SRAM pins and sized the delay as follows::
 
 On the flow's own slow-corner extraction, which read the same arrivals as
 sign-off's in V1, the 512x32 block's sinks lay at 4.505 to 4.731 ns in
-``hr`` and 4.611 to 4.837 ns in ``lr``, and the 1024x32 block's at 4.537
-to 4.813 ns and 4.559 to 4.836 ns.
+``hr`` and 4.611 to 4.837 ns in ``lr``. The 1024x32 block of V2 is that
+of V3, whose figures follow in section 6.
 
 V2's 512x32 block ended the ECO stage with a worst ``hr`` setup of
 +0.297 ns, against +0.941 ns after the tree. The stage had met six slew
@@ -141,10 +142,10 @@ V3 reran the ECO stage of both levels. The repair resized two cells, and
 the 512x32 block's worst setup after the stage is +0.968 ns. The 1024x32
 block's round started at -0.131 ns, so the new step did not act, and its
 final DEF is V2's. The partitions' stages found nothing to repair and
-their DEFs are those of releases 3.1 and 4.0. The ECO stage's reroute
-moved the clock wires into ``u_tone3`` of the 512x32 block, whose
-registers now come 0.076 ns later in ``lr`` than in V2. The final DEFs
-are::
+their DEFs are those of releases 3.1 and 4.0. In the 512x32 block the
+latest sinks, in ``u_tone3``, came 0.076 ns later in ``lr`` than in V2 on
+the flow's extraction, though the ECO stage resized no clock cell; the
+cause was not looked into. The final DEFs are::
 
    01bc7749b7498cc718da426ef62d2e9cbd8733454b3e71efbdba16ba7dc6a4af  build/tone_chan/final/tone_chan.def
    9732f0bd20412e742b0421c4df99203af710f2c24bb0787846e34ad9a4e25d8d  build/deneb_bfa/final/deneb_bfa.def
@@ -194,8 +195,9 @@ idle and ring-up terms of the ring's ``start_capture``.
 
 ``make -k signoff-checks`` ran on both builds side by side with
 ``THREADS=4``. Every check passed except the notes check, whose committed
-tables were those of release 4.2, and it passed once ``make notes-update``
-had written the tables of the new layouts. The clock report passes in
+tables were those of release 4.2; ``make notes-update`` then wrote the
+tables of the new layouts into ``doc/figures``, and F11's notes check
+compares them with a build of its own (section 9). The clock report passes in
 both builds::
 
    mode    corner   sinks          insertion (ns)       skew  partition skew  port offset
@@ -279,9 +281,30 @@ a black box; how the run cuts the partition was not looked into.
 9 Clean rebuild and CI
 ======================
 
-Run F11 is ``make signoff`` and ``make signoff MEMORY=1024x32`` side by
-side in a clean clone of the release commit, each with an empty ``HOME``
-of its own. Its result is given here in the commit after the release.
+F11 cloned the release commit ``cdbf8ca`` into a new folder with its own
+empty build folder and ran ``make signoff`` and ``make signoff
+MEMORY=1024x32`` side by side from 00:38, each with an empty ``HOME`` of
+its own::
+
+   check-defs: both final DEFs equal final_defs_512x32.sha256
+   SIGNOFF PASS tone_chan: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS deneb_bfa: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   notes-check: all 17 tables equal doc/figures/512x32
+   check-defs: both final DEFs equal final_defs_1024x32.sha256
+   SIGNOFF PASS tone_chan-sram1024: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS deneb_bfa-sram1024: 31 passed; not applicable: lock, frozen, rebuilt
+   notes-check: all 17 tables equal doc/figures/1024x32
+
+The sign-off command's lock check has nothing to compare in a clone
+outside the project's folder. Both runs took 79 and 73 minutes, every own
+check passed, the clock report with V3's figures among them, and both
+ended with exit status 0.
+
+CI ran ``.ci/run`` on the same commit from another clean clone with an
+empty ``HOME`` beside F11 and passed in 1,116 seconds. Among its steps,
+the planted mutants were all killed (11 of 11 and 10 of 10), and
+``ci-ring-reset-apply`` passed on both builds' RTL and failed on the
+changed sequencer first at 4.228 cycles (``hr``, stream stopped).
 
 10 Open and not done
 ====================
